@@ -42,6 +42,10 @@ module fdmt_bank_feeder #(
   // Clear copy beside the SRAMs
   // ---------------------------------------------------------------------------
 
+  // Every feeder keeps its own copy next to its column. The four copies are
+  // equal, and keep stops synthesis from merging them into one flop that
+  // would fan out across the die.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing      <= 1'b0;
