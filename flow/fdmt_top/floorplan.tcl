@@ -10,6 +10,10 @@ proc microns {value} {
     return [ord::dbu_to_microns $value]
 }
 
+# ---------------------------------------------------------------------------
+# Macros and their sizes
+# ---------------------------------------------------------------------------
+
 # Instances of one master, each with the indices that its hierarchical name
 # holds, in the order of the patterns given.
 proc instances_of {master patterns} {
@@ -38,7 +42,6 @@ if {[llength $tiles] != 4 || [llength $corners] != 4 || [llength $banks] != 32} 
 
 set tile_width    [microns [[$db findMaster fdmt_tile] getWidth]]
 set tile_height   [microns [[$db findMaster fdmt_tile] getHeight]]
-set corner_width  [microns [[$db findMaster $corner_sram] getWidth]]
 set corner_height [microns [[$db findMaster $corner_sram] getHeight]]
 set bank_width    [microns [[$db findMaster $bank_sram] getWidth]]
 set bank_height   [microns [[$db findMaster $bank_sram] getHeight]]
@@ -181,6 +184,27 @@ foreach entry $banks {
     odb::dbBlockage_create $block $left [expr {[$box yMin] - $halo}] $right [expr {[$box yMax] + $halo}]
 }
 
+# The SRAMs' own obstructions leave gaps on Metal2 and Metal4, which the
+# global router would take for capacity. Both layers are blocked over each
+# SRAM, apart from a strip along its pin edge, so that north-south signals
+# keep to the vertical channels.
+set pin_edge [ord::microns_to_dbu 2.0]
+foreach entry [concat $corners $banks] {
+    set inst [lindex $entry 0]
+    set box  [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        set low  [$box yMin]
+        set high [expr {[$box yMax] - $pin_edge}]
+    } else {
+        set low  [expr {[$box yMin] + $pin_edge}]
+        set high [$box yMax]
+    }
+    foreach layer {Metal2 Metal4} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [$box xMin] $low [$box xMax] $high
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
@@ -195,17 +219,50 @@ foreach chain {0 1 2 3} {
     place_pin_row east Metal3 "scan_out\[$chain\]" [tile_pin_y u_tile3 "scan_out\[$chain\]"] 0
 }
 
+# The flow stitches chains 4 to 7 in bands of equal flop count from the
+# south, the chain with the lowest pins taking the lowest band. The read
+# registers fill the four pin channels and the other flops the logic
+# channel, so each chain's pins go to its band's estimated middle, or join
+# the pin rows where that middle lies in the logic channel.
+set bank_flops  0
+set other_flops 0
+foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} continue
+    if {[string match *u_bank_feeder* [$inst getName]]} {
+        incr bank_flops
+    } else {
+        incr other_flops
+    }
+}
+set channel_rows  [expr {$pin_channel_um - 2 * $macro_halo_um}]
+set chain_count   [llength $scan_chains]
+set chains_inside {}
+foreach chain $scan_chains {
+    set rank [expr {([lsearch $scan_chains $chain] + 0.5) * ($bank_flops + $other_flops) / $chain_count}]
+    if {$rank < $bank_flops} {
+        set share [expr {4.0 * $rank / $bank_flops}]
+        set slot  [expr {3 - int($share)}]
+        set y [expr {[pair_top $slot] - $bank_height - $pin_channel_um + $macro_halo_um
+                     + ($share - int($share)) * $channel_rows}]
+        place_pin_row west Metal3 "scan_in\[$chain\]" $y 0
+        place_pin_row east Metal3 "scan_out\[$chain\]" $y 0
+    } else {
+        lappend chains_inside $chain
+    }
+}
+
 # The clocks, resets, input and register port enter the west edge in the
 # logic channel, which holds the input distribution and the register port.
 # The output leaves the east edge beside the collector, where the chain
-# ends. The top's own chains 4 to 7 start and end with them.
+# ends.
 set pin_step  1.26
 set west_pins [concat \
     clk cfg_clk rst_n cfg_rst_n test_mode scan_en \
     in_valid in_ready [bus_bits in_data 32] \
     reg_req reg_ack reg_write [bus_bits reg_addr 16] [bus_bits reg_wdata 32] [bus_bits reg_rdata 32] \
-    [bus_bits scan_in 4 4]]
-set east_pins [concat out_valid out_ready [bus_bits out_data 64] [bus_bits scan_out 4 4]]
+    [lmap chain $chains_inside {string cat "scan_in\[$chain\]"}]]
+set east_pins [concat out_valid out_ready [bus_bits out_data 64] \
+    [lmap chain $chains_inside {string cat "scan_out\[$chain\]"}]]
 
 set channel_middle [expr {$corner_top + $logic_channel / 2}]
 place_pin_row west Metal3 $west_pins [expr {$channel_middle - ([llength $west_pins] - 1) * $pin_step / 2}] $pin_step

@@ -2,78 +2,98 @@
 # layout_image.py
 # Picture of a placed DEF, run by klayout -zz
 # ---------------------------------------------------------------------------
-"""Draw the die, the macros, the standard cells and the top supply straps.
+"""Draw the die, the standard cells, the macros and the top supply straps.
 
 Variables given with -rd: def_file, lef_files (separated by spaces), image
 and small_image. The large image is 2,400 pixels wide, the small one 800.
 """
 
+import os
+
 import pya
 
 # ---------------------------------------------------------------------------
-# Layout
+# Placed DEF
 # ---------------------------------------------------------------------------
 
+# The reader takes relative LEF paths from the DEF's folder, and it draws
+# a macro from its LEF only when told, since every macro names a FOREIGN
+# cell. The outlines give each cell its full size.
 options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = lef_files.split()
-config.read_lef_with_def = False
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE"
-config.produce_placement_blockages = True
-config.placement_blockage_layer = "PLACEMENT_BLK"
+options.lefdef_config.lef_files = [os.path.abspath(name) for name in lef_files.split()]
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.produce_cell_outlines = True
+
+placed = pya.Layout()
+placed.read(def_file, options)
+placed_top = placed.top_cell()
+
+# ---------------------------------------------------------------------------
+# Picture layers
+# ---------------------------------------------------------------------------
+
+# Only outlines and the straps are drawn. Macros are told from standard
+# cells by their height, which is above 20 um for every macro.
+picture = pya.Layout()
+picture.dbu = placed.dbu
+top = picture.create_cell(placed_top.name)
+die_layer = picture.layer(1, 0)
+cell_layer = picture.layer(2, 0)
+strap_layers = {name: picture.layer(number, 0) for name, number in (("TopMetal1", 3), ("TopMetal2", 4))}
+macro_layer = picture.layer(5, 0)
+
+top.shapes(die_layer).insert(placed_top.bbox())
+
+cells = pya.Region()
+macros = pya.Region()
+macro_height = 20 / placed.dbu
+for instance in placed_top.each_inst():
+    box = instance.bbox()
+    if box.empty() or instance.cell.name.startswith("VIA"):
+        continue
+    if box.height() > macro_height:
+        macros.insert(box)
+    else:
+        cells.insert(box)
+top.shapes(cell_layer).insert(cells.merged())
+top.shapes(macro_layer).insert(macros)
+
+for name, layer in strap_layers.items():
+    index = placed.find_layer(pya.LayerInfo(name))
+    if index is not None:
+        top.shapes(layer).insert(placed_top.shapes(index))
+
+# ---------------------------------------------------------------------------
+# View
+# ---------------------------------------------------------------------------
 
 view = pya.LayoutView()
-view.load_layout(def_file, options, True)
-view.max_hier()
-layout = view.cellview(0).layout()
-top = view.cellview(0).cell
-
-# ---------------------------------------------------------------------------
-# Layers
-# ---------------------------------------------------------------------------
-
-# Macros are told from standard cells by their size, since both have only
-# an outline at this zoom.
-macro_outlines = pya.Region()
-cell_outlines = pya.Region()
-for instance in top.each_inst():
-    box = instance.bbox()
-    if box.height() > 20 / layout.dbu:
-        macro_outlines.insert(box)
-    else:
-        cell_outlines.insert(box)
-
-macro_layer = layout.layer(pya.LayerInfo(1000, 0, "macros"))
-cell_layer = layout.layer(pya.LayerInfo(1001, 0, "cells"))
-die_layer = layout.layer(pya.LayerInfo(1002, 0, "die"))
-top.shapes(macro_layer).insert(macro_outlines)
-top.shapes(cell_layer).insert(cell_outlines.merged())
-top.shapes(die_layer).insert(top.bbox())
-
+view.show_layout(picture, False)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
 view.clear_layers()
 
 
-def show(source, name, frame, fill, dither, width=1):
+def show(source, name, colour, dither, width):
     properties = pya.LayerPropertiesNode()
     properties.source = source
     properties.name = name
-    properties.frame_color = frame
-    properties.fill_color = fill
+    properties.frame_color = colour
+    properties.fill_color = colour
     properties.dither_pattern = dither
     properties.width = width
     view.insert_layer(view.end_layers(), properties)
 
 
-show("1002/0@1", "die", 0x404040, 0x101010, 0, 2)
-show("1001/0@1", "standard cells", 0x2f7fd0, 0x2f7fd0, 0)
-show("TopMetal1@1", "TopMetal1", 0xd08030, 0xd08030, 1)
-show("TopMetal2@1", "TopMetal2", 0xc04040, 0xc04040, 1)
-show("1000/0@1", "macros", 0xe0e0e0, 0x505050, 2, 2)
+# The first layer in the list is drawn on top.
+show("2/0", "standard cells", 0x1f5fa8, 0, 0)
+show("5/0", "macros", 0x505050, 5, 2)
+show("1/0", "die", 0x202020, 1, 2)
+show("4/0", "TopMetal2", 0xf0c8c8, 0, 0)
+show("3/0", "TopMetal1", 0xf0dcb4, 0, 0)
 
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
+view.max_hier()
 view.zoom_fit()
 
 # ---------------------------------------------------------------------------

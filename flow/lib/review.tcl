@@ -37,13 +37,15 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The router's own usage table is kept, and overflow is not an error here.
+# An estimate only: overflow is not an error here, and ten rounds of
+# rip-up and reroute keep the run to minutes. The router's own usage table
+# is kept.
 utl::teeStringBegin
-global_route -congestion_report_file $build/reports/4_place_congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations 10 -congestion_report_file $build/reports/4_place_congestion.rpt \
+    -allow_congestion -verbose
 set log [utl::teeStringEnd]
-set usage [regexp -all -inline -line {^(Layer|-+|Metal\d|TopMetal\d|Total)\s.*$} $log]
-puts $handle "\nGlobal route usage and overflow"
-puts $handle [join $usage \n]
+regexp {Final congestion report:\n(.*?\nTotal[^\n]*)\n} $log -> usage
+puts $handle "\nGlobal route usage and overflow\n$usage"
 
 estimate_parasitics -global_routing
 puts $handle ""
