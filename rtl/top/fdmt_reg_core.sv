@@ -83,10 +83,20 @@ module fdmt_reg_core (
     .gated_clk (command_clk)
   );
 
+  // The write flag drives the configuration bus in every cycle, so it is
+  // reset and never shows an unknown value on the bus.
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_write <= 1'b0;
+    end
+    else begin
+      cfg_write <= hold_write;
+    end
+  end
+
   always_ff @(posedge command_clk) begin
-    cfg_write <= hold_write;
-    cfg_addr  <= hold_addr;
-    cfg_data  <= hold_data;
+    cfg_addr <= hold_addr;
+    cfg_data <= hold_data;
   end
 
   // ---------------------------------------------------------------------------
