@@ -29,7 +29,6 @@ module fdmt_bank_feeder #(
   localparam int WORDS       = VECTOR_BITS / 64;
 
   logic                            clearing;
-  logic [8:0]                      clearing_addr;
   logic [1:0]                      sel_a_delay;
   logic [1:0]                      sel_b_delay;
   logic [1:0]                      pair_delay;
@@ -42,18 +41,17 @@ module fdmt_bank_feeder #(
   // Clear copy beside the SRAMs
   // ---------------------------------------------------------------------------
 
-  // Every feeder keeps its own copy next to its column. The four copies are
-  // equal, and keep stops synthesis from merging them into one flop that
-  // would fan out across the die.
+  // Every feeder keeps its own copy for the write data, and every SRAM pair
+  // below keeps one for its address and enables. The copies are equal, and
+  // keep stops synthesis from merging them into one flop that would fan out
+  // across the die.
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clearing      <= 1'b0;
-      clearing_addr <= '0;
+      clearing <= 1'b0;
     end
     else begin
-      clearing      <= clear;
-      clearing_addr <= clear_addr;
+      clearing <= clear;
     end
   end
 
@@ -69,22 +67,36 @@ module fdmt_bank_feeder #(
   for (genvar m = 0; m < 2; m++) begin : g_stream
     for (genvar p = 0; p < 2; p++) begin : g_pair
       logic       pair_hit;
+      logic       pair_clearing;
+      logic [8:0] pair_clear_addr;
       logic       pair_enable;
       logic       pair_write;
       logic [8:0] pair_addr;
       logic       read_pending;
 
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          pair_clearing   <= 1'b0;
+          pair_clear_addr <= '0;
+        end
+        else begin
+          pair_clearing   <= clear;
+          pair_clear_addr <= clear_addr;
+        end
+      end
+
       assign pair_hit    = bank_en[m] & (bank_addr[10*m+9] == p[0]);
-      assign pair_enable = clearing | pair_hit;
-      assign pair_write  = clearing | bank_we[m];
-      assign pair_addr   = clearing ? clearing_addr : bank_addr[10*m +: 9];
+      assign pair_enable = pair_clearing | pair_hit;
+      assign pair_write  = pair_clearing | bank_we[m];
+      assign pair_addr   = pair_clearing ? pair_clear_addr : bank_addr[10*m +: 9];
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           read_pending <= 1'b0;
         end
         else begin
-          read_pending <= pair_hit & ~bank_we[m] & ~clearing;
+          read_pending <= pair_hit & ~bank_we[m] & ~pair_clearing;
         end
       end
 
