@@ -42,7 +42,7 @@ INPUTS_3_pdn       = $(BUILD_DIR)/2_floorplan.odb flow/lib/pdn.tcl
 INPUTS_4_place     = $(BUILD_DIR)/3_pdn.odb flow/lib/place.tcl flow/lib/scan.tcl
 INPUTS_5_cts       = $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl
 INPUTS_6_route     = $(BUILD_DIR)/5_cts.odb flow/lib/route.tcl
-INPUTS_7_eco       = $(BUILD_DIR)/6_route.odb flow/lib/eco.tcl $(BLOCK_DIR)/eco.tcl
+INPUTS_7_eco       = $(BUILD_DIR)/6_route.odb flow/lib/eco.tcl flow/lib/extract.tcl $(BLOCK_DIR)/eco.tcl
 INPUTS_8_final     = $(BUILD_DIR)/7_eco.odb flow/lib/final.tcl
 
 STAGES := 1_synth 1_link 2_floorplan 3_pdn 4_place 5_cts 6_route 7_eco 8_final
@@ -112,7 +112,7 @@ $(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/8_final.odb
 	mv $@.tmp $@
 
 views: $(BUILD_DIR)/$(BLOCK).lef $(BUILD_DIR)/$(BLOCK)_typical.lib $(BUILD_DIR)/$(BLOCK)_fast.lib
-$(BUILD_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/8_final.odb flow/lib/views.tcl
+$(BUILD_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/8_final.odb flow/lib/views.tcl constraints/$(BLOCK)_func.sdc
 	VIEW_CORNER=$* $(TIMED) $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_$*.log
 $(BUILD_DIR)/$(BLOCK).lef: $(BUILD_DIR)/$(BLOCK)_slow.lib
 
@@ -236,3 +236,33 @@ $(REVIEW_IMAGE): $(BUILD_DIR)/4_place.def flow/lib/layout_image.py
 	$(TIMED) klayout -zz -rd def_file=$(BUILD_DIR)/4_place.def -rd lef_files="$(REVIEW_LEFS)" \
 	    -rd image=$@ -rd small_image=$(@:.png=_small.png) \
 	    -r flow/lib/layout_image.py 2>&1 | tee $(BUILD_DIR)/logs/4_place_image.log
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# Every level is rebuilt to GDS and judged by the sign-off command, whose
+# verdict is kept for each level, so that a failing tile still lets the top
+# and the project's own checks run. The target fails if any verdict is FAIL
+# or ERROR.
+SIGNOFF_DIR     := build/signoff
+SIGNOFF_THREADS ?= 8
+
+.PHONY: signoff signoff-build signoff-fdmt_tile signoff-fdmt_top signoff-verdicts
+
+signoff-build:
+	$(MAKE) BLOCK=fdmt_tile BUILD_DIR=build/fdmt_tile NUM_THREADS=$(SIGNOFF_THREADS) final gds views
+	$(MAKE) BLOCK=fdmt_top BUILD_DIR=build/fdmt_top NUM_THREADS=$(SIGNOFF_THREADS) TILE_VIEW_STAGE=8_final final gds
+
+signoff-fdmt_tile signoff-fdmt_top: signoff-%: signoff-build
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$* 2>&1 | tee $(SIGNOFF_DIR)/$*.log; \
+	    echo $${PIPESTATUS[0]} > $(SIGNOFF_DIR)/$*.status
+
+signoff-verdicts: signoff-fdmt_tile signoff-fdmt_top own-checks
+	@for level in fdmt_tile fdmt_top; do \
+	    echo "$$level: $$(tail -1 $(SIGNOFF_DIR)/$$level.log)"; \
+	done
+	@! grep -qv '^0$$' $(SIGNOFF_DIR)/fdmt_tile.status $(SIGNOFF_DIR)/fdmt_top.status
+
+signoff: signoff-verdicts

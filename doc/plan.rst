@@ -518,6 +518,23 @@ reloaded while the core still reads it. The core domain is not disturbed.
 
 Both resets together reset the whole subsystem.
 
+6.3 Clock trees
+---------------
+
+The tile's tree clusters its flops and clock gates in groups of at most 8,
+the kit's fanout limit, behind sg13g2_buf_4 leaves, sg13g2_buf_8 branches
+and an sg13g2_buf_16 root. Buffers are then added at the root until the
+earliest flop is clocked 1.9 ns after the clock pin at the slow corner, so
+that every flop lies within the tile's insertion window of 1.8 to 2.4 ns
+and the top can plan on it.
+
+The top's tree treats each tile's clock pin as a sink with the tile's own
+insertion from its timing model, so it reaches the tile pins earlier than
+the top's flops and SRAMs by about that insertion, and the tiles' flops
+line up with the top's. The trunk is buffered every 600 um, since a stage
+of sg13g2_buf_16 costs about 0.1 ns while 600 um of wire adds only tens of
+picoseconds.
+
 7 Floorplan and power
 =====================
 

@@ -93,4 +93,4 @@ reason = "scan flops replace the plain flops at the floorplan and the top's chai
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup*"]
-reason = "one lockup latch at the end of each of the top's scan chains"
+reason = "one lockup latch at the east end of each scan chain in every tile; the top's own chains end on a buffer"

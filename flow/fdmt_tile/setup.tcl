@@ -11,6 +11,9 @@ set design_name fdmt_tile
 set design_sdc  constraints/fdmt_tile_flow.sdc
 set macro_names {}
 
+# Hardened partitions placed inside this block
+set partition_masters {}
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
@@ -94,10 +97,23 @@ set place_density 0.65
 # Clock tree
 # ---------------------------------------------------------------------------
 
+# Left to choose, the tree builder took sg13g2_buf_16 for every one of its
+# 1,100 buffers (47,000 um2, 12% of the cells), so each level of the tree
+# gets its own size.
 set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer       sg13g2_buf_16
+set cts_tree_buffer       sg13g2_buf_8
+set cts_leaf_buffer       sg13g2_buf_4
 set cts_cluster_size      8
 set cts_cluster_diameter  60
 set cts_buffer_distance   100
+
+# Clock wires are estimated with the platform's correlated average.
+set clock_layers           Metal2-Metal4
+set clock_wire_layer       ""
+
+set clock_min_insertion_ns 1.9
+set clock_root_stages_max  4
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -107,10 +123,16 @@ set cts_buffer_distance   100
 # top's wiring on Metal5.
 set route_bottom_layer Metal2
 set route_top_layer    Metal4
+# Metal3 is the only horizontal routing layer, so it keeps most of its
+# tracks. At 0.15 it overflowed by one track in 112 cells along the middle
+# of the tile, where both streams meet the shared sequencer.
 set route_adjustments {
     Metal2 0.65
-    Metal3 0.15
+    Metal3 0.05
     Metal4 0.15
 }
 set hold_margin_ns  0.05
+
+# Global routing must end without overflow.
+set route_congestion_rounds 0
 set setup_margin_ns 0.0

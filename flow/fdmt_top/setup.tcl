@@ -14,6 +14,9 @@ set bank_sram   RM_IHPSG13_1P_512x64_c2_bm_bist
 set corner_sram RM_IHPSG13_2P_512x32_c2_bm_bist
 set macro_names [list $bank_sram $corner_sram fdmt_tile]
 
+# Hardened partitions placed inside this block
+set partition_masters {fdmt_tile}
+
 # The tile's views come from its own flow. Before the tile is finished the
 # top reads the views of an earlier tile stage (TILE_VIEW_STAGE), which are
 # named after that stage and give only estimates.
@@ -48,8 +51,12 @@ set synth_partitions {fdmt_tile}
 set die_margin_um          20.0
 set logic_channel_min_um   120.0
 set logic_channel_density  0.45
-set pin_channel_um         80.0
+set pin_channel_um         120.0
 set back_gap_um            20.0
+
+# Cells and macros over the core, as the stack above gives it with the
+# first placement
+set core_utilization       0.56
 
 # The tiles abut, so the halo is kept between every other pair of macros.
 set macro_halo_um      10.0
@@ -61,8 +68,8 @@ set macro_abutting     {fdmt_tile}
 set macro_orientations {
     u_tile*             {R0}
     *u_ct_sram*         {MX}
-    *g_word?0?.u_sram*  {MX}
-    *g_word?1?.u_sram*  {R0}
+    *g_word*0*.u_sram*  {MX}
+    *g_word*1*.u_sram*  {R0}
 }
 
 set pin_sides {
@@ -82,7 +89,8 @@ set scan_in_port     scan_in
 set scan_out_port    scan_out
 set scan_chains      {4 5 6 7}
 set scan_column_um   100.0
-set scan_lockup_cell sg13g2_dllrq_1
+# The top's chains end at its own ports, so they need no lockup latch.
+set scan_lockup_cell ""
 set scan_not_last    *stage1*
 
 # ---------------------------------------------------------------------------
@@ -122,10 +130,22 @@ set place_density 0.60
 # Clock tree
 # ---------------------------------------------------------------------------
 
+# A buffer every 150 um put 33 stages on the trunk across the die and
+# clocked the tiles 4.6 ns after the port. A stage of sg13g2_buf_16 costs
+# about 0.1 ns, and 600 um of Metal4 adds only tens of picoseconds, so the
+# trunk is buffered every 600 um.
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size     8
 set cts_cluster_diameter 80
-set cts_buffer_distance  150
+set cts_buffer_distance  600
+
+# With the platform's average clock wire of 2.5 ohm/um, the trunk reached
+# the tiles 3.0 ns after the port, and the top's flops were delayed to meet
+# the tiles' own insertion on top of that. The clocks therefore keep to
+# Metal4 and Metal5, of about 0.65 ohm/um, and the tree is estimated on
+# Metal4.
+set clock_layers         Metal4-Metal5
+set clock_wire_layer     Metal4
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -135,11 +155,19 @@ set cts_buffer_distance  150
 # and TopMetal2.
 set route_bottom_layer Metal2
 set route_top_layer    Metal5
+# Usage stays under 40% on every layer, but the first pin channel of each
+# column and the logic channel's west end overflowed on Metal2 and Metal3
+# at 0.65 and 0.5, so both keep more of their tracks.
 set route_adjustments {
-    Metal2 0.65
-    Metal3 0.5
+    Metal2 0.5
+    Metal3 0.3
     Metal4 0.15
     Metal5 0.15
 }
 set hold_margin_ns  0.05
+
+# Global routing left local overflow in the pin channels after 50 rounds
+# of rip-up and reroute, at under 40% usage on every layer. It stops after
+# 20 rounds and leaves the rest to the detailed router.
+set route_congestion_rounds 20
 set setup_margin_ns 0.0

@@ -62,11 +62,14 @@ proc read_constraints {} {
 # ---------------------------------------------------------------------------
 
 proc open_stage {stage} {
-    global build rc_script
+    global build rc_script clock_wire_layer
     read_libraries
     read_db $build/$stage.odb
     read_constraints
     source $rc_script
+    if {$clock_wire_layer ne ""} {
+        set_wire_rc -clock -layer $clock_wire_layer
+    }
 }
 
 # The database is renamed into place last, so that an interrupted stage

@@ -8,7 +8,7 @@ source flow/lib/common.tcl
 open_stage 4_place
 
 set_dont_use $dont_use_cells
-set_routing_layers -signal $route_bottom_layer-$route_top_layer
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
 
 # ---------------------------------------------------------------------------
 # Clock tree

@@ -9,44 +9,88 @@ set ::clock_tree_built 1
 open_stage 6_route
 
 set_dont_use $dont_use_cells
-set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_bottom_layer-$route_top_layer
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
 
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extraction reorders the routed wires, which the detailed router then
+# refuses as non-orthogonal, so the parasitics come from a session of
+# their own.
+exec env EXTRACT_STAGE=6_route openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
+    flow/lib/extract.tcl >@ stdout 2>@ stderr
+read_spef $build/objects/6_route.spef
 report_stage 7_eco_before
 
 # ---------------------------------------------------------------------------
 # Edits
 # ---------------------------------------------------------------------------
 
+# Each net's pins and their cells' places, so that the wires of every net
+# that an edit touches can be removed before it is routed again
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 remove_fillers
+set pins_before [net_pins]
 global_route -start_incremental
 
 source $block_dir/eco.tcl
 
 detailed_placement
-global_route -end_incremental
+set changed 0
+dict for {name pins} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr changed
+}
+utl::info FLW 60 "$changed nets changed by the edits are routed again"
+
+# The routed wires already fill some global cells past their estimate, and
+# detailed routing settles the few changed nets there.
+global_route -end_incremental -allow_congestion
 
 # ---------------------------------------------------------------------------
 # Routing of the changed nets
 # ---------------------------------------------------------------------------
 
 detailed_route \
-    -bottom_routing_layer $route_bottom_layer \
-    -top_routing_layer $route_top_layer \
     -output_drc $build/reports/7_eco_drc.rpt \
     -verbose 1
+
+# Antennas left by detailed routing
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route \
+        -output_drc $build/reports/7_eco_drc.rpt \
+        -verbose 1
+}
 
 filler_placement $fill_cells
 global_connect
 check_supplies
 check_antennas -report_file $build/reports/7_eco_antenna.rpt
 
+save_stage 7_eco
+
+define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage 7_eco
-
-save_stage 7_eco

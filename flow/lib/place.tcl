@@ -9,13 +9,13 @@ source flow/lib/scan.tcl
 open_stage 3_pdn
 
 set_dont_use $dont_use_cells
-set_routing_layers -signal $route_bottom_layer-$route_top_layer
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
 
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 
-global_placement -density $place_density -timing_driven
+global_placement -density $place_density -timing_driven -routability_driven
 
 # ---------------------------------------------------------------------------
 # Scan chains

@@ -31,6 +31,7 @@ set tie_high_cell {sg13g2_tiehi L_HI}
 set tie_low_cell  {sg13g2_tielo L_LO}
 set buffer_cell   {sg13g2_buf_1 A X}
 set fill_cells    {sg13g2_fill_2 sg13g2_fill_1}
+set diode_cell    sg13g2_antennanp
 
 set site_name CoreSite
 

@@ -32,7 +32,7 @@ puts $handle [format "%-34s %10.0f" "cell area (um2)" [standard_cell_area]]
 # Global route estimate
 # ---------------------------------------------------------------------------
 
-set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_bottom_layer-$route_top_layer
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -14,19 +14,36 @@ set_dont_use $dont_use_cells
 # Global routing
 # ---------------------------------------------------------------------------
 
-set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_bottom_layer-$route_top_layer
+if {[llength $partition_masters]} {
+    source flow/lib/diodes.tcl
+    protect_partition_pins $partition_masters
+    global_connect
+    detailed_placement
+}
+
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build/reports/6_congestion.rpt -verbose
+if {$route_congestion_rounds > 0} {
+    global_route -congestion_report_file $build/reports/6_congestion.rpt -verbose \
+        -congestion_iterations $route_congestion_rounds -allow_congestion
+} else {
+    global_route -congestion_report_file $build/reports/6_congestion.rpt -verbose
+}
 
 estimate_parasitics -global_routing
-repair_antennas -iterations 5
 repair_timing -setup -setup_margin $setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns
-detailed_placement
 global_route -start_incremental
+detailed_placement
 global_route -end_incremental
+
+# Antenna diodes come last, since every repair above reroutes nets.
+repair_antennas -iterations 5
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage 6_global_route
 
 # ---------------------------------------------------------------------------
 # Fill and detailed routing
@@ -36,8 +53,6 @@ filler_placement $fill_cells
 global_connect
 
 detailed_route \
-    -bottom_routing_layer $route_bottom_layer \
-    -top_routing_layer $route_top_layer \
     -output_drc $build/reports/6_route_drc.rpt \
     -verbose 1
 

@@ -108,6 +108,7 @@ proc scan_stitch_chains {} {
     set count  [llength $flops]
     set bands  [llength $pins]
     set lockup [$db findMaster $scan_lockup_cell]
+    set port_buffer [$db findMaster sg13g2_buf_2]
     set tie    [$db findMaster [lindex $tie_high_cell 0]]
 
     for {set band 0} {$band < $bands} {incr band} {
@@ -144,12 +145,29 @@ proc scan_stitch_chains {} {
             }
         }
 
+        set out [port_net "$scan_out_port\[$chain\]"]
+        foreach iterm [$out getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm disconnect
+            }
+        }
+
+        set tail [lindex $order end]
+        lassign [inst_centre $tail] x y
+        if {$lockup eq "NULL"} {
+            set driver [odb::dbInst_create $block $port_buffer "scan_out_buffer$chain"]
+            $driver setLocation $x $y
+            $driver setPlacementStatus PLACED
+            [$driver findITerm A] connect $previous
+            [$driver findITerm X] connect $out
+            utl::info FLW 22 "scan chain $chain: [llength $order] flops, [$tail getName] last"
+            continue
+        }
+
         # Lockup latch
         # The latch is open while the clock is low, so the east neighbour's
         # first flop takes the last bit half a cycle later and tolerates the
         # skew between the tiles.
-        set tail [lindex $order end]
-        lassign [inst_centre $tail] x y
         set latch [odb::dbInst_create $block $lockup "scan_lockup$chain"]
         $latch setLocation $x $y
         $latch setPlacementStatus PLACED
@@ -162,13 +180,6 @@ proc scan_stitch_chains {} {
         set reset [odb::dbNet_create $block "scan_lockup_reset$chain"]
         [$high findITerm [lindex $tie_high_cell 1]] connect $reset
         [$latch findITerm RESET_B] connect $reset
-
-        set out [port_net "$scan_out_port\[$chain\]"]
-        foreach iterm [$out getITerms] {
-            if {[$iterm isOutputSignal]} {
-                $iterm disconnect
-            }
-        }
         [$latch findITerm Q] connect $out
 
         utl::info FLW 22 "scan chain $chain: [llength $order] flops, [$tail getName] last"
