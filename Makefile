@@ -238,6 +238,77 @@ $(REVIEW_IMAGE): $(BUILD_DIR)/4_place.def flow/lib/layout_image.py
 	    -r flow/lib/layout_image.py 2>&1 | tee $(BUILD_DIR)/logs/4_place_image.log
 
 # ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+
+# The targets that the sign-off command does not measure. They read the
+# final databases, netlists and views and never rebuild a stage.
+OWN_DIR   := build/own_checks
+OWN_OR    := openroad -no_init -no_splash -exit -threads 3
+OWN_STA   := sta -no_init -no_splash -exit -threads 3
+OWN_TILE  := build/fdmt_tile
+OWN_TOP   := $(OWN_DIR)/fdmt_top_final
+OWN_FLAT  := TOP_NETLIST=build/fdmt_top/8_final.v TILE_NETLIST=$(OWN_TILE)/8_final.v \
+             TOP_SPEF=$(OWN_TOP).spef \
+             TILE_SPEF_SLOW=$(OWN_TILE)/fdmt_tile_slow.spef TILE_SPEF_FAST=$(OWN_TILE)/fdmt_tile_fast.spef
+OWN_CHECKS := own-outline own-hold-fdmt_tile own-hold-fdmt_top own-clock-fdmt_tile own-clock-fdmt_top \
+              own-flat own-scan-fdmt_tile own-scan-fdmt_top own-four-state
+
+.PHONY: own-checks own-top-spef $(OWN_CHECKS)
+
+# Every check runs, and the target fails if any of them failed.
+own-checks:
+	@mkdir -p $(OWN_DIR)
+	@failed=; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+own-top-spef:
+	@mkdir -p $(OWN_DIR)
+	@test -f build/fdmt_top/8_final.odb || { echo "own-top-spef: build/fdmt_top/8_final.odb is missing"; exit 1; }
+	@if [ ! $(OWN_TOP).spef -nt build/fdmt_top/8_final.odb ]; then \
+	    SPEF_DB=build/fdmt_top/8_final.odb OUT_PREFIX=$(OWN_TOP) $(OWN_OR) scripts/netlist_spef.tcl; \
+	fi
+
+own-outline:
+	@mkdir -p $(OWN_DIR)
+	OUTLINE_DB=$(OWN_TILE)/4_place.odb $(OWN_OR) scripts/outline.tcl 2>&1 | tee $(OWN_DIR)/outline.log
+
+own-hold-fdmt_tile own-hold-fdmt_top: own-hold-%:
+	@mkdir -p $(OWN_DIR)
+	HOLD_DB=build/$*/8_final.odb $(OWN_OR) scripts/hold_buffers.tcl 2>&1 | tee $(OWN_DIR)/hold_$*.log
+
+own-clock-fdmt_tile:
+	@mkdir -p $(OWN_DIR)
+	CLOCK_DB=$(OWN_TILE)/8_final.odb $(OWN_OR) scripts/clock_insertion.tcl 2>&1 | tee $(OWN_DIR)/clock_fdmt_tile.log
+
+own-clock-fdmt_top: own-top-spef
+	CLOCK_MODE=hier $(OWN_FLAT) TILE_SPEF=$(OWN_TILE)/fdmt_tile_slow.spef \
+	    $(OWN_STA) scripts/clock_insertion.tcl 2>&1 | tee $(OWN_DIR)/clock_fdmt_top.log
+
+own-flat: own-top-spef
+	$(OWN_FLAT) TILE_LIB_SLOW=$(OWN_TILE)/fdmt_tile_slow.lib TILE_LIB_FAST=$(OWN_TILE)/fdmt_tile_fast.lib \
+	    FLAT_WORK=$(OWN_DIR)/flat_timing $(OWN_STA) scripts/flat_timing.tcl 2>&1 | tee $(OWN_DIR)/flat_timing.log
+
+own-scan-fdmt_tile:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/scan_shift.py --top fdmt_tile $(OWN_TILE)/8_final.v \
+	    --report fdmt_tile=$(OWN_TILE)/logs/4_place.log --work $(OWN_DIR)/scan_fdmt_tile 2>&1 \
+	    | tee $(OWN_DIR)/scan_fdmt_tile.log
+
+own-scan-fdmt_top:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/scan_shift.py --top fdmt_top build/fdmt_top/8_final.v $(OWN_TILE)/8_final.v \
+	    --report fdmt_top=build/fdmt_top/logs/4_place.log --report fdmt_tile=$(OWN_TILE)/logs/4_place.log \
+	    --work $(OWN_DIR)/scan_fdmt_top 2>&1 | tee $(OWN_DIR)/scan_fdmt_top.log
+
+own-four-state:
+	@mkdir -p $(OWN_DIR)
+	scripts/four_state.sh 2>&1 | tee $(OWN_DIR)/four_state.log
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 

@@ -1,0 +1,110 @@
+#!/bin/bash
+# ---------------------------------------------------------------------------
+# run_bad_inputs.sh
+# Own checks on bad inputs, each of which must fail
+# ---------------------------------------------------------------------------
+
+set -u -o pipefail
+cd "$(dirname "$0")/../.."
+
+# Inputs
+BAD=${BAD:-build/own_checks/bad}
+PLACE_DB=${PLACE_DB:-build/fdmt_tile/4_place.odb}
+TILE_DB=${TILE_DB:-build/fdmt_tile/8_final.odb}
+TOP_DB=${TOP_DB:-build/fdmt_top/8_final.odb}
+THREADS=${THREADS:-3}
+
+# clock_tile is left out, because the pin it moves on a routed database
+# has no wire and the check fails on the parasitics instead.
+CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib}
+
+OPENROAD="openroad -no_init -no_splash -exit -threads $THREADS"
+STA="sta -no_init -no_splash -exit -threads $THREADS"
+export OWN_CHECKS_THREADS=$THREADS
+
+mkdir -p "$BAD"
+status=0
+
+# Check that must fail
+expect_fail() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    local output
+    output=$("$@" 2>&1)
+    local code=$?
+    echo "$output"
+    local last
+    last=$(echo "$output" | tail -1)
+    echo "[$name: exit $code, $((SECONDS - start)) s]"
+    if [[ $code -eq 0 || $last != *": FAIL "* ]]; then
+        echo "run_bad_inputs: $name was NOT caught"
+        status=1
+    fi
+}
+
+# Bad input made
+made() {
+    if [[ $1 -ne 0 ]]; then
+        echo "run_bad_inputs: could not make the bad input for $2"
+        status=1
+        return 1
+    fi
+}
+
+# Bad inputs and their checks
+for check in $CHECKS; do
+    echo "=== $check"
+    case $check in
+    outline)
+        SRC_DB=$PLACE_DB OUT_DB=$BAD/outline_2p2.odb $OPENROAD tests/own_checks/bad_outline.tcl
+        made $? $check &&
+        expect_fail outline env OUTLINE_DB=$BAD/outline_2p2.odb $OPENROAD scripts/outline.tcl
+        ;;
+    hold)
+        SRC_DB=$TILE_DB OUT_DB=$BAD/hold_extra.odb COUNT=${HOLD_COUNT:-1600} $OPENROAD tests/own_checks/bad_hold.tcl
+        made $? $check &&
+        expect_fail hold env HOLD_DB=$BAD/hold_extra.odb HOLD_LOGS=none $OPENROAD scripts/hold_buffers.tcl
+        ;;
+    clock_tile)
+        SRC_DB=$TILE_DB OUT_DB=$BAD/clock_root.odb KIND=root $OPENROAD tests/own_checks/bad_clock.tcl
+        made $? $check &&
+        expect_fail clock_tile env CLOCK_DB=$BAD/clock_root.odb $OPENROAD scripts/clock_insertion.tcl
+        ;;
+    clock_tile_spef)
+        # A routed database cannot take a moved pin without rerouting, so a
+        # clock leaf net of the tile's SPEF is made 150 times heavier.
+        python3 tests/own_checks/bad_spef.py "${TILE_SPEF:?set TILE_SPEF}" $BAD/tile_clock_cap.spef \
+            "${CLOCK_NET:-clknet_leaf_22_clk_regs}" 150
+        made $? $check &&
+        expect_fail clock_tile_spef env CLOCK_NETLIST="${TILE_NETLIST:?set TILE_NETLIST}" \
+            CLOCK_SPEF=$BAD/tile_clock_cap.spef $STA scripts/clock_insertion.tcl
+        ;;
+    clock_hier)
+        SRC_DB=$TOP_DB OUT_DB=$BAD/top_clock_delay.odb KIND=delay COUNT=8 $OPENROAD tests/own_checks/bad_clock.tcl &&
+        SPEF_DB=$BAD/top_clock_delay.odb OUT_PREFIX=$BAD/top_clock_delay \
+            TILE_LIB=${TILE_LIB_SLOW:-build/fdmt_tile/fdmt_tile_slow.lib} $OPENROAD scripts/netlist_spef.tcl
+        made $? $check &&
+        expect_fail clock_hier env CLOCK_MODE=hier TOP_NETLIST=$BAD/top_clock_delay.v \
+            TOP_SPEF=$BAD/top_clock_delay.spef $OPENROAD scripts/clock_insertion.tcl
+        ;;
+    flat_spef)
+        python3 tests/own_checks/bad_spef.py "${TILE_SPEF:?set TILE_SPEF}" $BAD/tile_cap.spef 'bank_addr_o[0]' 300
+        made $? $check &&
+        expect_fail flat_spef env TILE_SPEF=$BAD/tile_cap.spef FLAT_WORK=$BAD/flat_spef \
+            $STA scripts/flat_timing.tcl
+        ;;
+    flat_lib)
+        python3 tests/own_checks/bad_lib.py "${TILE_LIB_SLOW:-build/fdmt_tile/fdmt_tile_slow.lib}" \
+            $BAD/tile_arc_slow.lib 'bank_addr_o[0]' 1.0
+        made $? $check &&
+        expect_fail flat_lib env TILE_LIB_SLOW=$BAD/tile_arc_slow.lib FLAT_WORK=$BAD/flat_lib \
+            $STA scripts/flat_timing.tcl
+        ;;
+    *)
+        echo "run_bad_inputs: unknown check $check"
+        status=1
+        ;;
+    esac
+done
+exit $status
