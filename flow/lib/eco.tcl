@@ -16,8 +16,9 @@ set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_la
 # ---------------------------------------------------------------------------
 
 # Extraction reorders the routed wires, which the detailed router then
-# refuses as non-orthogonal, so the parasitics come from a session of
-# their own.
+# refuses as non-orthogonal, and leaves the timing without wire loads
+# until its SPEF is read, so the parasitics come from a session of their
+# own.
 exec env EXTRACT_STAGE=6_route openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
     flow/lib/extract.tcl >@ stdout 2>@ stderr
 read_spef $build/objects/6_route.spef
@@ -76,14 +77,6 @@ detailed_route \
     -output_drc $build/reports/7_eco_drc.rpt \
     -verbose 1
 
-# Antennas left by detailed routing
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route \
-        -output_drc $build/reports/7_eco_drc.rpt \
-        -verbose 1
-}
-
 filler_placement $fill_cells
 global_connect
 check_supplies
@@ -93,4 +86,6 @@ save_stage 7_eco
 
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/objects/7_eco.spef
+read_spef $build/objects/7_eco.spef
 report_stage 7_eco

@@ -43,9 +43,12 @@ source $rc_script
 # Parasitics and timing model
 # ---------------------------------------------------------------------------
 
+# Extraction alone leaves the timing without wire loads, so the SPEF is
+# written and read back.
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/${design_name}_$corner.spef
+read_spef $build/${design_name}_$corner.spef
 
 write_timing_model -library_name ${design_name}_$corner $build/${design_name}_$corner.lib.tmp
 file rename -force $build/${design_name}_$corner.lib.tmp $build/${design_name}_$corner.lib
