@@ -107,9 +107,10 @@ $(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/8_final.odb
 	GDS_ALLOW_EMPTY='RM_IHPSG13_.P_BITKIT_.*' $(TIMED) klayout -zz \
 	    -rd design_name=$(BLOCK) -rd in_def=$(BUILD_DIR)/8_final.def \
 	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(GDS_INPUTS_$(BLOCK))" \
-	    -rd tech_file=$(BUILD_DIR)/objects/stream.lyt -rd layer_map= -rd seal_file= \
-	    -rd out_file=$@.tmp -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/8_gds.log
-	mv $@.tmp $@
+	    -rd tech_file=$(BUILD_DIR)/objects/stream.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd seal_file= \
+	    -rd out_file=$(BUILD_DIR)/objects/8_final.gds -r $(FLOW_HOME)/util/def2stream.py 2>&1 \
+	    | tee $(BUILD_DIR)/logs/8_gds.log
+	mv $(BUILD_DIR)/objects/8_final.gds $@
 
 views: $(BUILD_DIR)/$(BLOCK).lef $(BUILD_DIR)/$(BLOCK)_typical.lib $(BUILD_DIR)/$(BLOCK)_fast.lib
 $(BUILD_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/8_final.odb flow/lib/views.tcl constraints/$(BLOCK)_func.sdc
@@ -151,7 +152,7 @@ model:
 
 # Each run of the function checks gets a folder of its own, since a run
 # empties its folder.
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Explicit rules: make skips pattern rules for phony targets.
 ci-function-fdmt_tile:

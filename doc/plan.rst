@@ -630,3 +630,35 @@ Top slack from tile models against flat timing         within 3% of the period o
 Throughput                                             at most 1,850 cycles per block               signoff goal
 Tile outline                                           about 2.5:1, 58% utilization                 own script
 =====================================================  ===========================================  ==========================
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit 76e45de. From then on an RTL change needs a
+reason from a report, a review or a failing test, and it is recorded with
+that reason in ``runs/``. The last changes before the freeze came from the
+first full pass of both levels: a reset on the configuration bus's write
+flag (the four-state check found each tile's ``cfg_write_o`` unknown after
+reset) and one history-clear copy per bank feeder and per SRAM pair (the
+top's clear select fanned out across the die). Coverage of the frozen RTL
+is 100% of lines and branches in the tile and 99.8% of lines and 99.4% of
+branches in the top.
+
+The tile outline follows from its placed cell area. Placement of the frozen
+RTL holds 331,801 um2 of cells (scan flops, ties, port buffers and repair
+included, clock tree not yet built), which at 58% needs a core of
+572,070 um2. With the core rounded to whole rows and sites at 2.5:1, and
+the rails' margin added, the outline of Table 10.1 follows. It is the goal
+on die area that the limits take at freeze.
+
+Table 10.1 gives the tile outline at freeze.
+
+=======================  ====================
+Figure                   Value
+=======================  ====================
+Die                      1215.84 x 480.06 um
+Die area                 583,676 um2
+Core                     1206.24 x 472.50 um
+Aspect (die)             2.53 : 1
+Utilization at placement 58.2%
+=======================  ====================

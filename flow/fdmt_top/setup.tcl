@@ -47,11 +47,14 @@ set synth_partitions {fdmt_tile}
 # ---------------------------------------------------------------------------
 
 # Margins and channels of the stack under the tiles, in um. The logic
-# channel is sized from its cells at logic_channel_density.
+# channel is sized from its cells at logic_channel_density. The bank buses
+# turn west in the logic channel to reach the tiles' pins, and at a density
+# of 0.45 (161 um) its west end and each column's first pin channel stayed
+# congested after 50 rounds of global routing, so both channels are taller.
 set die_margin_um          20.0
 set logic_channel_min_um   120.0
-set logic_channel_density  0.45
-set pin_channel_um         120.0
+set logic_channel_density  0.30
+set pin_channel_um         140.0
 set back_gap_um            20.0
 
 # Cells and macros over the core, as the stack above gives it with the
@@ -169,5 +172,12 @@ set hold_margin_ns  0.05
 # Global routing left local overflow in the pin channels after 50 rounds
 # of rip-up and reroute, at under 40% usage on every layer. It stops after
 # 20 rounds and leaves the rest to the detailed router.
-set route_congestion_rounds 20
+set route_congestion_rounds 10
+
+# Global routing restarted its rounds each time it dropped the wide rule of
+# one more clock net, and ran for 40 minutes without ending, so the top's
+# clock nets are routed at the default width. Detailed routing stops after
+# 20 rounds, and what is left is counted by sign-off.
+set route_clock_rules   0
+set route_detail_rounds 20
 set setup_margin_ns 0.0

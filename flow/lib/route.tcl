@@ -14,6 +14,15 @@ set_dont_use $dont_use_cells
 # Global routing
 # ---------------------------------------------------------------------------
 
+# A block may route its clock nets without the tree's wider rules.
+if {[info exists route_clock_rules] && !$route_clock_rules} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+}
+
 if {[llength $partition_masters]} {
     source flow/lib/diodes.tcl
     protect_partition_pins $partition_masters
@@ -52,9 +61,13 @@ report_stage 6_global_route
 filler_placement $fill_cells
 global_connect
 
+set detail_rounds {}
+if {[info exists route_detail_rounds]} {
+    set detail_rounds [list -droute_end_iter $route_detail_rounds]
+}
 detailed_route \
     -output_drc $build/reports/6_route_drc.rpt \
-    -verbose 1
+    -verbose 1 {*}$detail_rounds
 
 check_antennas -report_file $build/reports/6_antenna.rpt
 
