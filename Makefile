@@ -100,17 +100,23 @@ LEF_INPUTS_fdmt_top := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG1
 
 .PHONY: gds views
 gds: $(BUILD_DIR)/8_final.gds
+# KLayout also reads every LEF beside the DEF, so the DEF is streamed from a
+# folder of its own, where no earlier view of the block lies.
+STREAM_DIR = $(BUILD_DIR)/objects/stream
+
 $(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/8_final.odb
+	rm -rf $(STREAM_DIR) && mkdir -p $(STREAM_DIR)
+	cp $(BUILD_DIR)/8_final.def $(STREAM_DIR)/8_final.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	    --output $(BUILD_DIR)/objects/stream.lyt --reference-dir $(BUILD_DIR) \
+	    --output $(STREAM_DIR)/stream.lyt --reference-dir $(STREAM_DIR) \
 	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(LEF_INPUTS_$(BLOCK))
 	GDS_ALLOW_EMPTY='RM_IHPSG13_.P_BITKIT_.*' $(TIMED) klayout -zz \
-	    -rd design_name=$(BLOCK) -rd in_def=$(BUILD_DIR)/8_final.def \
+	    -rd design_name=$(BLOCK) -rd in_def=$(STREAM_DIR)/8_final.def \
 	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(GDS_INPUTS_$(BLOCK))" \
-	    -rd tech_file=$(BUILD_DIR)/objects/stream.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd seal_file= \
-	    -rd out_file=$(BUILD_DIR)/objects/8_final.gds -r $(FLOW_HOME)/util/def2stream.py 2>&1 \
+	    -rd tech_file=$(STREAM_DIR)/stream.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd seal_file= \
+	    -rd out_file=$(STREAM_DIR)/8_final.gds -r $(FLOW_HOME)/util/def2stream.py 2>&1 \
 	    | tee $(BUILD_DIR)/logs/8_gds.log
-	mv $(BUILD_DIR)/objects/8_final.gds $@
+	mv $(STREAM_DIR)/8_final.gds $@
 
 views: $(BUILD_DIR)/$(BLOCK).lef $(BUILD_DIR)/$(BLOCK)_typical.lib $(BUILD_DIR)/$(BLOCK)_fast.lib
 $(BUILD_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/8_final.odb flow/lib/views.tcl constraints/$(BLOCK)_func.sdc

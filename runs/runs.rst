@@ -10,7 +10,9 @@ FDMT Run Table
 Table 1 lists every run that decided something. Setup figures are at the
 slow corner and hold at the fast corner, with the mode ``func`` SDC, 5%
 derates and the clock uncertainty. Placement figures use ideal clocks and
-estimated wires. A dash marks a figure that the stage does not give. Each
+estimated wires. Run 004's figures are the sign-off command's, on
+extracted parasitics; run 005's are the flow's at global route after
+repair, on estimated wires. A dash marks a figure that the stage does not give. Each
 run has a record of the same number in this folder.
 
 Table 1 gives the runs.
@@ -21,4 +23,6 @@ Run  Level      Commit      Stage reached  WNS (ns)   TNS (ns)  Hold (ns)  Overf
 001  fdmt_tile  e0d0da6     4_place        +0.219     0.000     -0.715     -         -     332,188         58.3% of 1215.84 x 480.06 um, scan stitched
 002  fdmt_top   9aafa91     4_place        -1.650     -114.031  -0.144     -         -     683,532         estimate on placed tile views, 5060 x 2854 um
 003  both       bf1e2d8     1_synth        -          -         -          -         -     407,583         top; tile 247,410 um2, cells 12,563 and 18,849
+004  fdmt_tile  76e45de     8_final, GDS   -0.246     -5.303    +0.050     0         0     377,455         sign-off, func slow; shift -1.004 at lockups
+005  fdmt_top   76e45de     6_route (GR)   -0.467     -1.8      -0.168     256       -     805,554         estimate on tile clock-tree views, not routed
 ===  =========  ==========  =============  =========  ========  =========  ========  ====  ==============  ===============================================

@@ -44,9 +44,15 @@ if {$route_congestion_rounds > 0} {
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns
+# A block that allows congestion lets the incremental route keep it too,
+# or the dirty nets are rerouted for an hour against the same overflow.
+set incremental_congestion {}
+if {$route_congestion_rounds > 0} {
+    set incremental_congestion -allow_congestion
+}
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental {*}$incremental_congestion
 
 # Antenna diodes come last, since every repair above reroutes nets.
 repair_antennas -iterations 5

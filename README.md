@@ -7,46 +7,62 @@ built as two hardened levels: the tile `fdmt_tile` (two streams) is placed
 four times, abutted, under the top `fdmt_top`, which holds 36 SRAMs, the
 input and output ports, the register port and the block control.
 
-![Placed tile, flops coloured by unit](runs/001_tile_place.png)
+![Routed tile, cells coloured by unit](runs/004_tile_final.png)
 
-The placed tile (run 001, 1215.84 x 480.06 um): ratio table orange,
+The routed tile (run 004, 1215.84 x 480.06 um): ratio table orange,
 sequencer red, corner-turn reader blue, chain and configuration stages
-green at the west and east edges, aligner purple and merge datapath brown
-along the south edge, other cells grey.
+green, aligner purple and merge datapath brown along the south edge, other
+cells grey.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size, the
-bench passes on the RTL, the tile is placed with timing met at the slow
-corner before its clock tree, and the top is floorplanned with its logic
-placed on views of the placed tile. The clock trees, routing, GDS, hand-off views
-and a whole `signoff run` of either level are still to come, and every
-check that they feed stands in `signoff/pending`.
+The design is not signed off. The RTL is frozen (commit 76e45de) with the
+tile outline of 1215.84 x 480.06 um. The tile is routed with 0 detailed
+routing violations, streamed to GDS, and its LEF, Liberty at slow, typical
+and fast, SPEF, SDC and pin order are written; its whole `signoff run`
+passes DRC, LVS, static IR drop, equivalence, gate simulation, crossings
+and coverage, and misses setup on the bank read path, shift-mode output
+setup at the lockup latches, 29 antenna nets and two slew limits (run 004).
+The top is placed with its clock tree on views of the tile's clock-tree
+database, but its routing has not finished, so it has no GDS and no
+sign-off run (run 005). `make signoff` has not been run from a clean
+checkout. Every miss stands in `signoff/pending` with its figure.
 
 Table 1 compares the targets with the measured results.
 
 | Target | Value | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Throughput | at most 1,850 cycles per block | 1,788 (`bench_block_cycles`) | 078b66b, `signoff run --only lock,design,bench` | met |
-| Bench on RTL | every run passes | 12 of 12 | 078b66b, same run | met |
-| Mutants, tile | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control | e290457, `--only mutants` | met |
-| Mutants, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 control | e290457, `--only mutants` | met |
-| Tile placed setup at slow | WNS at least -0.43 ns (5%) | +0.219 ns, ideal clocks | e0d0da6, run 001 | met |
-| Tile outline | about 2.5:1, 58% utilization | 2.53:1, 58.3% at placement | e0d0da6, run 001 | met at placement |
+| Throughput | at most 1,850 cycles per block | 1,788 (`bench_block_cycles`) | 76e45de, run 004 (`signoff run`) | met |
+| Bench on RTL and tile gate netlists | every run passes | 12 of 12 on RTL, synthesized and final tile netlists | 76e45de, run 004 | met |
+| Coverage, lines and branches | 90% | tile 100%, 100%; top 99.8%, 99.4% | 76e45de, run 004 and `--only coverage` | met |
+| Mutants, tile | 26 of 30, 14 of 20 control | 90%, 80% | 76e45de, run 004 | met |
+| Tile setup, func, slow | no negative slack | -0.246 ns, 54 endpoints (bank read path) | 76e45de, run 004 | open |
+| Tile setup, shift | no negative slack | -1.004 ns, 4 endpoints (lockup latch to scan_out) | 76e45de, run 004 | open |
+| Tile hold, every mode and corner | no negative slack | +0.050 ns at fast | 76e45de, run 004 | met |
+| Tile DRC, LVS | clean | 0 violations, LVS match | 76e45de, run 004 | met |
+| Tile antenna | no violation | 29 nets (worst ratio 312.8 of 200) | 76e45de, run 004 | open |
+| Tile static IR drop | 1.0% per rail | 0.067% | 76e45de, run 004 | met |
+| Tile clock insertion at slow | 1.8 to 2.4 ns, 0.5 ns skew | 1.931 to 2.236 ns, skew 0.305 ns (`make own-clock-fdmt_tile`) | 76e45de, run 004 | met |
+| Tile hold buffers | under 8% of cell area | 2.54% (`make own-hold-fdmt_tile`) | 76e45de, run 004 | met |
+| Tile outline | about 2.5:1, 58% utilization | 2.533:1, 58.22% at placement (`make own-outline`) | 76e45de, run 004 | met |
+| Scan shift, tile | every chain delivers the pattern | 4 chains of 826, pass (`make own-scan-fdmt_tile`) | 76e45de, run 004 | met |
+| Four-state reset check | no unknown control output | 3 of 3 runs pass (`make own-four-state`) | 76e45de, run 004 | met |
 | Tile cells | about 14,000 | 12,563 | bf1e2d8, run 003 | plan kept |
 | Top cells | 13,000, corrected to 19,000 | 18,849 | c5a2937, run 003 | plan corrected |
-| Top floorplan and placement | logic placed, every supply pin on the grid | 40 macros legal, grid connected; setup -1.650 ns, hold -0.144 ns (estimate on placed tile views) | 9aafa91, run 002 | placed, timing open |
-| Setup and hold, every mode and corner | no negative slack | not run (tile hold -0.715 ns before the tree) | | open |
-| Tile clock insertion at slow | 1.8 to 2.4 ns, 0.5 ns skew | not measured | | open |
-| Insertion through the hierarchy | at most 5.1 ns, 0.8 ns skew | not measured | | open |
-| Hold buffers | under 8% (tile), 10% (top) | not measured | | open |
-| Static IR drop | tile 1.0%, top 2.0% per rail | not measured | | open |
-| Top against flat timing | within 3% of the period | not run | | open |
+| Top setup and hold | no negative slack | -0.467 ns, hold -0.168 ns at global route (estimate) | 76e45de, run 005 | open |
+| Top routing | no overflow, 0 DRC | 256 global-route overflows, not detail-routed | 76e45de, run 005 | open |
+| Insertion through the hierarchy | at most 5.1 ns, 0.8 ns skew | about 3.97 to 4.82 ns, 0.85 ns spread (estimate) | 76e45de, run 005 | open |
+| Top hold buffers | under 10% | 6.86% after the tree (estimate) | run 005 | open |
+| Top static IR drop | 2.0% per rail | not measured | | open |
+| Top against flat timing | within 3% of the period | up to 0.743 ns at tile inputs on clock-tree databases (estimate) | run 005 | open |
 
 The locked limits give planned sizes of 28,000 cells for the tile and
 26,000 for the top, twice the statement of work's 14,000 and 13,000. The
 size check is judged against the locked figures, and run 003 holds the
-counts against the specification's.
+counts against the specification's. The locked shift-mode port budget of
+half the period also applies to the tile's scan outputs, which leave
+through a lockup latch that opens at half the period, so that budget
+cannot be met with the latch at the east end of the chains.
 
 ## Documents
 
@@ -69,15 +85,21 @@ Icarus Verilog, KLayout, Python 3, GNU make, the IHP SG13G2 kit in
 
     make -j 4 ci
 
-`.ci/run` checks the tools and runs it. It runs the sign-off groups lock,
-design and bench on both levels, the tile flow through global placement,
-`signoff run --early` on the placed tile and the top's netlist, and the
-floorplan check.
+`.ci/run` checks the tools and runs it. It runs the models, the sign-off
+groups lock, design, bench, mutants and coverage on both levels, the tile
+flow through global placement with the floorplan check, and
+`signoff run --early` on the placed tile and the top's netlist.
 
 ## Build
 
-    make BLOCK=fdmt_tile place      # tile to global placement
-    make bench                      # all bench runs
-    make model                      # transform and schedule models
+    make BLOCK=fdmt_tile final gds views   # tile to GDS and hand-off views
+    make BLOCK=fdmt_top final gds          # top on the tile's final views
+    make own-checks                        # the project's own checks
+    make signoff                           # both levels, sign-off and own checks
+    make bench                             # all bench runs
+    make model                             # transform and schedule models
 
-Build output goes to `build/`, which is not part of the repository.
+Build output goes to `build/`, which is not part of the repository. The
+hand-off views of the tile are `build/fdmt_tile/fdmt_tile.lef`,
+`fdmt_tile_{slow,typical,fast}.lib`, `fdmt_tile_{slow,typical,fast}.spef`,
+`fdmt_tile.sdc`, `fdmt_tile_pins.txt`, `8_final.gds` and `8_final.v`.
