@@ -104,8 +104,11 @@ The sign-off lines of the misses::
     antenna nets: 29 nets break an antenna rule: _00655_ on Metal3 at cfg_data_o[6]$_DFF_P_/D (ratio 246.56, at most 200.00), ...
 
 Every other check passed, and the pending rows of the checks that passed
-were stale. The verdict was SIGNOFF FAIL on those stale rows and on the
-missing record row.
+were stale. That run ended in SIGNOFF FAIL on those stale rows and on the
+missing record row. With the rows brought up to date, the run was repeated
+on the same database with ``--record``, which wrote ``runs/signoff.csv``::
+
+    SIGNOFF OPEN fdmt_tile (not signed off): 24 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, macros, rebuilt, levels, faults, record
 
 5 Second ECO, reverted
 ======================
