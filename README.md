@@ -20,9 +20,10 @@ The design is not signed off. The RTL is frozen (commit 76e45de) with the
 tile outline of 1215.84 x 480.06 um. The tile is routed with 0 detailed
 routing violations, streamed to GDS, and its LEF, Liberty at slow, typical
 and fast, SPEF, SDC and pin order are written; its whole `signoff run`
-passes DRC, LVS, static IR drop, equivalence, gate simulation, crossings
-and coverage, and misses setup on the bank read path, shift-mode output
-setup at the lockup latches, 29 antenna nets and two slew limits (run 004).
+ends in SIGNOFF OPEN: 24 checks pass, DRC, LVS, static IR drop,
+equivalence, gate simulation, crossings and coverage among them, and it
+misses setup on the bank read path, shift-mode output setup at the lockup
+latches, 29 antenna nets and two slew limits (run 004).
 The top is placed with its clock tree on views of the tile's clock-tree
 database, but its routing has not finished, so it has no GDS and no
 sign-off run (run 005). `make signoff` has not been run from a clean
