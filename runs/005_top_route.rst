@@ -87,6 +87,15 @@ hour on one thread against the remaining overflow::
 and was stopped. The incremental route now keeps congestion where the
 block allows it, and the detailed router stops after 20 rounds.
 
+A rerun from the clock-tree database with that change passed the
+incremental route and reached antenna repair, which found 1,012 antenna
+violations, inserted 1,083 diodes and left 485, and was still rerouting
+after its diodes 25 minutes later, when this pass ended::
+
+    [INFO GRT-0012] Found 1012 antenna violations.
+    [INFO GRT-0012] Found 485 antenna violations.
+    [INFO GRT-0015] Inserted 1083 diodes.
+
 4 Timing on the way
 ===================
 
