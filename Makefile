@@ -42,8 +42,9 @@ INPUTS_3_pdn       = $(BUILD_DIR)/2_floorplan.odb flow/lib/pdn.tcl
 INPUTS_4_place     = $(BUILD_DIR)/3_pdn.odb flow/lib/place.tcl flow/lib/scan.tcl
 INPUTS_5_cts       = $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl
 INPUTS_6_route     = $(BUILD_DIR)/5_cts.odb flow/lib/route.tcl
-INPUTS_7_eco       = $(BUILD_DIR)/6_route.odb flow/lib/eco.tcl flow/lib/extract.tcl $(BLOCK_DIR)/eco.tcl
-INPUTS_8_final     = $(BUILD_DIR)/7_eco.odb flow/lib/final.tcl
+INPUTS_7_eco       = $(BUILD_DIR)/6_route.odb flow/lib/eco.tcl flow/lib/extract.tcl $(BLOCK_DIR)/eco.tcl \
+                     flow/lib/parasitics.tcl
+INPUTS_8_final     = $(BUILD_DIR)/7_eco.odb flow/lib/final.tcl flow/lib/parasitics.tcl flow/lib/antennas.tcl
 
 STAGES := 1_synth 1_link 2_floorplan 3_pdn 4_place 5_cts 6_route 7_eco 8_final
 
@@ -119,7 +120,7 @@ $(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/8_final.odb
 	mv $(STREAM_DIR)/8_final.gds $@
 
 views: $(BUILD_DIR)/$(BLOCK).lef $(BUILD_DIR)/$(BLOCK)_typical.lib $(BUILD_DIR)/$(BLOCK)_fast.lib
-$(BUILD_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/8_final.odb flow/lib/views.tcl constraints/$(BLOCK)_func.sdc
+$(BUILD_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/8_final.odb flow/lib/views.tcl flow/lib/parasitics.tcl constraints/$(BLOCK)_func.sdc
 	VIEW_CORNER=$* $(TIMED) $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_$*.log
 $(BUILD_DIR)/$(BLOCK).lef: $(BUILD_DIR)/$(BLOCK)_slow.lib
 
@@ -256,7 +257,7 @@ OWN_STA   := sta -no_init -no_splash -exit -threads 3
 OWN_TILE  := build/fdmt_tile
 OWN_TOP   := $(OWN_DIR)/fdmt_top_final
 OWN_FLAT  := TOP_NETLIST=build/fdmt_top/8_final.v TILE_NETLIST=$(OWN_TILE)/8_final.v \
-             TOP_SPEF=$(OWN_TOP).spef \
+             TOP_SPEF_SLOW=$(OWN_TOP)_slow.spef TOP_SPEF_FAST=$(OWN_TOP)_fast.spef \
              TILE_SPEF_SLOW=$(OWN_TILE)/fdmt_tile_slow.spef TILE_SPEF_FAST=$(OWN_TILE)/fdmt_tile_fast.spef
 OWN_CHECKS := own-outline own-hold-fdmt_tile own-hold-fdmt_top own-clock-fdmt_tile own-clock-fdmt_top \
               own-flat own-scan-fdmt_tile own-scan-fdmt_top own-four-state
@@ -275,7 +276,7 @@ own-checks:
 own-top-spef:
 	@mkdir -p $(OWN_DIR)
 	@test -f build/fdmt_top/8_final.odb || { echo "own-top-spef: build/fdmt_top/8_final.odb is missing"; exit 1; }
-	@if [ ! $(OWN_TOP).spef -nt build/fdmt_top/8_final.odb ]; then \
+	@if [ ! $(OWN_TOP)_fast.spef -nt build/fdmt_top/8_final.odb ]; then \
 	    SPEF_DB=build/fdmt_top/8_final.odb OUT_PREFIX=$(OWN_TOP) $(OWN_OR) scripts/netlist_spef.tcl; \
 	fi
 
@@ -289,10 +290,11 @@ own-hold-fdmt_tile own-hold-fdmt_top: own-hold-%:
 
 own-clock-fdmt_tile:
 	@mkdir -p $(OWN_DIR)
-	CLOCK_DB=$(OWN_TILE)/8_final.odb $(OWN_OR) scripts/clock_insertion.tcl 2>&1 | tee $(OWN_DIR)/clock_fdmt_tile.log
+	CLOCK_DB=$(OWN_TILE)/8_final.odb CLOCK_DB_SPEF=$(OWN_TILE)/fdmt_tile_slow.spef \
+	    $(OWN_OR) scripts/clock_insertion.tcl 2>&1 | tee $(OWN_DIR)/clock_fdmt_tile.log
 
 own-clock-fdmt_top: own-top-spef
-	CLOCK_MODE=hier $(OWN_FLAT) TILE_SPEF=$(OWN_TILE)/fdmt_tile_slow.spef \
+	CLOCK_MODE=hier $(OWN_FLAT) TOP_SPEF=$(OWN_TOP)_slow.spef TILE_SPEF=$(OWN_TILE)/fdmt_tile_slow.spef \
 	    $(OWN_STA) scripts/clock_insertion.tcl 2>&1 | tee $(OWN_DIR)/clock_fdmt_top.log
 
 own-flat: own-top-spef

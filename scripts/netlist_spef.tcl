@@ -52,12 +52,11 @@ set failed [catch {
     # -----------------------------------------------------------------------
 
     if {$mode eq "extract"} {
-        # The extraction rules hold a single model, used for every corner.
-        define_process_corner -ext_model_index 0 slow
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $prefix.spef.tmp
-        file rename -force $prefix.spef.tmp $prefix.spef
-        check::say "$prefix.spef extracted ($routed of $signal signal nets routed)"
+        # The extraction rules hold a single nominal model; each corner's
+        # SPEF scales its capacitance as the flow does.
+        source flow/lib/parasitics.tcl
+        write_corner_spefs $prefix {slow fast}
+        check::say "${prefix}_slow.spef and ${prefix}_fast.spef extracted ($routed of $signal signal nets routed)"
     } else {
         # Liberty for the estimates
         define_corners slow
@@ -81,8 +80,9 @@ set failed [catch {
         if {![llength $written]} {
             check::fail "estimate_parasitics wrote no SPEF next to $prefix.spef"
         }
-        file rename -force [lindex $written 0] $prefix.spef
-        check::say "$prefix.spef ESTIMATED from the placement ($db_file is not routed)"
+        file copy -force [lindex $written 0] ${prefix}_fast.spef
+        file rename -force [lindex $written 0] ${prefix}_slow.spef
+        check::say "${prefix}_slow.spef and ${prefix}_fast.spef ESTIMATED from the placement at the slow corner ($db_file is not routed)"
     }
     check::say "$prefix.v written from $db_file"
 } message]

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/lib/common.tcl
+source flow/lib/parasitics.tcl
 
 set ::clock_tree_built 1
 open_stage 6_route
@@ -21,7 +22,7 @@ set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_la
 # own.
 exec env EXTRACT_STAGE=6_route openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
     flow/lib/extract.tcl >@ stdout 2>@ stderr
-read_spef $build/objects/6_route.spef
+read_corner_spefs $build/objects/6_route {slow fast}
 report_stage 7_eco_before
 
 # ---------------------------------------------------------------------------
@@ -37,7 +38,7 @@ proc net_pins {} {
         set names {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend names "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
         }
         dict set pins [$net getName] [lsort $names]
     }
@@ -73,19 +74,20 @@ global_route -end_incremental -allow_congestion
 # Routing of the changed nets
 # ---------------------------------------------------------------------------
 
-detailed_route \
-    -output_drc $build/reports/7_eco_drc.rpt \
-    -verbose 1
+set route_args [list -output_drc $build/reports/7_eco_drc.rpt -verbose 1]
+if {[info exists route_detail_rounds]} {
+    lappend route_args -droute_end_iter $route_detail_rounds
+}
+detailed_route {*}$route_args
 
 filler_placement $fill_cells
 global_connect
+
 check_supplies
 check_antennas -report_file $build/reports/7_eco_antenna.rpt
 
 save_stage 7_eco
 
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/objects/7_eco.spef
-read_spef $build/objects/7_eco.spef
+write_corner_spefs $build/objects/7_eco {slow fast}
+read_corner_spefs $build/objects/7_eco {slow fast}
 report_stage 7_eco

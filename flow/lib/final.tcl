@@ -4,9 +4,32 @@
 # ---------------------------------------------------------------------------
 
 source flow/lib/common.tcl
+source flow/lib/parasitics.tcl
+source flow/lib/antennas.tcl
 
 set ::clock_tree_built 1
 open_stage 7_eco
+
+# ---------------------------------------------------------------------------
+# Antennas on the detailed wires
+# ---------------------------------------------------------------------------
+
+# In a session that has routed globally, repair_antennas routes its diodes
+# with the global router, and the detailed router then refuses the
+# congested guides (DRT-0352). This session opens the routed database
+# fresh, so diodes are judged and routed on the detailed wires alone.
+set_dont_use $dont_use_cells
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
+set route_args [list -output_drc $build/reports/8_antenna_drc.rpt -verbose 1]
+if {[info exists route_detail_rounds]} {
+    lappend route_args -droute_end_iter $route_detail_rounds
+}
+repair_routed_antennas 3 $fill_cells $route_args
+check_antennas -report_file $build/reports/8_antenna.rpt
+
+# ---------------------------------------------------------------------------
+# Final database, DEF and netlists
+# ---------------------------------------------------------------------------
 
 check_placement -verbose
 check_supplies
@@ -17,3 +40,7 @@ write_verilog $build/8_final.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $build/8_final_power.v
 
 save_stage 8_final
+
+write_corner_spefs $build/objects/8_final {slow fast}
+read_corner_spefs $build/objects/8_final {slow fast}
+report_stage 8_final

@@ -10,6 +10,12 @@ open_stage 5_cts
 
 set_dont_use $dont_use_cells
 
+# The time of each step goes into the log, since a large block's global
+# routing, repair and antenna steps take from minutes to hours.
+proc log_step {what} {
+    utl::info FLW 76 "[clock format [clock seconds] -format %H:%M:%S] $what"
+}
+
 # ---------------------------------------------------------------------------
 # Global routing
 # ---------------------------------------------------------------------------
@@ -34,6 +40,7 @@ set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_la
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+log_step "global routing"
 if {$route_congestion_rounds > 0} {
     global_route -congestion_report_file $build/reports/6_congestion.rpt -verbose \
         -congestion_iterations $route_congestion_rounds -allow_congestion
@@ -42,7 +49,9 @@ if {$route_congestion_rounds > 0} {
 }
 
 estimate_parasitics -global_routing
+log_step "setup repair"
 repair_timing -setup -setup_margin $setup_margin_ns
+log_step "hold repair"
 repair_timing -hold -hold_margin $hold_margin_ns
 # A block that allows congestion lets the incremental route keep it too,
 # or the dirty nets are rerouted for an hour against the same overflow.
@@ -50,12 +59,17 @@ set incremental_congestion {}
 if {$route_congestion_rounds > 0} {
     set incremental_congestion -allow_congestion
 }
+log_step "incremental global routing"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$incremental_congestion
 
-# Antenna diodes come last, since every repair above reroutes nets.
-repair_antennas -iterations 5
+# Antenna diodes come last, since every repair above reroutes nets. Each
+# iteration routes the changed nets again, and without the congestion
+# allowance each such route ran its full rip-up rounds against the
+# remaining overflow.
+log_step "antenna repair"
+repair_antennas -iterations 5 {*}$incremental_congestion
 check_placement -verbose
 estimate_parasitics -global_routing
 report_stage 6_global_route
@@ -64,6 +78,7 @@ report_stage 6_global_route
 # Fill and detailed routing
 # ---------------------------------------------------------------------------
 
+log_step "fill"
 filler_placement $fill_cells
 global_connect
 
@@ -71,10 +86,12 @@ set detail_rounds {}
 if {[info exists route_detail_rounds]} {
     set detail_rounds [list -droute_end_iter $route_detail_rounds]
 }
+log_step "detailed routing"
 detailed_route \
     -output_drc $build/reports/6_route_drc.rpt \
     -verbose 1 {*}$detail_rounds
 
+log_step "antenna check"
 check_antennas -report_file $build/reports/6_antenna.rpt
 
 # ---------------------------------------------------------------------------

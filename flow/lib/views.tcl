@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/lib/common.tcl
+source flow/lib/parasitics.tcl
 
 # With several corners loaded, every timing model would get the slow
 # corner's clock-to-output and hide hold misses at the top, so each corner
@@ -44,11 +45,9 @@ source $rc_script
 # ---------------------------------------------------------------------------
 
 # Extraction alone leaves the timing without wire loads, so the SPEF is
-# written and read back.
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/${design_name}_$corner.spef
-read_spef $build/${design_name}_$corner.spef
+# written and read back, with the corner's capacitance.
+write_corner_spefs $build/${design_name} [list $corner]
+read_corner_spefs $build/${design_name} [list $corner]
 
 write_timing_model -library_name ${design_name}_$corner $build/${design_name}_$corner.lib.tmp
 file rename -force $build/${design_name}_$corner.lib.tmp $build/${design_name}_$corner.lib

@@ -86,7 +86,7 @@ for check in $CHECKS; do
             TILE_LIB=${TILE_LIB_SLOW:-build/fdmt_tile/fdmt_tile_slow.lib} $OPENROAD scripts/netlist_spef.tcl
         made $? $check &&
         expect_fail clock_hier env CLOCK_MODE=hier TOP_NETLIST=$BAD/top_clock_delay.v \
-            TOP_SPEF=$BAD/top_clock_delay.spef $OPENROAD scripts/clock_insertion.tcl
+            TOP_SPEF=$BAD/top_clock_delay_slow.spef $OPENROAD scripts/clock_insertion.tcl
         ;;
     flat_spef)
         python3 tests/own_checks/bad_spef.py "${TILE_SPEF:?set TILE_SPEF}" $BAD/tile_cap.spef 'bank_addr_o[0]' 300
