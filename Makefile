@@ -328,21 +328,30 @@ own-four-state:
 SIGNOFF_DIR     := build/signoff
 SIGNOFF_THREADS ?= 8
 
-.PHONY: signoff signoff-build signoff-fdmt_tile signoff-fdmt_top signoff-verdicts
+.PHONY: signoff signoff-build signoff-build-fdmt_tile signoff-build-fdmt_top signoff-fdmt_tile \
+        signoff-fdmt_top signoff-verdicts
 
-signoff-build:
+# With make -j2 the tile is judged while the top is built.
+SIGNOFF_RECORD ?=
+signoff-build: signoff-build-fdmt_tile signoff-build-fdmt_top
+signoff-build-fdmt_tile:
 	$(MAKE) BLOCK=fdmt_tile BUILD_DIR=build/fdmt_tile NUM_THREADS=$(SIGNOFF_THREADS) final gds views
+signoff-build-fdmt_top: signoff-build-fdmt_tile
 	$(MAKE) BLOCK=fdmt_top BUILD_DIR=build/fdmt_top NUM_THREADS=$(SIGNOFF_THREADS) TILE_VIEW_STAGE=8_final final gds
 
-signoff-fdmt_tile signoff-fdmt_top: signoff-%: signoff-build
+signoff-fdmt_tile signoff-fdmt_top: signoff-%: signoff-build-%
 	@mkdir -p $(SIGNOFF_DIR)
-	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$* 2>&1 | tee $(SIGNOFF_DIR)/$*.log; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(if $(SIGNOFF_RECORD),--record) \
+	    --out $(SIGNOFF_DIR)/$* 2>&1 | tee $(SIGNOFF_DIR)/$*.log; \
 	    echo $${PIPESTATUS[0]} > $(SIGNOFF_DIR)/$*.status
 
-signoff-verdicts: signoff-fdmt_tile signoff-fdmt_top own-checks
+# The project's own checks run once both levels are built and judged.
+signoff-verdicts: signoff-fdmt_tile signoff-fdmt_top
+	@$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_DIR)/own_checks.status
 	@for level in fdmt_tile fdmt_top; do \
 	    echo "$$level: $$(tail -1 $(SIGNOFF_DIR)/$$level.log)"; \
 	done
-	@! grep -qv '^0$$' $(SIGNOFF_DIR)/fdmt_tile.status $(SIGNOFF_DIR)/fdmt_top.status
+	@echo "own checks: exit $$(cat $(SIGNOFF_DIR)/own_checks.status)"
+	@! grep -qv '^0$$' $(SIGNOFF_DIR)/fdmt_tile.status $(SIGNOFF_DIR)/fdmt_top.status $(SIGNOFF_DIR)/own_checks.status
 
 signoff: signoff-verdicts
