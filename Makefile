@@ -260,7 +260,7 @@ OWN_FLAT  := TOP_NETLIST=build/fdmt_top/8_final.v TILE_NETLIST=$(OWN_TILE)/8_fin
              TOP_SPEF_SLOW=$(OWN_TOP)_slow.spef TOP_SPEF_FAST=$(OWN_TOP)_fast.spef \
              TILE_SPEF_SLOW=$(OWN_TILE)/fdmt_tile_slow.spef TILE_SPEF_FAST=$(OWN_TILE)/fdmt_tile_fast.spef
 OWN_CHECKS := own-outline own-hold-fdmt_tile own-hold-fdmt_top own-clock-fdmt_tile own-clock-fdmt_top \
-              own-flat own-scan-fdmt_tile own-scan-fdmt_top own-four-state
+              own-flat own-scan-fdmt_tile own-scan-fdmt_top own-four-state own-abutment
 
 .PHONY: own-checks own-top-spef $(OWN_CHECKS)
 
@@ -300,6 +300,10 @@ own-clock-fdmt_top: own-top-spef
 own-flat: own-top-spef
 	$(OWN_FLAT) TILE_LIB_SLOW=$(OWN_TILE)/fdmt_tile_slow.lib TILE_LIB_FAST=$(OWN_TILE)/fdmt_tile_fast.lib \
 	    FLAT_WORK=$(OWN_DIR)/flat_timing $(OWN_STA) scripts/flat_timing.tcl 2>&1 | tee $(OWN_DIR)/flat_timing.log
+
+own-abutment:
+	@mkdir -p $(OWN_DIR)
+	ABUTMENT_DB=build/fdmt_top/8_final.odb $(OWN_OR) scripts/abutment.tcl 2>&1 | tee $(OWN_DIR)/abutment.log
 
 own-scan-fdmt_tile:
 	@mkdir -p $(OWN_DIR)

@@ -89,8 +89,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops replace the plain flops at the floorplan and the top's chains 4 to 7 are stitched by location after placement"
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup*"]
-reason = "one lockup latch at the east end of each scan chain in every tile; the top's own chains end on a buffer"

@@ -119,8 +119,12 @@ module fdmt_chain_stage #(
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // A two-state simulator that starts with the reset already low never
+  // clears the queue, so the check waits for the reset release.
   always @(posedge clk) begin : checks
-    assert ((push && (count_q > 3'd2)) !== 1'b1);
+    if (rst_n) begin
+      assert ((push && (count_q > 3'd2)) !== 1'b1);
+    end
   end
 
 endmodule

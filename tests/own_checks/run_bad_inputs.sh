@@ -16,7 +16,7 @@ THREADS=${THREADS:-3}
 
 # clock_tile is left out, because the pin it moves on a routed database
 # has no wire and the check fails on the parasitics instead.
-CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib}
+CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib abutment}
 
 OPENROAD="openroad -no_init -no_splash -exit -threads $THREADS"
 STA="sta -no_init -no_splash -exit -threads $THREADS"
@@ -56,6 +56,11 @@ made() {
 for check in $CHECKS; do
     echo "=== $check"
     case $check in
+    abutment)
+        SRC_DB=$TOP_DB OUT_DB=$BAD/abutment_gap.odb $OPENROAD tests/own_checks/bad_abutment.tcl
+        made $? $check &&
+        expect_fail abutment env ABUTMENT_DB=$BAD/abutment_gap.odb $OPENROAD scripts/abutment.tcl
+        ;;
     outline)
         SRC_DB=$PLACE_DB OUT_DB=$BAD/outline_2p2.odb $OPENROAD tests/own_checks/bad_outline.tcl
         made $? $check &&
