@@ -169,6 +169,12 @@ set route_adjustments {
 }
 set hold_margin_ns  0.05
 
+# Long bank buses and read word selects cross the pin channels, and the
+# placement estimate hid their slew (run 006: 1,206 pins over the slew
+# limit at slow after routing), so slew and capacitance are repaired again
+# on the global routes.
+set route_repair_design 1
+
 # Global routing left local overflow in the pin channels after 50 rounds
 # of rip-up and reroute, at under 40% usage on every layer. It stops after
 # 20 rounds and leaves the rest to the detailed router.

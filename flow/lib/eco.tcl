@@ -52,9 +52,31 @@ remove_fillers
 set pins_before [net_pins]
 global_route -start_incremental
 
+# Each cell's master before the edits
+set masters_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
 source $block_dir/eco.tcl
 
+# Only new and resized cells are legalized. Run 007 let the legalizer move
+# unchanged cells too: 674 nets were routed again, and in the tile's
+# crowded south edge the detailed router took 35 rounds and detoured a
+# bank read input to 0.3 pF (-2.8 ns).
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $masters_before $name]} continue
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 set changed 0
 dict for {name pins} [net_pins] {
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue

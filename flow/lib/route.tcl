@@ -49,6 +49,10 @@ if {$route_congestion_rounds > 0} {
 }
 
 estimate_parasitics -global_routing
+if {[info exists route_repair_design] && $route_repair_design} {
+    log_step "slew and capacitance repair"
+    repair_design
+}
 log_step "setup repair"
 repair_timing -setup -setup_margin $setup_margin_ns
 log_step "hold repair"
