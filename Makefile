@@ -257,10 +257,11 @@ OWN_STA   := sta -no_init -no_splash -exit -threads 3
 OWN_TILE  := build/fdmt_tile
 OWN_TOP   := $(OWN_DIR)/fdmt_top_final
 OWN_FLAT  := TOP_NETLIST=build/fdmt_top/8_final.v TILE_NETLIST=$(OWN_TILE)/8_final.v \
+             ABUTMENT_PINS=$(OWN_DIR)/abutment_pins.txt \
              TOP_SPEF_SLOW=$(OWN_TOP)_slow.spef TOP_SPEF_FAST=$(OWN_TOP)_fast.spef \
              TILE_SPEF_SLOW=$(OWN_TILE)/fdmt_tile_slow.spef TILE_SPEF_FAST=$(OWN_TILE)/fdmt_tile_fast.spef
-OWN_CHECKS := own-outline own-hold-fdmt_tile own-hold-fdmt_top own-clock-fdmt_tile own-clock-fdmt_top \
-              own-flat own-scan-fdmt_tile own-scan-fdmt_top own-four-state own-abutment
+OWN_CHECKS := own-outline own-hold-fdmt_tile own-hold-fdmt_top own-clock-fdmt_tile own-abutment \
+              own-clock-fdmt_top own-flat own-scan-fdmt_tile own-scan-fdmt_top own-four-state
 
 .PHONY: own-checks own-top-spef $(OWN_CHECKS)
 
@@ -293,17 +294,18 @@ own-clock-fdmt_tile:
 	CLOCK_DB=$(OWN_TILE)/8_final.odb CLOCK_DB_SPEF=$(OWN_TILE)/fdmt_tile_slow.spef \
 	    $(OWN_OR) scripts/clock_insertion.tcl 2>&1 | tee $(OWN_DIR)/clock_fdmt_tile.log
 
-own-clock-fdmt_top: own-top-spef
+own-clock-fdmt_top: own-top-spef own-abutment
 	CLOCK_MODE=hier $(OWN_FLAT) TOP_SPEF=$(OWN_TOP)_slow.spef TILE_SPEF=$(OWN_TILE)/fdmt_tile_slow.spef \
 	    $(OWN_STA) scripts/clock_insertion.tcl 2>&1 | tee $(OWN_DIR)/clock_fdmt_top.log
 
-own-flat: own-top-spef
+own-flat: own-top-spef own-abutment
 	$(OWN_FLAT) TILE_LIB_SLOW=$(OWN_TILE)/fdmt_tile_slow.lib TILE_LIB_FAST=$(OWN_TILE)/fdmt_tile_fast.lib \
 	    FLAT_WORK=$(OWN_DIR)/flat_timing $(OWN_STA) scripts/flat_timing.tcl 2>&1 | tee $(OWN_DIR)/flat_timing.log
 
 own-abutment:
 	@mkdir -p $(OWN_DIR)
-	ABUTMENT_DB=build/fdmt_top/8_final.odb $(OWN_OR) scripts/abutment.tcl 2>&1 | tee $(OWN_DIR)/abutment.log
+	ABUTMENT_DB=build/fdmt_top/8_final.odb ABUTMENT_PINS=$(OWN_DIR)/abutment_pins.txt \
+	    $(OWN_OR) scripts/abutment.tcl 2>&1 | tee $(OWN_DIR)/abutment.log
 
 own-scan-fdmt_tile:
 	@mkdir -p $(OWN_DIR)

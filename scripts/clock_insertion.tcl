@@ -105,9 +105,12 @@ set failed [catch {
     }
 
     # Parasitics of every driven net
-    lassign [check::unannotated] missing examples partial
+    lassign [check::unannotated] missing examples partial joined
     if {$missing || $partial} {
         check::fail "parasitics incomplete: $missing driven nets without parasitics (e.g. $examples), $partial partly annotated"
+    }
+    if {$joined} {
+        check::say "$joined drivers reach abutted tile pins, whose top nets have no wire"
     }
 
     # Propagated clock

@@ -95,8 +95,8 @@ proc run_session {part corner out} {
     }
 
     # Parasitics of every driven net
-    lassign [check::unannotated] missing examples partial
-    set annotation "$missing driven nets without parasitics, $partial partly annotated"
+    lassign [check::unannotated] missing examples partial joined
+    set annotation "$missing driven nets without parasitics, $partial partly annotated, $joined on abutted tile pins"
     if {$top_spef ne "none" && ($missing || $partial)} {
         check::fail "$part $corner: parasitics incomplete: $annotation (e.g. $examples)"
     }

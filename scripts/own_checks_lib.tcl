@@ -173,27 +173,84 @@ proc check::read_spef_checked {file {path ""}} {
     }
 }
 
-# Unannotated drivers of loaded nets
+# Tile port pins that abutment joins, as written by abutment.tcl. The top
+# has no wire, and so no parasitics, on such a net.
+proc check::abutment_pins {} {
+    set file [check::env ABUTMENT_PINS]
+    set pins [dict create]
+    if {$file eq ""} {
+        return $pins
+    }
+    check::need_file $file "list of abutted tile pins (ABUTMENT_PINS)"
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {[string match "#*" $line]} continue
+        foreach pin $line {
+            dict set pins $pin 1
+        }
+    }
+    close $handle
+    if {![dict size $pins]} {
+        check::fail "$file lists no abutted tile pin"
+    }
+    return $pins
+}
+
+# A driver whose net reaches an abutted tile pin
+proc check::on_abutment {pin abutted} {
+    if {![dict size $abutted]} {
+        return 0
+    }
+    if {[dict exists $abutted [get_full_name $pin]]} {
+        return 1
+    }
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq ""} {
+        return 0
+    }
+    set found 0
+    set iterator [$net connected_pin_iterator]
+    while {[$iterator has_next]} {
+        if {[dict exists $abutted [get_full_name [$iterator next]]]} {
+            set found 1
+            break
+        }
+    }
+    $iterator finish
+    return $found
+}
+
+# Unannotated drivers of loaded nets, apart from the abutted ones
 proc check::unannotated {} {
+    set abutted  [check::abutment_pins]
     set text     [check::capture {report_parasitic_annotation -report_unannotated}]
     set count    0
     set examples {}
     set partial  0
+    set joined   0
     set section  ""
     foreach line [split $text \n] {
         if {[regexp {Found (\d+) unannotated drivers} $line]} {
             set section full
             continue
         }
-        if {[regexp {Found (\d+) partially unannotated drivers} $line -> partial]} {
+        if {[regexp {Found (\d+) partially unannotated drivers} $line]} {
             set section partial
             continue
         }
         set name [string trim $line]
-        if {$name eq "" || $section ne "full"} continue
+        if {$name eq "" || $section eq ""} continue
 
         set pin [sta::find_pin $name]
         if {$pin ne "NULL" && $pin ne ""} {
+            if {[check::on_abutment $pin $abutted]} {
+                incr joined
+                continue
+            }
+            if {$section eq "partial"} {
+                incr partial
+                continue
+            }
             set net [$pin net]
             if {$net eq "NULL" || $net eq ""} continue
             set loads 0
@@ -206,13 +263,16 @@ proc check::unannotated {} {
             }
             $iterator finish
             if {!$loads} continue
+        } elseif {$section eq "partial"} {
+            incr partial
+            continue
         }
         incr count
         if {[llength $examples] < 5} {
             lappend examples $name
         }
     }
-    return [list $count $examples $partial]
+    return [list $count $examples $partial $joined]
 }
 
 # ---------------------------------------------------------------------------
