@@ -59,8 +59,9 @@ diodes left none. Four shorts of one net to the supply stayed (Section 4).
 4 Sign-off
 ==========
 
-Table 4.1 gives the verdict of each check. The routing, slack and
-electrical misses are the top's own. The run ended SIGNOFF OPEN.
+Table 4.1 gives the verdict of each check that ended. The run was stopped
+in its DRC check after 95 minutes, to give the cores to run 008, so it has
+no final verdict and no DRC result.
 
 ================  ======================================================================
 Check             Result
@@ -75,7 +76,7 @@ grid, placement   pass
 power, ir         pass
 parasitics        360 nets without parasitics: the abutted tile-to-tile nets
 electrical        1,206 slew, 292 capacitance and 68 fanout misses at slow
-slack             setup -1.216 ns, output setup -0.580 ns (tile 3's scan_out)
+slack             setup -1.216 ns, output setup -0.580 ns (tile 3's scan_out), recovery -0.006 ns
 gatesim           final netlist 48 of 48 runs, synthesized netlist 36 of 48
 corners           pass
 constrained, sdc  pass

@@ -70,5 +70,6 @@ minutes.
 5 Sign-off
 ==========
 
-The sign-off figures are in ``runs/signoff.csv`` and Section 5 of the
-README's table; the misses stand in ``signoff/pending``.
+The sign-off run ended SIGNOFF OPEN with 25 checks passed; its figures
+are in ``runs/signoff.csv`` and in the README's table of targets, and its
+misses stand in ``signoff/pending``.

@@ -10,9 +10,9 @@ FDMT Run Table
 Table 1 lists every run that decided something. Setup figures are at the
 slow corner and hold at the fast corner, with the mode ``func`` SDC, 5%
 derates and the clock uncertainty. Placement figures use ideal clocks and
-estimated wires. Run 004's figures are the sign-off command's, on
-extracted parasitics; run 005's are the flow's at global route after
-repair, on estimated wires. A dash marks a figure that the stage does not give. Each
+estimated wires. The figures of runs 004, 006, 007 and 008 are the
+sign-off command's, on extracted parasitics; run 005's are the flow's at
+global route after repair, on estimated wires. A dash marks a figure that the stage does not give. Each
 run has a record of the same number in this folder.
 
 Table 1 gives the runs.
@@ -25,4 +25,7 @@ Run  Level      Commit      Stage reached  WNS (ns)   TNS (ns)  Hold (ns)  Overf
 003  both       bf1e2d8     1_synth        -          -         -          -         -     407,583         top; tile 247,410 um2, cells 12,563 and 18,849
 004  fdmt_tile  76e45de     8_final, GDS   -0.246     -5.303    +0.050     0         0     377,455         sign-off, func slow; shift -1.004 at lockups
 005  fdmt_top   76e45de     6_route (GR)   -0.467     -1.8      -0.168     256       -     805,554         estimate on tile clock-tree views, not routed
+006  fdmt_top   849c9a7     8_final, GDS   -1.216     -5.821    -          236       -     838,267         trial on run 004's tile views; DRC not finished
+007  fdmt_tile  6e1c935     8_final, GDS   -0.058     -0.182    +0.051     0         0     377,598         sign-off OPEN, 25 pass; shift -1.004 at lockups
+008  fdmt_top   6e1c935     8_final, GDS   -1.136     -2.632    -          236       -     857,113         sign-off DRC still running; tile of run 007
 ===  =========  ==========  =============  =========  ========  =========  ========  ====  ==============  ===============================================

@@ -14,48 +14,90 @@ sequencer red, corner-turn reader blue, chain and configuration stages
 green, aligner purple and merge datapath brown along the south edge, other
 cells grey.
 
+![Routed top, cells coloured by unit](runs/008_top_final.png)
+
+The routed top (run 008, 5060.16 x 3167.64 um): the four abutted tiles
+along the north edge and the SRAMs in grey, the collector blue, the bank
+feeders and corner-turn writers of columns 0 to 3 orange, green, red and
+purple, buffers, hold cells and diodes light grey.
+
 ## Status
 
 The design is not signed off. The RTL is frozen (commit 76e45de) with the
-tile outline of 1215.84 x 480.06 um. The tile is routed with 0 detailed
-routing violations, streamed to GDS, and its LEF, Liberty at slow, typical
-and fast, SPEF, SDC and pin order are written; its whole `signoff run`
-ends in SIGNOFF OPEN: 24 checks pass, DRC, LVS, static IR drop,
-equivalence, gate simulation, crossings and coverage among them, and it
-misses setup on the bank read path, shift-mode output setup at the lockup
-latches, 29 antenna nets and two slew limits (run 004).
-The top is placed with its clock tree on views of the tile's clock-tree
-database, but its routing has not finished, so it has no GDS and no
-sign-off run (run 005). `make signoff` has not been run from a clean
-checkout. Every miss stands in `signoff/pending` with its figure.
+tile outline of 1215.84 x 480.06 um; since then one assertion of the chain
+stage waits for the reset release (commit 05b8625), which leaves the
+netlists unchanged.
+
+The tile is routed, streamed to GDS, and its LEF, Liberty at slow,
+typical and fast, SPEF, SDC and pin order are written. Its whole
+`signoff run` ends in SIGNOFF OPEN (run 007, commit 6e1c935): 25 checks
+pass, DRC, LVS, antennas, static IR drop, equivalence, gate simulation,
+crossings, mutants and coverage among them. It misses setup by 0.058 ns
+on 7 bank read endpoints, the shift-mode output budget at the lockup
+latches, one clock pin's slew and 10 slew limits at the corner-turn
+reader's clock gate enables.
+
+The top is routed with its four abutted tiles and streamed to GDS (run
+008, flow of commit 6e1c935). It was placed and routed on run 004's tile
+views, whose LEF and pins are run 007's, and streamed and judged with run
+007's tile, in a scratch copy of the repository where sign-off found no
+locked limits to compare. Its whole `signoff run` had judged every check but DRC and levels when this was
+written, and its DRC was still running: 20 checks pass, among them
+equivalence, gate simulation, crossings, antennas, the power grid and
+static IR drop (0.20% VDD, 0.14% VSS), mutants and coverage. It misses
+setup in func mode on scan paths that the mode still times (-1.136 ns),
+output setup at tile 3's scan outputs (-0.608 ns, from the tiles' east
+lockup latches), 233 slew, 211
+capacitance and 68 fanout limits, 7 clock pins' slew, and two nets
+shorted to VSS on Metal4 beside column 0's bank SRAMs, which is also
+LVS's one miss. The run has no verdict or recorded figures yet. The
+360 nets between abutted tiles have no wire, which sign-off counts as
+missing parasitics; the project's abutment check stands in for that item.
+The hierarchy's clock insertion reads 4.124 to 5.128 ns with 1.003 ns of
+skew, and the tile models disagree with flat timing by up to 0.724 ns.
+
+`make signoff` has not been run from a clean checkout of a commit that
+holds both levels' final flow. One such run takes about four and a half
+hours at 8 threads; a first attempt was stopped when the tile's ECO
+changed, and a run of `make signoff-fdmt_tile` from a clean clone of
+commit 2b8b0b6 was still routing when this was written. Every miss
+stands in `signoff/pending` with its figure.
 
 Table 1 compares the targets with the measured results.
 
 | Target | Value | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Throughput | at most 1,850 cycles per block | 1,788 (`bench_block_cycles`) | 76e45de, run 004 (`signoff run`) | met |
-| Bench on RTL and tile gate netlists | every run passes | 12 of 12 on RTL, synthesized and final tile netlists | 76e45de, run 004 | met |
-| Coverage, lines and branches | 90% | tile 100%, 100%; top 99.8%, 99.4% | 76e45de, run 004 and `--only coverage` | met |
-| Mutants, tile | 26 of 30, 14 of 20 control | 90%, 80% | 76e45de, run 004 | met |
-| Tile setup, func, slow | no negative slack | -0.246 ns, 54 endpoints (bank read path) | 76e45de, run 004 | open |
-| Tile setup, shift | no negative slack | -1.004 ns, 4 endpoints (lockup latch to scan_out) | 76e45de, run 004 | open |
-| Tile hold, every mode and corner | no negative slack | +0.050 ns at fast | 76e45de, run 004 | met |
-| Tile DRC, LVS | clean | 0 violations, LVS match | 76e45de, run 004 | met |
-| Tile antenna | no violation | 29 nets (worst ratio 312.8 of 200) | 76e45de, run 004 | open |
-| Tile static IR drop | 1.0% per rail | 0.067% | 76e45de, run 004 | met |
-| Tile clock insertion at slow | 1.8 to 2.4 ns, 0.5 ns skew | 1.931 to 2.236 ns, skew 0.305 ns (`make own-clock-fdmt_tile`) | 76e45de, run 004 | met |
-| Tile hold buffers | under 8% of cell area | 2.54% (`make own-hold-fdmt_tile`) | 76e45de, run 004 | met |
-| Tile outline | about 2.5:1, 58% utilization | 2.533:1, 58.22% at placement (`make own-outline`) | 76e45de, run 004 | met |
-| Scan shift, tile | every chain delivers the pattern | 4 chains of 826, pass (`make own-scan-fdmt_tile`) | 76e45de, run 004 | met |
-| Four-state reset check | no unknown control output | 3 of 3 runs pass (`make own-four-state`) | 76e45de, run 004 | met |
+| Throughput | at most 1,850 cycles per block | 1,788 (`bench_block_cycles`) | 6e1c935, run 007 (`signoff run`) | met |
+| Bench on RTL and tile gate netlists | every run passes | 12 of 12 on RTL, synthesized and final tile netlists | 6e1c935, run 007 | met |
+| Coverage, lines and branches | 90% | tile 100%, 100%; top pass | 6e1c935, runs 007 and 008 | met |
+| Mutants, tile | 85% of all, 70% of control | 90% (27 of 30), 80% (16 of 20) | 6e1c935, run 007 | met |
+| Tile setup, func, slow | no negative slack | -0.058 ns, 7 endpoints (bank read path) | 6e1c935, run 007 | open |
+| Tile setup, shift | no negative slack | -1.004 ns, 4 endpoints (lockup latch to scan_out) | 6e1c935, run 007 | open |
+| Tile hold, every mode and corner | no negative slack | +0.051 ns at fast | 6e1c935, run 007 | met |
+| Tile DRC, LVS | clean | 0 violations, LVS match | 6e1c935, run 007 | met |
+| Tile antenna | no violation | 0 nets | 6e1c935, run 007 | met |
+| Tile electrical | Liberty's limits | 10 slew pins at slow, worst 3.598 ns against 2.507 ns | 6e1c935, run 007 | open |
+| Tile clock-pin slew at typical | at most 150 ps | 157.8 ps on 1 of 3,308 pins | 6e1c935, run 007 | open |
+| Tile static IR drop | 1.0% per rail | 0.066% VDD, 0.067% VSS | 6e1c935, run 007 | met |
+| Tile clock insertion at slow | 1.8 to 2.4 ns, 0.5 ns skew | 1.954 to 2.274 ns, skew 0.319 ns (`make own-clock-fdmt_tile`) | 6e1c935, run 007 | met |
+| Tile hold buffers | under 8% of cell area | 2.51% (`make own-hold-fdmt_tile`) | 6e1c935, run 007 | met |
+| Tile outline | about 2.5:1, 58% utilization | 2.533:1, 58.22% at placement (`make own-outline`) | 6e1c935, run 007 | met |
+| Scan shift, tile | every chain delivers the pattern | 4 chains of 826, pass (`make own-scan-fdmt_tile`) | 6e1c935, run 007 | met |
+| Four-state reset check | no unknown control output | 3 of 3 runs pass (`make own-four-state`) | 6e1c935, run 007 | met |
 | Tile cells | about 14,000 | 12,563 | bf1e2d8, run 003 | plan kept |
 | Top cells | 13,000, corrected to 19,000 | 18,849 | c5a2937, run 003 | plan corrected |
-| Top setup and hold | no negative slack | -0.467 ns, hold -0.168 ns at global route (estimate) | 76e45de, run 005 | open |
-| Top routing | no overflow, 0 DRC | 256 global-route overflows, not detail-routed | 76e45de, run 005 | open |
-| Insertion through the hierarchy | at most 5.1 ns, 0.8 ns skew | about 3.97 to 4.82 ns, 0.85 ns spread (estimate) | 76e45de, run 005 | open |
-| Top hold buffers | under 10% | 6.86% after the tree (estimate) | run 005 | open |
-| Top static IR drop | 2.0% per rail | not measured | | open |
-| Top against flat timing | within 3% of the period | up to 0.743 ns at tile inputs on clock-tree databases (estimate) | run 005 | open |
+| Top setup, func, slow | no negative slack | -1.136 ns, 15 endpoints (scan paths timed in func) | 6e1c935, run 008 | open |
+| Top output setup at scan_out | no negative slack | -0.608 ns at slow (tile 3's lockup latches) | 6e1c935, run 008 | open |
+| Top electrical | Liberty's limits | 233 slew, 211 capacitance, 68 fanout pins at slow | 6e1c935, run 008 | open |
+| Top routing | 0 violations | 28 short markers, two nets to VSS on Metal4 | 6e1c935, run 008 | open |
+| Top DRC, LVS | clean | LVS: one short (the routing shorts); DRC still running | 6e1c935, run 008 | open |
+| Top static IR drop | 2.0% per rail | 0.20% VDD, 0.14% VSS | 6e1c935, run 008 | met |
+| Top clock-pin slew at typical | at most 150 ps | 575.1 ps, 7 of 6,242 pins | 6e1c935, run 008 | open |
+| Insertion through the hierarchy | at most 5.1 ns, 0.8 ns skew | 4.124 to 5.128 ns, skew 1.003 ns (`make own-clock-fdmt_top`) | 6e1c935, run 008 | open |
+| Top hold buffers | under 10% | 4.48% (`make own-hold-fdmt_top`) | 6e1c935, run 008 | met |
+| Top against flat timing | within 3% of the period | up to 0.724 ns, 1,092 tile pins over 0.255 ns (`make own-flat`) | 6e1c935, run 008 | open |
+| Scan shift, top | every chain delivers the pattern | chains 0 to 3 of 3,304 through the tiles, 4 to 7 of 1,560 and 1,561, pass (`make own-scan-fdmt_top`) | 6e1c935, run 008 | met |
+| Tile nets joined by abutment | every net without a wire is two touching tile pins | 360 nets (`make own-abutment`) | 6e1c935, run 008 | met |
 
 The locked limits give planned sizes of 28,000 cells for the tile and
 26,000 for the top, twice the statement of work's 14,000 and 13,000. The
