@@ -44,8 +44,9 @@ Antenna repair at global route     1         1,059 violations, 570 jumpers, 1,33
 Detailed routing, 20 rounds        22        22,560 violations to 16
 =================================  ========  ==============================================
 
-The slew repair on the global routes removed the bank read select miss of
-run 006 (-1.216 ns there). The routing stage took 62 minutes.
+After the slew repair on the global routes, the bank read select of run
+006 (-1.216 ns there) no longer led the flow's setup report. The routing
+stage took 62 minutes.
 
 3 ECO
 =====
@@ -63,7 +64,8 @@ rounds. The ECO took 16 minutes.
 The final stage found 102 antenna nets on the detailed wires; two rounds
 of diodes left none. Its detailed routing ended at the block's limit of
 20 rounds with 40 short markers, on a bank read word of column 0 and on
-the net of a buffer beside it, which cross the SRAMs' Metal4 supply pins.
+the net of a buffer, where both run on Metal4 along the pin edge of the
+bank SRAM of column 0, stream 0, pair 0, word 0, over its supply pins.
 The stage took 27 minutes. The GDS was streamed with run 007's tile.
 
 Figure 4.1 shows the routed top (``scripts/layout_boxes.tcl`` and
