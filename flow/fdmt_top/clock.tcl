@@ -15,3 +15,50 @@ clock_tree_synthesis \
     -distance_between_buffers $cts_buffer_distance \
     -balance_levels \
     -repair_clock_nets
+
+# The builder wires a sink that forms a cluster of its own straight to its
+# branch buffer (run 008: 1,012 um to a block control flop, 575 ps of slew
+# at typical), so long clock wires are buffered again.
+repair_clock_nets -max_wire_length $cts_max_wire_um
+
+# Clock buffers over the fanout limit
+#
+# The builder does not cluster a net of 200 sinks or fewer, so the root of
+# each gated bank read clock and collector entry clock drove 16 leaf
+# buffers (run 008: 68 roots over the kit's limit of 8). A buffer every
+# 300 um of branch fixed that but clocked the tiles 0.6 ns later. Each
+# such root instead drives its loads through buffers of 8 or fewer,
+# grouped from west to east.
+set split 0
+foreach net [get_nets -hierarchical clknet_*] {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set count [llength $loads]
+    if {$count <= $cts_fanout_limit} continue
+
+    set placed {}
+    foreach pin $loads {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        lappend placed [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set placed [lsort -integer -index 1 $placed]
+
+    set groups [expr {($count + $cts_fanout_limit - 1) / $cts_fanout_limit}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $placed [expr {$group * $count / $groups}] \
+            [expr {($group + 1) * $count / $groups - 1}]]
+        set x 0
+        set y 0
+        foreach member $members {
+            incr x [lindex $member 1]
+            incr y [lindex $member 2]
+        }
+        set x [ord::dbu_to_microns [expr {$x / [llength $members]}]]
+        set y [ord::dbu_to_microns [expr {$y / [llength $members]}]]
+        insert_buffer -buffer_cell [lindex $cts_buffers end] -net [get_full_name $net] \
+            -load_pins [lmap member $members {lindex $member 0}] -location [list $x $y] \
+            -buffer_name clksplit_$split -net_name clksplit_net_$split
+        incr split
+    }
+}
+utl::info FLW 63 "$split clock buffers split roots over a fanout of $cts_fanout_limit"

@@ -95,6 +95,7 @@ set scan_column_um   100.0
 # The top's chains end at its own ports, so they need no lockup latch.
 set scan_lockup_cell ""
 set scan_not_last    *stage1*
+set scan_not_first   {^(hold_|reg_rdata|reg_ack|request|u_reg_port\.|u_cfg_reset\.)}
 
 # ---------------------------------------------------------------------------
 # Power grid
@@ -142,6 +143,9 @@ set cts_cluster_size     8
 set cts_cluster_diameter 80
 set cts_buffer_distance  600
 
+set cts_max_wire_um     600
+set cts_fanout_limit    8
+
 # With the platform's average clock wire of 2.5 ohm/um, the trunk reached
 # the tiles 3.0 ns after the port, and the top's flops were delayed to meet
 # the tiles' own insertion on top of that. The clocks therefore keep to
@@ -160,10 +164,13 @@ set route_bottom_layer Metal2
 set route_top_layer    Metal5
 # Usage stays under 40% on every layer, but the first pin channel of each
 # column and the logic channel's west end overflowed on Metal2 and Metal3
-# at 0.65 and 0.5, so both keep more of their tracks.
+# at 0.65 and 0.5, so both keep more of their tracks. At 0.3 on Metal3,
+# 10 rounds left 236 overflows, 49 of them in global cells over SRAMs with
+# no capacity, where the detailed router then shorted two nets to the
+# SRAMs' supply pins (run 008). At 0.15 with 30 rounds none is left.
 set route_adjustments {
     Metal2 0.5
-    Metal3 0.3
+    Metal3 0.15
     Metal4 0.15
     Metal5 0.15
 }
@@ -175,10 +182,9 @@ set hold_margin_ns  0.05
 # on the global routes.
 set route_repair_design 1
 
-# Global routing left local overflow in the pin channels after 50 rounds
-# of rip-up and reroute, at under 40% usage on every layer. It stops after
-# 20 rounds and leaves the rest to the detailed router.
-set route_congestion_rounds 10
+# Global routing keeps the congestion allowance, so that the incremental
+# routes after each repair never run their full rounds.
+set route_congestion_rounds 30
 
 # Global routing restarted its rounds each time it dropped the wide rule of
 # one more clock net, and ran for 40 minutes without ending, so the top's

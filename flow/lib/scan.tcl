@@ -85,7 +85,7 @@ proc pin_centre {bterm} {
 # next, so that every chain enters west and leaves east.
 proc scan_stitch_chains {} {
     global scan_enable_port scan_in_port scan_out_port scan_chains
-    global scan_column_um scan_lockup_cell scan_not_last tie_high_cell
+    global scan_column_um scan_lockup_cell scan_not_last scan_not_first tie_high_cell
     set block [ord::get_db_block]
     set db    [ord::get_db]
 
@@ -125,6 +125,18 @@ proc scan_stitch_chains {} {
         }
         set order [lsort -integer -index 2 $order]
         set order [lmap flop [lsort -integer -index 1 $order] {lindex $flop 0}]
+
+        # A chain starts on a core clock flop. Its scan input has half the
+        # period of the core clock, which a register port flop on cfg_clk
+        # would receive as a crossing, with the clock's latency at the
+        # port's side and none at its own (run 008: -1.136 ns).
+        set head 0
+        if {[info exists scan_not_first]} {
+            set head [lsearch -not -regexp [lmap inst $order {$inst getName}] $scan_not_first]
+        }
+        if {$head > 0} {
+            set order [linsert [lreplace $order $head $head] 0 [lindex $order $head]]
+        }
 
         # A chain must not end on a synchronizer's first stage.
         if {$scan_not_last ne ""} {
