@@ -28,4 +28,8 @@ Run  Level      Commit      Stage reached  WNS (ns)   TNS (ns)  Hold (ns)  Overf
 006  fdmt_top   849c9a7     8_final, GDS   -1.216     -5.821    -          236       -     838,267         trial on run 004's tile views; DRC not finished
 007  fdmt_tile  6e1c935     8_final, GDS   -0.058     -0.182    +0.051     0         0     377,598         sign-off OPEN, 25 pass; shift -1.004 at lockups
 008  fdmt_top   6e1c935     8_final, GDS   -1.136     -2.632    -          236       -     857,113         sign-off DRC still running; tile of run 007
+009  fdmt_tile  5a5e05b     8_final, GDS   -0.058     -0.182    +0.051     0         0     377,598         make signoff, clean checkout; same as run 007
+009  fdmt_top   5a5e05b     8_final, GDS   -0.975     -2.862    -          -         -     -               make signoff; DRC, levels still running
+010  fdmt_tile  17d13eb     8_final, GDS   -0.022     -0.046    +0.047     0         0     377,760         size-only ECO trial; electrical, clocks pass
+011  fdmt_top   17d13eb     6_route        -          -         -          0         0     -               routing trial on run 008's clock tree
 ===  =========  ==========  =============  =========  ========  =========  ========  ====  ==============  ===============================================

@@ -29,55 +29,52 @@ stage waits for the reset release (commit 05b8625), which leaves the
 netlists unchanged.
 
 The tile is routed, streamed to GDS, and its LEF, Liberty at slow,
-typical and fast, SPEF, SDC and pin order are written. Its whole
-`signoff run` ends in SIGNOFF OPEN (run 007, commit 6e1c935): 25 checks
-pass, DRC, LVS, antennas, static IR drop, equivalence, gate simulation,
-crossings, mutants and coverage among them. It misses setup by 0.058 ns
-on 7 bank read endpoints, the shift-mode output budget at the lockup
-latches, one clock pin's slew and 10 slew limits at the corner-turn
-reader's clock gate enables.
+typical and fast, SPEF, SDC and pin order are written. `make -j2 signoff`
+from a clean checkout of commit 5a5e05b (run 009) rebuilt it byte for byte
+as run 007, and its `signoff run` ends in SIGNOFF OPEN with 25 checks
+passing, DRC, LVS, antennas, static IR drop, equivalence, gate
+simulation, crossings, mutants and coverage among them. The tile ECO of
+commit 17d13eb sizes the drivers of slow clock gate enables and a far
+clock leaf and repairs setup by sizing alone. On run 007's routed tile
+(run 010, a trial in a scratch copy) sign-off then passes electrical and
+clocks, and the tile misses only func setup by 0.022 ns on 3 bank read
+endpoints and the shift-mode output budget at the lockup latches.
 
-The top is routed with its four abutted tiles and streamed to GDS (run
-008, flow of commit 6e1c935). It was placed and routed on run 004's tile
-views, whose LEF and pins are run 007's, and streamed and judged with run
-007's tile, in a scratch copy of the repository where sign-off found no
-locked limits to compare. Its whole `signoff run` had judged every check but DRC and levels when this was
-written, and its DRC was still running: 20 checks pass, among them
-equivalence, gate simulation, crossings, antennas, the power grid and
-static IR drop (0.20% VDD, 0.14% VSS), mutants and coverage. It misses
-setup in func mode on scan paths that the mode still times (-1.136 ns),
-output setup at tile 3's scan outputs (-0.608 ns, from the tiles' east
-lockup latches), 233 slew, 211
-capacitance and 68 fanout limits, 7 clock pins' slew, and two nets
-shorted to VSS on Metal4 beside column 0's bank SRAMs, which is also
-LVS's one miss. The run has no verdict or recorded figures yet. The
+The top is routed with its four abutted tiles and streamed to GDS in run
+009 (commit 5a5e05b, on that run's tile). Its `signoff run` had judged 27
+checks when this was written, with DRC and levels still running, so it
+has no verdict. Routing and LVS now pass (run 008 had two nets shorted to
+VSS beside a bank SRAM), and so do equivalence, gate simulation,
+crossings, antennas, the power grid, IR drop, mutants and coverage. It
+misses setup in func mode on scan paths (-0.975 ns at chain 7's head, a
+register port flop), output setup at tile 3's scan outputs (-0.455 ns,
+from the tiles' east lockup latches), 226 slew, 200 capacitance and 74
+fanout limits, and 11 clock pins' slew. Commit 17d13eb changes the top
+flow for these misses: global routing with no overflow, clock roots
+split to a fanout of 8, long clock wires repaired, and no chain head on
+a register port flop. These changes were tried at routing and clock tree
+stages on run 008's databases (run 011), not yet through sign-off. The
 360 nets between abutted tiles have no wire, which sign-off counts as
-missing parasitics; the project's abutment check stands in for that item.
-The hierarchy's clock insertion reads 4.124 to 5.128 ns with 1.003 ns of
-skew, and the tile models disagree with flat timing by up to 0.724 ns.
-
-`make signoff` has not been run from a clean checkout of a commit that
-holds both levels' final flow. One such run takes about four and a half
-hours at 8 threads; a first attempt was stopped when the tile's ECO
-changed, and a run of `make signoff-fdmt_tile` from a clean clone of
-commit 2b8b0b6 was still routing when this was written. Every miss
-stands in `signoff/pending` with its figure.
+missing parasitics; the project's abutment check stands in for that
+item. The hierarchy's clock insertion read 4.124 to 5.128 ns with 1.003
+ns of skew in run 008, and the tile models disagree with flat timing by
+up to 0.724 ns. Every miss stands in `signoff/pending` with its figure.
 
 Table 1 compares the targets with the measured results.
 
 | Target | Value | Measured | Commit, run | Status |
 |---|---|---|---|---|
 | Throughput | at most 1,850 cycles per block | 1,788 (`bench_block_cycles`) | 6e1c935, run 007 (`signoff run`) | met |
-| Bench on RTL and tile gate netlists | every run passes | 12 of 12 on RTL, synthesized and final tile netlists | 6e1c935, run 007 | met |
+| Bench on RTL and tile gate netlists | every run passes | 12 of 12 on RTL, synthesized and final tile netlists | 5a5e05b, run 009 | met |
 | Coverage, lines and branches | 90% | tile 100%, 100%; top pass | 6e1c935, runs 007 and 008 | met |
 | Mutants, tile | 85% of all, 70% of control | 90% (27 of 30), 80% (16 of 20) | 6e1c935, run 007 | met |
-| Tile setup, func, slow | no negative slack | -0.058 ns, 7 endpoints (bank read path) | 6e1c935, run 007 | open |
-| Tile setup, shift | no negative slack | -1.004 ns, 4 endpoints (lockup latch to scan_out) | 6e1c935, run 007 | open |
-| Tile hold, every mode and corner | no negative slack | +0.051 ns at fast | 6e1c935, run 007 | met |
+| Tile setup, func, slow | no negative slack | -0.022 ns, 3 endpoints (bank read path); runs 007 and 009: -0.058 ns, 7 | 17d13eb, run 010 | open |
+| Tile setup, shift | no negative slack | -1.002 ns, 4 endpoints (lockup latch to scan_out) | 17d13eb, run 010 | open |
+| Tile hold, every mode and corner | no negative slack | +0.047 ns at fast | 17d13eb, run 010 | met |
 | Tile DRC, LVS | clean | 0 violations, LVS match | 6e1c935, run 007 | met |
 | Tile antenna | no violation | 0 nets | 6e1c935, run 007 | met |
-| Tile electrical | Liberty's limits | 10 slew pins at slow, worst 3.598 ns against 2.507 ns | 6e1c935, run 007 | open |
-| Tile clock-pin slew at typical | at most 150 ps | 157.8 ps on 1 of 3,308 pins | 6e1c935, run 007 | open |
+| Tile electrical | Liberty's limits | pass; runs 007 and 009: 10 slew pins at slow, worst 3.598 ns against 2.507 ns | 17d13eb, run 010 | met |
+| Tile clock-pin slew at typical | at most 150 ps | pass; runs 007 and 009: 157.8 ps on 1 of 3,308 pins | 17d13eb, run 010 | met |
 | Tile static IR drop | 1.0% per rail | 0.066% VDD, 0.067% VSS | 6e1c935, run 007 | met |
 | Tile clock insertion at slow | 1.8 to 2.4 ns, 0.5 ns skew | 1.954 to 2.274 ns, skew 0.319 ns (`make own-clock-fdmt_tile`) | 6e1c935, run 007 | met |
 | Tile hold buffers | under 8% of cell area | 2.51% (`make own-hold-fdmt_tile`) | 6e1c935, run 007 | met |
@@ -86,13 +83,13 @@ Table 1 compares the targets with the measured results.
 | Four-state reset check | no unknown control output | 3 of 3 runs pass (`make own-four-state`) | 6e1c935, run 007 | met |
 | Tile cells | about 14,000 | 12,563 | bf1e2d8, run 003 | plan kept |
 | Top cells | 13,000, corrected to 19,000 | 18,849 | c5a2937, run 003 | plan corrected |
-| Top setup, func, slow | no negative slack | -1.136 ns, 15 endpoints (scan paths timed in func) | 6e1c935, run 008 | open |
-| Top output setup at scan_out | no negative slack | -0.608 ns at slow (tile 3's lockup latches) | 6e1c935, run 008 | open |
-| Top electrical | Liberty's limits | 233 slew, 211 capacitance, 68 fanout pins at slow | 6e1c935, run 008 | open |
-| Top routing | 0 violations | 28 short markers, two nets to VSS on Metal4 | 6e1c935, run 008 | open |
-| Top DRC, LVS | clean | LVS: one short (the routing shorts); DRC still running | 6e1c935, run 008 | open |
+| Top setup, func, slow | no negative slack | -0.975 ns, 9 endpoints (scan paths timed in func) | 5a5e05b, run 009 | open |
+| Top output setup at scan_out | no negative slack | -0.455 ns at slow in func (tile 3's lockup latches) | 5a5e05b, run 009 | open |
+| Top electrical | Liberty's limits | 226 slew, 200 capacitance, 74 fanout pins at slow | 5a5e05b, run 009 | open |
+| Top routing | 0 violations | pass (run 008: 28 short markers) | 5a5e05b, run 009 | met |
+| Top DRC, LVS | clean | LVS pass; DRC still running | 5a5e05b, run 009 | open |
 | Top static IR drop | 2.0% per rail | 0.20% VDD, 0.14% VSS | 6e1c935, run 008 | met |
-| Top clock-pin slew at typical | at most 150 ps | 575.1 ps, 7 of 6,242 pins | 6e1c935, run 008 | open |
+| Top clock-pin slew at typical | at most 150 ps | 552.7 ps, 11 of 6,242 pins | 5a5e05b, run 009 | open |
 | Insertion through the hierarchy | at most 5.1 ns, 0.8 ns skew | 4.124 to 5.128 ns, skew 1.003 ns (`make own-clock-fdmt_top`) | 6e1c935, run 008 | open |
 | Top hold buffers | under 10% | 4.48% (`make own-hold-fdmt_top`) | 6e1c935, run 008 | met |
 | Top against flat timing | within 3% of the period | up to 0.724 ns, 1,092 tile pins over 0.255 ns (`make own-flat`) | 6e1c935, run 008 | open |
