@@ -40,6 +40,18 @@ gds  = "build/fdmt_tile/8_final.gds"
 lib  = { slow = "build/fdmt_tile/fdmt_tile_slow.lib", typical = "build/fdmt_tile/fdmt_tile_typical.lib", fast = "build/fdmt_tile/fdmt_tile_fast.lib" }
 
 # ---------------------------------------------------------------------------
+# Layout decks
+# ---------------------------------------------------------------------------
+
+# The top holds over 10,000 cells, so its DRC runs the kit's main rules and
+# leaves out the extra rules, as a release run does; sign-off prints this
+# on every run. The extra rules run flat on one core each, and on the top's
+# 14.4 mm2 two of them had not finished after 2 hours 20 minutes (run 009).
+# The tile's DRC runs them.
+[decks]
+extra_rules = false
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 

@@ -62,3 +62,51 @@ foreach net [get_nets -hierarchical clknet_*] {
     }
 }
 utl::info FLW 63 "$split clock buffers split roots over a fanout of $cts_fanout_limit"
+
+# ---------------------------------------------------------------------------
+# Configuration clock delay
+# ---------------------------------------------------------------------------
+
+# In shift mode both clocks run in phase from the tester, so the scan
+# chains and the register port's crossings are timed from cfg_clk to clk
+# and back. The configuration tree alone clocks its 87 flops about 0.9 ns
+# after the port and the top's own flops about 5 ns after it (run 009: 85
+# shift-mode hold misses, worst -3.19 ns at slow from a cfg_clk flop into
+# a clk flop). Delay cells at the cfg_clk root bring its flops to within
+# a quarter of a nanosecond of the median clk flop, so neither direction
+# starts its path much later than it is captured. In func mode the
+# crossings are timed without clock latency, and each port budget counts
+# from the mean arrival at its own registers, so the delay costs nothing
+# there.
+set_propagated_clock [all_clocks]
+proc own_clock_arrivals {clock} {
+    set arrivals {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] \
+                     -filter "direction==input && is_clock"] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival > -1e6} {
+            lappend arrivals $arrival
+        }
+    }
+    return [lsort -real $arrivals]
+}
+proc median {values} {
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+set cfg_port   [[ord::get_db_block] findBTerm $cfg_clock_port]
+set cfg_box    [$cfg_port getBBox]
+set cfg_x      [ord::dbu_to_microns [expr {([$cfg_box xMin] + [$cfg_box xMax]) / 2 + 10000}]]
+set cfg_y      [ord::dbu_to_microns [expr {([$cfg_box yMin] + [$cfg_box yMax]) / 2}]]
+estimate_parasitics -placement
+set cfg_target [median [own_clock_arrivals clk]]
+for {set stage 0} {$stage < $cfg_delay_stages_max} {incr stage} {
+    estimate_parasitics -placement
+    set gap [expr {$cfg_target - [median [own_clock_arrivals cfg_clk]]}]
+    utl::info FLW 64 [format "cfg_clk flops %.3f ns before the median clk flop with %d delay cells" $gap $stage]
+    if {$gap <= $cfg_delay_tolerance_ns} break
+    set cell [expr {$gap > $cfg_delay_coarse_ns ? $cfg_delay_cell : [lindex $cts_buffers 0]}]
+    insert_buffer -buffer_cell $cell -net [get_nets [[$cfg_port getNet] getName]] \
+        -location [list $cfg_x $cfg_y] -buffer_name cfg_clock_delay$stage
+}

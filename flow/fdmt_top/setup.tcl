@@ -146,6 +146,15 @@ set cts_buffer_distance  600
 set cts_max_wire_um     600
 set cts_fanout_limit    8
 
+# The configuration clock is delayed at its root to the median arrival of
+# the core clock at the top's own flops (clock.tcl): a delay cell of about
+# 0.77 ns at slow while more than 0.6 ns is missing, then small buffers.
+set cfg_clock_port          cfg_clk
+set cfg_delay_cell          sg13g2_dlygate4sd3_1
+set cfg_delay_coarse_ns     0.6
+set cfg_delay_tolerance_ns  0.25
+set cfg_delay_stages_max    24
+
 # With the platform's average clock wire of 2.5 ohm/um, the trunk reached
 # the tiles 3.0 ns after the port, and the top's flops were delayed to meet
 # the tiles' own insertion on top of that. The clocks therefore keep to
