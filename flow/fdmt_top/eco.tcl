@@ -29,11 +29,63 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] \
     lappend sized $cell
 }
 
-# Slew and capacitance limits on extracted wires. Run 006 found the read
-# word select of a bank pair driving 0.36 pF to a tile pin from a four-input
-# NAND (6.4 ns of slew at slow, -1.2 ns of setup), which the repair of
-# timing alone did not buffer.
+# Slew and capacitance limits on extracted wires, by sizing first.
+# In run 009, 226 pins were over the slew limit and 200 drivers over the
+# capacitance limit at slow after this stage. The worst were bank SRAM
+# data inputs behind a placement buf_4 or behind a buf_1 that this stage's
+# repair_design had inserted (a buf_1 driving 0.29 pF over 820 um, 2.44 ns
+# against 0.595 ns): the nets that an edit makes have no wire until they
+# are routed, so repair_design took them for light loads. Sizing keeps
+# each wire and its extracted parasitics, so the drivers of every pin over
+# its limit take the next size up, round after round. On run 009's routed
+# top three rounds left 24 of 426 slew and capacitance violations.
+set drive_sizes {1 2 4 8 16}
+proc electrical_violators {report} {
+    report_check_types -max_slew -max_capacitance -violators -corner slow > $report
+    set drivers {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![string match *VIOLATED* $line]} continue
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {[llength $pin] != 1} continue
+        if {[get_property $pin direction] ne "output"} {
+            set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {[llength $pin] != 1} continue
+        }
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[lsearch -exact $drivers $cell] < 0} { lappend drivers $cell }
+    }
+    close $file
+    return $drivers
+}
+for {set round 0} {$round < $electrical_size_rounds} {incr round} {
+    set resized 0
+    foreach cell [electrical_violators $build/reports/7_eco_electrical_$round.rpt] {
+        set master [get_property [get_cells $cell] ref_name]
+        if {![regexp {^(.*_)([0-9]+)$} $master -> family size]} continue
+        set at [lsearch -exact $drive_sizes $size]
+        if {$at < 0} continue
+        foreach bigger [lrange $drive_sizes [expr {$at + 1}] end] {
+            set usable [llength [get_lib_cells -quiet */$family$bigger]]
+            foreach pattern $dont_use_cells {
+                if {[string match $pattern $family$bigger]} { set usable 0 }
+            }
+            if {$usable} {
+                replace_cell $cell $family$bigger
+                incr resized
+                break
+            }
+        }
+    }
+    utl::info FLW 65 "electrical sizing round $round: $resized drivers sized up"
+    if {$resized == 0} break
+}
+
+# What sizing leaves is buffered. The new nets have no wire yet, so the
+# buffers are kept at buf_4 and up, and no delay cell stands in for one.
+set_dont_use $eco_weak_buffers
 repair_design
+unset_dont_use $eco_weak_buffers
 
 # Timing repair on extracted parasitics. Setup repair had left 0.094 ns of
 # hold at the fast corner behind it, so hold is repaired last.

@@ -155,6 +155,14 @@ set cfg_delay_coarse_ns     0.6
 set cfg_delay_tolerance_ns  0.25
 set cfg_delay_stages_max    24
 
+# The top's ECO sizes the drivers of pins over their slew or capacitance
+# limit for up to this many rounds, then buffers the rest with no buffer
+# weaker than buf_4 (eco.tcl). The delay cells are left out too: with only
+# buf_1 and buf_2 left out, repair_design buffered a bank read select with
+# three dlygate4sd3_1 (a trial on run 009's routed top: -1.19 ns).
+set electrical_size_rounds 4
+set eco_weak_buffers       {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
 # With the platform's average clock wire of 2.5 ohm/um, the trunk reached
 # the tiles 3.0 ns after the port, and the top's flops were delayed to meet
 # the tiles' own insertion on top of that. The clocks therefore keep to
