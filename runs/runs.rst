@@ -10,10 +10,12 @@ FDMT Run Table
 Table 1 lists every run that decided something. Setup figures are at the
 slow corner and hold at the fast corner, with the mode ``func`` SDC, 5%
 derates and the clock uncertainty. Placement figures use ideal clocks and
-estimated wires. The figures of runs 004, 006, 007 and 008 are the
+estimated wires. The figures of runs 004, 006 to 010 and 012 are the
 sign-off command's, on extracted parasitics; run 005's are the flow's at
-global route after repair, on estimated wires. A dash marks a figure that the stage does not give. Each
-run has a record of the same number in this folder.
+global route after repair, on estimated wires. A dash marks a figure that the stage does not give. Run 014's
+setup figure is the flow's, on the SPEF that its ECO stage writes. Each
+run has a record in this folder: runs 010 and 011 are in run 009's, and
+runs 013 and 014 in run 012's.
 
 Table 1 gives the runs.
 
@@ -32,4 +34,8 @@ Run  Level      Commit      Stage reached  WNS (ns)   TNS (ns)  Hold (ns)  Overf
 009  fdmt_top   5a5e05b     8_final, GDS   -0.975     -2.862    -          -         -     -               make signoff; DRC, levels still running
 010  fdmt_tile  17d13eb     8_final, GDS   -0.022     -0.046    +0.047     0         0     377,760         size-only ECO trial; electrical, clocks pass
 011  fdmt_top   17d13eb     6_route        -          -         -          0         0     -               routing trial on run 008's clock tree
+012  fdmt_tile  7cd8d82     8_final, GDS   -0.022     -0.046    +0.047     0         0     377,764         make signoff; OPEN, 27 pass; shift -1.002
+012  fdmt_top   7cd8d82     8_final, GDS   -0.528     -1.841    -0.238     0         0     870,772         make signoff; FAIL (clocks); hold is shift's
+013  fdmt_top   17d13eb     5_cts          -          -         -          -         -     -               clock tree probes, no timing repair
+014  fdmt_top   7cd8d82     7_eco          -1.073     -         -          -         -     -               ECO trial on run 009's route; 117 limits
 ===  =========  ==========  =============  =========  ========  =========  ========  ====  ==============  ===============================================
