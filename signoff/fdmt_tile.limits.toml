@@ -37,3 +37,13 @@ uncertainty_ns = [0.05, 0.255]
 [[goal]]
 figure = "bench_block_cycles"
 max    = 1850
+
+# ---------------------------------------------------------------------------
+# Outline at RTL freeze
+# ---------------------------------------------------------------------------
+
+# 1215.84 x 480.06 um: the placed cell area at 58% utilization, 2.5:1
+[[goal]]
+figure = "die_area_um2"
+min    = 577000
+max    = 590000
