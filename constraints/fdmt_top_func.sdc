@@ -61,6 +61,14 @@ set_input_delay  {*}$core_outside -min 0.0  [get_ports scan_in]
 set_output_delay {*}$core_outside -max 3.8  [get_ports scan_out]
 set_output_delay {*}$core_outside -min 0.0  [get_ports scan_out]
 
+# With scan_en at 0 the scan inputs and the tiles' scan pins reach only scan
+# data pins whose mux is not selected, and the tiles' east scan outputs
+# launch at half the period from their lockup latches. These paths keep
+# their hold check here and their setup check in shift mode. The testbench
+# fails any functional run in which scan_en or test_mode leaves 0.
+set_false_path -setup -from [get_ports scan_in]
+set_false_path -setup -through [get_pins {u_tile*/scan_out[*]}]
+
 # ---------------------------------------------------------------------------
 # Register port (cfg_clk)
 # ---------------------------------------------------------------------------

@@ -176,6 +176,13 @@ module fdmt_tb;
     $display("ERROR cycle %0d (%0.1f ns): %s", cycle, $realtime, message);
   endtask
 
+  // Functional mode
+  // The functional constraints drop the setup check of the scan paths,
+  // which holds only while both test inputs stay low.
+  always @(posedge clk)
+    if (dut.scan_en !== 1'b0 || dut.test_mode !== 1'b0)
+      fail("scan_en or test_mode left 0 in a functional run");
+
   task automatic stop_on_errors();
     wait (errors >= MAX_ERRORS);
     $display("ERROR stopping after %0d errors", errors);
