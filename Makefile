@@ -119,7 +119,15 @@ $(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/8_final.odb
 	    | tee $(BUILD_DIR)/logs/8_gds.log
 	mv $(STREAM_DIR)/8_final.gds $@
 
+# Without a BLOCK, views collects the hand-off of both levels in
+# build/views. With one, as the flows call it, it writes that block's LEF
+# and Liberty.
+ifeq ($(origin BLOCK),file)
+views:
+	$(MAKE) -f flow/lib/handoff.mk NUM_THREADS=$(NUM_THREADS)
+else
 views: $(BUILD_DIR)/$(BLOCK).lef $(BUILD_DIR)/$(BLOCK)_typical.lib $(BUILD_DIR)/$(BLOCK)_fast.lib
+endif
 $(BUILD_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/8_final.odb flow/lib/views.tcl flow/lib/parasitics.tcl constraints/$(BLOCK)_func.sdc
 	VIEW_CORNER=$* $(TIMED) $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_$*.log
 $(BUILD_DIR)/$(BLOCK).lef: $(BUILD_DIR)/$(BLOCK)_slow.lib

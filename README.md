@@ -141,6 +141,7 @@ flow through global placement with the floorplan check, and
 
     make BLOCK=fdmt_tile final gds views   # tile to GDS and hand-off views
     make BLOCK=fdmt_top final gds          # top on the tile's final views
+    make views                             # hand-off views of both levels in build/views
     make own-checks                        # the project's own checks
     make -j2 signoff                       # both levels, sign-off and own checks
     make bench                             # all bench runs
