@@ -292,3 +292,55 @@ sets ``cfg_hit_o`` when it or a tile before it served the request and,
 unless the request is a broadcast, passes the tile field on decreased by
 one, modulo 4. A tile therefore addresses itself by the number of tiles a
 request has passed, and the four tiles are identical.
+
+5.6 Pin order file
+------------------
+
+The pin order file ``fdmt_tile_pins.txt`` lists every pin of the routed
+tile. It is plain text. A line that begins with ``#`` is a comment, the
+first other line holds the column names, and each further line describes
+one pin in five columns separated by spaces.
+
+Table 5.2 gives the columns.
+
+======  ========  ============================================================
+Column  Name      Content
+======  ========  ============================================================
+1       edge      ``east``, ``north``, ``south`` or ``west``
+2       pin       Port name, with the bit index of a bus (``chain_data_o[5]``)
+3       layer     Layer of the pin's first shape
+4       x_um      Centre of the pin's first shape, in um from the tile's
+                  south-west corner
+5       y_um      As x_um, in the north direction
+======  ========  ============================================================
+
+Lines are sorted by edge in alphabetical order, and within an edge by the
+offset along it: from west to east (x_um) on the south and north edges,
+and from south to north (y_um) on the west and east edges. The tile has
+no north pins. Signal pins lie on Metal2 along the south edge and on
+Metal3 along the west and east edges. ``VDD`` and ``VSS`` are the
+TopMetal1 straps across the tile, not edge pins, and they are listed
+under ``east`` with the centre of their first strap.
+
+Every east output of the chain, configuration and scan groups has the y_um
+and layer of the west input of the same bit. When tile t + 1 abuts the
+east edge of tile t, each east pin of tile t touches the west pin of
+tile t + 1 given in Table 5.3.
+
+Table 5.3 lists the abutted pin pairs.
+
+======================  ========================  ====
+East pin of tile t      West pin of tile t + 1    Bits
+======================  ========================  ====
+chain_valid_o           chain_valid_i             1
+chain_data_o[k]         chain_data_i[k]           64
+cfg_valid_o             cfg_valid_i               1
+cfg_write_o             cfg_write_i               1
+cfg_addr_o[k]           cfg_addr_i[k]             16
+cfg_data_o[k]           cfg_data_i[k]             32
+cfg_hit_o               cfg_hit_i                 1
+scan_out[k]             scan_in[k]                4
+======================  ========================  ====
+
+The 120 pairs of one boundary make 360 nets between the four tiles, and
+none of them has a wire of its own.
