@@ -1,0 +1,365 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst
+.. Hand-off views and placement rules of the top
+.. ---------------------------------------------------------------------------
+
+==================================
+FDMT Subsystem Integration Notes
+==================================
+
+1 Design
+========
+
+``fdmt_top`` is the FDMT dedispersion subsystem, hardened on IHP SG13G2 at
+117.5 MHz. It contains four abutted ``fdmt_tile`` instances along its north
+edge and 36 SRAMs, and it is placed by the chip as one hard block. Its
+ports, protocols and registers are given in the FDMT interface
+specification, and its function, clocks and resets in the FDMT
+specification.
+
+The design is not signed off. Every figure below comes from run 012
+(``make -j2 signoff SIGNOFF_RECORD=1`` at commit 7cd8d82), in which the
+top's sign-off ended in SIGNOFF FAIL and the tile's in SIGNOFF OPEN.
+Section 11 lists what was run and what is open.
+
+2 Views
+=======
+
+2.1 Files
+---------
+
+``make views`` collects the hand-off in ``build/views``, one folder for
+each level. It runs a level's flow only when one of that level's flow
+outputs is missing, so on a clean checkout it builds both levels, and with
+the final databases in place it reruns no stage. After a change to the
+design the flow must therefore be run first (``make -j2 signoff-build``).
+On run 012's databases it took 132 s with ``NUM_THREADS=2``, of which the
+top's extraction took 32 s.
+
+Table 2.1 lists the views of the top, in ``build/views/fdmt_top``.
+
+========================  ====================================================
+File                      Content
+========================  ====================================================
+fdmt_top.gds              Layout, with the tiles' and SRAMs' layouts merged
+fdmt_top_synth.v          Synthesized netlist, tiles as instances
+fdmt_top.v                Final netlist, tiles as instances
+fdmt_top_<corner>.spef    SPEF of the top's own nets at slow, typical and fast
+fdmt_top_<mode>.sdc       Constraints of func and shift
+========================  ====================================================
+
+Table 2.2 lists the views of the tile, in ``build/views/fdmt_tile``, which
+the top's netlists instantiate.
+
+========================  ====================================================
+File                      Content
+========================  ====================================================
+fdmt_tile.gds             Layout
+fdmt_tile.lef             Abstract
+fdmt_tile_<corner>.lib    Timing models at slow, typical and fast (section 2.3)
+fdmt_tile_pins.txt        Pin order (interface specification, section 5.6)
+fdmt_tile.v               Final netlist
+fdmt_tile_<corner>.spef   SPEF at slow, typical and fast
+fdmt_tile_<mode>.sdc      Constraints of func and shift
+========================  ====================================================
+
+The hand-off holds no abstract and no timing model of the top.
+
+2.2 Corners
+-----------
+
+Every corner uses the kit's libraries at its own operating conditions.
+Wires are extracted once with the kit's rules at nominal, and each
+corner's SPEF scales the capacitance of that extraction. Resistance stays
+nominal in every corner.
+
+Table 2.3 gives the corners.
+
+=======  ======  ===========  ==============================  ===============  ===========
+Corner   Supply  Temperature  Standard cells                  SRAMs            Capacitance
+=======  ======  ===========  ==============================  ===============  ===========
+slow     1.08 V  125 C        sg13g2_stdcell_slow_1p08V_125C  slow_1p08V_125C  x 1.12
+typical  1.20 V  25 C         sg13g2_stdcell_typ_1p20V_25C    typ_1p20V_25C    x 1.00
+fast     1.32 V  -40 C        sg13g2_stdcell_fast_1p32V_m40C  fast_1p32V_m55C  x 0.88
+=======  ======  ===========  ==============================  ===============  ===========
+
+The SRAM libraries are the kit's RM_IHPSG13 files of each corner. The
+fast SRAM library is characterized at -55 C, not -40 C.
+
+2.3 Tile timing models
+----------------------
+
+Each model is written by ``write_timing_model`` from the routed tile with
+its extracted parasitics, one corner in each session, so that the fast
+model keeps the fast clock-to-output times. The model is written from the
+functional constraints without the port environment (driving cell and
+load), because the top drives and loads the tile's ports itself. Shift
+mode is not modelled. In run 012 the models read up to 0.650 ns more
+setup slack than flat extracted timing at the tile's bank read inputs
+(section 11), so top figures timed with them are estimates.
+
+2.4 Constraints
+---------------
+
+Each mode's SDC is written by ``write_sdc`` after that mode's constraints
+are read on the final database with its slow and fast parasitics. The
+input and output delays refer to the clock pin of the register nearest the
+mean clock arrival (``-reference_pin``), because every port budget counts
+from that arrival. The port environment is an sg13g2_buf_4 driving each
+input and 20 fF on each output.
+
+3 Clocks and modes
+==================
+
+Both clocks enter on the west edge. In shift mode both run at the scan
+period from the tester, in phase, and are timed as synchronous.
+
+Table 3.1 gives the clocks.
+
+=========  ===========  ==========================  ===========  ==========================
+Clock      Pin          Period, func                Period,      Relation
+                                                    shift
+=========  ===========  ==========================  ===========  ==========================
+clk        clk (west)   8.51 ns (117.5 MHz)         40 ns        Core, tiles and bank SRAMs
+cfg_clk    cfg_clk      20 ns (50 MHz)              40 ns        Asynchronous to clk in func
+           (west)
+=========  ===========  ==========================  ===========  ==========================
+
+Setup uncertainty is 255 ps and hold uncertainty 50 ps on both clocks, with
+5% on-chip variation. At the slow corner the core clock reaches the
+registers of the top and the tiles from 4.221 to 5.992 ns after the clk
+pin, and the chip's clock tree must balance against that insertion.
+
+Table 3.2 gives the modes.
+
+=====  =========  ==========  ============================================
+Mode   test_mode  scan_en     Use
+=====  =========  ==========  ============================================
+func   0          0           Operation, scan_en held low
+shift  1          timed       Scan shift at 25 MHz, resets from the raw pins
+=====  =========  ==========  ============================================
+
+``test_mode`` is static. It must be set before a scan test and held at 0
+in operation, because it takes both resets past their synchronizers.
+
+4 Resets
+========
+
+Both resets are active low. Each asserts asynchronously and is released
+through a two-stage synchronizer in its own clock domain. In func mode the
+raw pin is timed with a maximum delay of one period of its domain and no
+hold check.
+
+Table 4.1 gives the minimum length of each reset.
+
+=========  ==========  ======================  =========
+Reset      Domain      Minimum low time        At func
+=========  ==========  ======================  =========
+rst_n      clk         4 clk cycles            34.04 ns
+cfg_rst_n  cfg_clk     16 cfg_clk cycles       320 ns
+=========  ==========  ======================  =========
+
+The effect of a reset of one domain alone on a register transfer in flight
+is given in the FDMT specification, section 6.2. The minimum lengths
+count cycles of running clocks.
+
+5 Port timing budgets
+=====================
+
+Each budget is the chip's share of the period, given as an input or
+output delay that counts from the mean clock arrival at the top's
+registers. An input must arrive at most its input delay after that
+arrival, and the chip's path from an output to its capturing register may
+take at most the output delay. Minimum delays are 0 ns on every port.
+
+Table 5.1 gives the budgets of each mode.
+
+=======  =====  =========  ==========  ========================================
+Clock    Mode   Input max  Output max  Ports
+=======  =====  =========  ==========  ========================================
+clk      func   4.25 ns                in_valid, in_data, out_ready, scan_in
+clk      func              3.8 ns      in_ready, out_valid, out_data, scan_out
+cfg_clk  func   10 ns                  reg_req, reg_write, reg_addr, reg_wdata
+cfg_clk  func              10 ns       reg_ack, reg_rdata
+both     shift  20 ns      20 ns       every port except the clocks and resets, scan_en included
+=======  =====  =========  ==========  ========================================
+
+The resets are timed as in section 4, with a maximum delay of 8.51 ns
+from ``rst_n`` and 20 ns from ``cfg_rst_n`` in func, and 40 ns from
+either in shift.
+
+In run 012 two outputs miss their budget at slow: ``scan_out`` of chains
+0 to 3 by 0.408 ns in func and 0.863 ns in shift, from the lockup latches
+at tile 3's east edge.
+
+6 Scan chains
+=============
+
+Every register is a scan flop. Chains 0 to 3 enter on the west edge, run
+through u_tile0 to u_tile3 in that order, and leave on the east edge. Each
+tile ends each of its chains with a lockup latch, so a chain passes from
+tile to tile on the falling edge. Chains 4 to 7 hold the top's own flops,
+stitched by placement in bands from the south, and have no lockup latch.
+No chain ends on a synchronizer's first stage.
+
+Table 6.1 gives the chains of run 012. The pin heights are measured from
+the die's south edge.
+
+=====  =======  ============  ========  ==========  ===========
+Chain  Flops    Path          Pin y     Pin y       Last flop
+                              (west)    (east)
+=====  =======  ============  ========  ==========  ===========
+0      3,304    tiles 0 to 3  2724.96   2724.96     lockup latch of tile 3
+1      3,304    tiles 0 to 3  2805.18   2805.18     lockup latch of tile 3
+2      3,304    tiles 0 to 3  3005.10   3005.10     lockup latch of tile 3
+3      3,304    tiles 0 to 3  3084.90   3084.90     lockup latch of tile 3
+4      1,560    top           820.68    820.68      a bank read register of column 3
+5      1,561    top           2620.38   2584.26     a collector entry
+6      1,560    top           2621.64   2585.52     a collector entry
+7      1,561    top           2622.90   2586.78     a collector entry
+=====  =======  ============  ========  ==========  ===========
+
+Each tile contributes 826 flops to each of chains 0 to 3.
+
+7 Pins and layers
+=================
+
+Every signal pin lies on Metal3 at the die edge, as a 0.8 x 0.2 um shape.
+The pins of the west and east groups are spaced 1.26 um apart in the
+height of the logic channel under the tiles.
+
+Table 7.1 gives the pin groups.
+
+=====  ==========================================================  ==================
+Edge   Pins                                                        y (um)
+=====  ==========================================================  ==================
+west   clk, cfg_clk, rst_n, cfg_rst_n, test_mode, scan_en,         2465.40 to 2619.12
+       in_valid, in_ready, in_data, reg_req, reg_ack, reg_write,
+       reg_addr, reg_wdata, reg_rdata
+west   scan_in[0] to scan_in[7]                                    Table 6.1
+east   out_valid, out_ready, out_data                              2501.10 to 2583.00
+east   scan_out[0] to scan_out[7]                                  Table 6.1
+=====  ==========================================================  ==================
+
+8 Power
+=======
+
+8.1 Pins and grid
+-----------------
+
+``VDD`` and ``VSS`` are the top's TopMetal2 straps, which the chip's grid
+meets from above. The top's grid is built from the rails up.
+
+Table 8.1 gives the grid layers.
+
+==========  ==================  ======  =========  ============================
+Layer       Use                 Width   Pitch      Note
+==========  ==================  ======  =========  ============================
+Metal1      Cell rails          0.44    3.78       Along every row
+Metal5      SRAM stripes        2.0     20.0       Over each SRAM, to its Metal4
+                                                   supply pins
+TopMetal1   Core straps         2.2     75.6       VDD and VSS alternate
+TopMetal2   Core straps, pins   4.0     75.6       VDD and VSS alternate, joins
+                                                   the tiles' TopMetal1 pins
+==========  ==================  ======  =========  ============================
+
+Widths and pitches are in um. The pitch is that of one net.
+
+8.2 IR drop
+-----------
+
+The specification's static IR drop limit is 3% of the supply per rail,
+shared as 1.0% in the tile and 2.0% in the top. These shares use the
+whole 3%, so the allocation leaves the chip's grid above the top's
+TopMetal2 pins no share of it. Any drop in the chip's grid comes on top
+of the drops below, and the chip must agree its own share against the
+measured figures.
+
+Table 8.2 gives the shares and the measured drops.
+
+=======  =====  =====================================
+Level    Share  Measured, worst rail (run 012)
+=======  =====  =====================================
+tile     1.0%   0.0665% (0.798 mV)
+top      2.0%   0.128% (1.533 mV)
+chip     0%     not part of the hand-off
+=======  =====  =====================================
+
+The drops are static, at the workload's power at the typical corner, with
+ideal supplies at each level's own pins. Tile and top together take
+0.194%.
+
+8.3 Workload power
+------------------
+
+On the sustained workload at 8.51 ns and the typical corner the top draws
+234.8 mW (run 012). Of that, 60.1 mW is the four tiles at 15.04 mW each,
+and about 130.1 mW is the 36 SRAMs. The SRAM share rests on the kit's
+typical SRAM library and is an estimate.
+
+9 Blockages
+===========
+
+The top's signals use Metal2 to Metal5, and its clocks Metal4 and Metal5.
+The tiles use Metal1 to Metal4 for signals and Metal5 and TopMetal1 for
+their grid, and the SRAMs block Metal1 to Metal4. TopMetal1 and TopMetal2
+carry the top's power across the whole die. The top was checked with
+nothing routed above it, so the chip must treat its outline as blocked on
+every layer. The chip connects only to the TopMetal2 supply straps and to
+the Metal3 signal pins at the west and east edges.
+
+10 Outline
+==========
+
+Table 10.1 gives the top's outline, read from run 012's final database.
+
+==========================  =======================
+Figure                      Value
+==========================  =======================
+Die                         5060.16 x 3167.64 um
+Die area                    16.03 mm2
+Core                        5019.84 x 3122.28 um
+Macros                      4 tiles, 36 SRAMs
+Standard cells              49,452 (870,772 um2)
+Utilization                 54.9%
+==========================  =======================
+
+Utilization counts standard cells and macros over the core area.
+
+11 Verification status
+======================
+
+Sign-off ran every check on both levels in run 012. The top's DRC ran the
+kit's main rules. Its extra rules and the density check were not run,
+which is sign-off's release setting for a layout of over 10,000 cells.
+The tile's DRC ran the extra rules. The top's LVS treats the tiles and
+SRAMs as black boxes, and the tile's LVS passes in its own run.
+
+Sign-off counts the 360 nets between abutted tiles as nets without
+parasitics, because they have no wire by design. The project's abutment
+check stands in for that item and finds every one of them two touching
+tile pins.
+
+Table 11.1 lists the items still open after run 012.
+
+================================  ==================================================
+Item                              Figure (slow unless named)
+================================  ==================================================
+Tile setup, func                  -0.022 ns on 3 bank read endpoints
+Tile output setup, shift          -1.002 ns at scan_out, lockup latch to port
+Top setup and recovery, func      -0.528 ns on 14 scan paths into tile 0,
+                                  recovery -0.223 ns on 8 reset endpoints
+Top output setup at scan_out      -0.408 ns in func, -0.863 ns in shift
+Top hold, shift                   -0.238 ns at fast on 92 endpoints
+Top slew, capacitance, fanout     14, 28 and 9 pins over the limits
+Top clocks                        20 of 6,242 clock pins over 150 ps at typical,
+                                  port skew 0.520 ns against 0.5 ns
+Insertion through the hierarchy   4.221 to 5.992 ns, skew 1.771 ns, against 5.1 ns
+                                  and 0.8 ns
+Tile models against flat timing   up to 0.650 ns optimistic, flat setup -0.449 ns
+                                  at u_tile0/bank_rdata_a_i[103]
+================================  ==================================================
+
+Figures that rest on the tile's timing models or on the kit's typical SRAM
+library are estimates. These are every top slack figure timed with the
+tile models, the SRAMs' share of the power and the IR drop at that power.
