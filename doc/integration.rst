@@ -255,7 +255,7 @@ Table 8.1 gives the grid layers.
 ==========  ==================  ======  =========  ============================
 Layer       Use                 Width   Pitch      Note
 ==========  ==================  ======  =========  ============================
-Metal1      Cell rails          0.44    3.78       Along every row
+Metal1      Cell rails          0.44    7.56       Along every row boundary
 Metal5      SRAM stripes        2.0     20.0       Over each SRAM, to its Metal4
                                                    supply pins
 TopMetal1   Core straps         2.2     75.6       VDD and VSS alternate

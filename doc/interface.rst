@@ -320,7 +320,7 @@ and from south to north (y_um) on the west and east edges. The tile has
 no north pins. Signal pins lie on Metal2 along the south edge and on
 Metal3 along the west and east edges. ``VDD`` and ``VSS`` are the
 TopMetal1 straps across the tile, not edge pins, and they are listed
-under ``east`` with the centre of their first strap.
+under ``east`` with the centre of their first shape.
 
 Every east output of the chain, configuration and scan groups has the y_um
 and layer of the west input of the same bit. When tile t + 1 abuts the
