@@ -197,9 +197,10 @@ at tile 3's east edge.
 
 Every register is a scan flop. Chains 0 to 3 enter on the west edge, run
 through u_tile0 to u_tile3 in that order, and leave on the east edge. Each
-tile ends each of its chains with a lockup latch, so a chain passes from
-tile to tile on the falling edge. Chains 4 to 7 hold the top's own flops,
-stitched by placement in bands from the south, and have no lockup latch.
+tile ends each of its chains with a lockup latch, so that the next tile's
+first flop takes the bit half a cycle later. Chains 4 to 7 hold the top's
+own flops, stitched by placement in bands from the south, and have no
+lockup latch.
 No chain ends on a synchronizer's first stage.
 
 Table 6.1 gives the chains of run 012. The pin heights are measured from
