@@ -248,8 +248,10 @@ east   scan_out[0] to scan_out[7]                                  Table 6.1
 8.1 Pins and grid
 -----------------
 
-``VDD`` and ``VSS`` are the top's TopMetal2 straps, which the chip's grid
-meets from above. The top's grid is built from the rails up.
+``VDD`` and ``VSS`` are the top's TopMetal2 straps. TopMetal2 is the
+kit's highest routing layer, so the chip's grid must join the straps on
+TopMetal2 itself, at the die edge or where its own straps cross the
+outline.
 
 Table 8.1 gives the grid layers.
 
