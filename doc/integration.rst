@@ -250,8 +250,7 @@ east   scan_out[0] to scan_out[7]                                  Table 6.1
 
 ``VDD`` and ``VSS`` are the top's TopMetal2 straps. TopMetal2 is the
 kit's highest routing layer, so the chip's grid must join the straps on
-TopMetal2 itself, at the die edge or where its own straps cross the
-outline.
+TopMetal2 itself.
 
 Table 8.1 gives the grid layers.
 
