@@ -14,8 +14,8 @@ source constraints/fdmt_top_func.sdc
 # and times it at the shift period, where half of the 40 ns is the port's.
 # The flow therefore gives scan_en no input delay, since it fans out from
 # the west edge to the collector on the east edge, 5 mm away. The chain
-# inputs keep the budget of func mode, whose SCD checks the cells time in
-# either mode.
+# inputs keep the hold check of func mode, whose SCD checks the cells time
+# in either mode.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -max 0.0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0.0  [get_ports scan_en]

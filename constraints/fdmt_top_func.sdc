@@ -36,6 +36,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# The kit's fanout limit, which repair otherwise does not see (run 012:
+# placement buffers driving up to 17 loads after every repair)
+set_max_fanout 8 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_outside   [at_mean_arrival clk]
 set config_outside [at_mean_arrival cfg_clk]

@@ -91,3 +91,12 @@ unset_dont_use $eco_weak_buffers
 # hold at the fast corner behind it, so hold is repaired last.
 repair_timing -setup -setup_margin $setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns
+
+# Hold repair puts one buffer ahead of every load that misses hold, with no
+# regard to the fanout or capacitance limit (run 012: hold buffers driving
+# up to 12 loads and 370 fF). Those are buffered again, which only adds
+# delay on paths that were short, and hold is checked once more.
+set_dont_use $eco_weak_buffers
+repair_design
+unset_dont_use $eco_weak_buffers
+repair_timing -hold -hold_margin $hold_margin_ns
