@@ -260,8 +260,8 @@ OWN_FLAT  := TOP_NETLIST=build/fdmt_top/8_final.v TILE_NETLIST=$(OWN_TILE)/8_fin
              ABUTMENT_PINS=$(OWN_DIR)/abutment_pins.txt \
              TOP_SPEF_SLOW=$(OWN_TOP)_slow.spef TOP_SPEF_FAST=$(OWN_TOP)_fast.spef \
              TILE_SPEF_SLOW=$(OWN_TILE)/fdmt_tile_slow.spef TILE_SPEF_FAST=$(OWN_TILE)/fdmt_tile_fast.spef
-OWN_CHECKS := own-outline own-hold-fdmt_tile own-hold-fdmt_top own-clock-fdmt_tile own-abutment \
-              own-clock-fdmt_top own-flat own-scan-fdmt_tile own-scan-fdmt_top own-four-state
+OWN_CHECKS := own-outline own-floorplan-fdmt_tile own-floorplan-fdmt_top own-hold-fdmt_tile own-hold-fdmt_top \
+              own-clock-fdmt_tile own-abutment own-clock-fdmt_top own-flat own-scan-fdmt_tile own-scan-fdmt_top own-four-state
 
 .PHONY: own-checks own-top-spef $(OWN_CHECKS)
 
@@ -284,6 +284,12 @@ own-top-spef:
 own-outline:
 	@mkdir -p $(OWN_DIR)
 	OUTLINE_DB=$(OWN_TILE)/4_place.odb $(OWN_OR) scripts/outline.tcl 2>&1 | tee $(OWN_DIR)/outline.log
+
+# The placed database of each level against its floorplan and scan settings
+own-floorplan-fdmt_tile own-floorplan-fdmt_top: own-floorplan-%:
+	@mkdir -p $(OWN_DIR)
+	BLOCK=$* BLOCK_DIR=flow/$* BUILD_DIR=build/$* \
+	    $(OWN_OR) scripts/check_floorplan.tcl 2>&1 | tee $(OWN_DIR)/floorplan_$*.log
 
 own-hold-fdmt_tile own-hold-fdmt_top: own-hold-%:
 	@mkdir -p $(OWN_DIR)

@@ -8,7 +8,16 @@ set block_dir $::env(BLOCK_DIR)
 set build     $::env(BUILD_DIR)
 source $block_dir/setup.tcl
 
-read_db $build/4_place.odb
+# The placed database, or another one given in FLOORPLAN_DB
+set db_file $build/4_place.odb
+if {[info exists ::env(FLOORPLAN_DB)] && $::env(FLOORPLAN_DB) ne ""} {
+    set db_file $::env(FLOORPLAN_DB)
+}
+if {![file readable $db_file]} {
+    puts "check_floorplan: FAIL $db_file does not exist or cannot be read"
+    exit 1
+}
+read_db $db_file
 
 set block   [ord::get_db_block]
 set tech    [ord::get_db_tech]
@@ -265,6 +274,13 @@ if {[info exists macro_orientations]} {
         if {[$inst getOrient] ni $allowed} {
             fault "$name is placed [$inst getOrient], not one of {$allowed}"
         }
+    }
+
+    # Abutted macros are exempt from each other's keep-out only. The row
+    # check below holds them edge to edge.
+    foreach inst $macros {
+        set name [$inst getName]
+        set abuts [expr {[[$inst getMaster] getName] in $macro_abutting}]
         set box [$inst getBBox]
         set low_x  [expr {[$box xMin] - $halo}]
         set low_y  [expr {[$box yMin] - $halo}]
@@ -272,6 +288,7 @@ if {[info exists macro_orientations]} {
         set high_y [expr {[$box yMax] + $halo}]
         foreach other [$block getInsts] {
             if {$other eq $inst || [[$other getMaster] isFiller]} continue
+            if {$abuts && [[$other getMaster] getName] in $macro_abutting} continue
             set cell [$other getBBox]
             if {[$cell xMin] < $high_x && [$cell xMax] > $low_x && [$cell yMin] < $high_y && [$cell yMax] > $low_y} {
                 fault "[$other getName] lies within the keep-out of $name"
@@ -279,6 +296,52 @@ if {[info exists macro_orientations]} {
         }
     }
     lappend checked "[llength $macros] macros in their orientations and keep-outs"
+}
+
+# ---------------------------------------------------------------------------
+# Abutment
+# ---------------------------------------------------------------------------
+
+# Core edge of the abutted row, from the specification
+set abutment_edge {fdmt_top north}
+
+if {[dict exists $abutment_edge $design_name]} {
+    set row {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $macro_abutting} {
+            lappend row [list [[$inst getBBox] xMin] $inst]
+        }
+    }
+    set row [lmap entry [lsort -integer -index 0 $row] {lindex $entry 1}]
+    if {[llength $row] < 2} {
+        fault "[llength $row] abutted macros of {$macro_abutting} found, a row needs two"
+    }
+
+    set core_edge [$core yMax]
+    foreach inst $row {
+        set box [$inst getBBox]
+        if {[$box yMax] != $core_edge} {
+            fault [format "%s ends at y = %.3f um, not at the core's north edge (%.3f um)" \
+                [$inst getName] [microns [$box yMax]] [microns $core_edge]]
+        }
+    }
+
+    # Each macro touches its east neighbour along the full height.
+    foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+        set a [$west getBBox]
+        set b [$east getBBox]
+        set pair "[$west getName] and [$east getName]"
+        if {[$a yMin] != [$b yMin] || [$a yMax] != [$b yMax]} {
+            fault [format "%s are offset by %.3f um north-south" $pair [microns [expr {[$b yMin] - [$a yMin]}]]]
+        }
+        set gap [expr {[$b xMin] - [$a xMax]}]
+        if {$gap > 0} {
+            fault [format "%s leave a gap of %.3f um" $pair [microns $gap]]
+        } elseif {$gap < 0} {
+            fault [format "%s overlap by %.3f um" $pair [microns [expr {-$gap}]]]
+        }
+    }
+    lappend checked "[llength $row] macros abutted along the [dict get $abutment_edge $design_name] edge"
 }
 
 # ---------------------------------------------------------------------------
@@ -292,7 +355,7 @@ if {[llength $faults]} {
     foreach line [lrange $faults 0 49] {
         puts "FAIL: $line"
     }
-    puts "check_floorplan: [llength $faults] faults in $build/4_place.odb"
+    puts "check_floorplan: FAIL [llength $faults] faults in $db_file"
     exit 1
 }
-puts "check_floorplan: PASS"
+puts "check_floorplan: PASS $db_file"

@@ -10,13 +10,14 @@ cd "$(dirname "$0")/../.."
 # Inputs
 BAD=${BAD:-build/own_checks/bad}
 PLACE_DB=${PLACE_DB:-build/fdmt_tile/4_place.odb}
+TOP_PLACE_DB=${TOP_PLACE_DB:-build/fdmt_top/4_place.odb}
 TILE_DB=${TILE_DB:-build/fdmt_tile/8_final.odb}
 TOP_DB=${TOP_DB:-build/fdmt_top/8_final.odb}
 THREADS=${THREADS:-3}
 
 # clock_tile is left out, because the pin it moves on a routed database
 # has no wire and the check fails on the parasitics instead.
-CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib abutment}
+CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib abutment floorplan_gap floorplan_keepout}
 
 OPENROAD="openroad -no_init -no_splash -exit -threads $THREADS"
 STA="sta -no_init -no_splash -exit -threads $THREADS"
@@ -60,6 +61,12 @@ for check in $CHECKS; do
         SRC_DB=$TOP_DB OUT_DB=$BAD/abutment_gap.odb $OPENROAD tests/own_checks/bad_abutment.tcl
         made $? $check &&
         expect_fail abutment env ABUTMENT_DB=$BAD/abutment_gap.odb $OPENROAD scripts/abutment.tcl
+        ;;
+    floorplan_gap | floorplan_keepout)
+        SRC_DB=$TOP_PLACE_DB OUT_DB=$BAD/$check.odb KIND=${check#floorplan_} $OPENROAD tests/own_checks/bad_floorplan.tcl
+        made $? $check &&
+        expect_fail $check env BLOCK=fdmt_top BLOCK_DIR=flow/fdmt_top BUILD_DIR=build/fdmt_top \
+            FLOORPLAN_DB=$BAD/$check.odb $OPENROAD scripts/check_floorplan.tcl
         ;;
     outline)
         SRC_DB=$PLACE_DB OUT_DB=$BAD/outline_2p2.odb $OPENROAD tests/own_checks/bad_outline.tcl
