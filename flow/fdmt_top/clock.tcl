@@ -3,6 +3,58 @@
 # Clock trees of the top
 # ---------------------------------------------------------------------------
 
+# ---------------------------------------------------------------------------
+# Shared ties on flop pins
+# ---------------------------------------------------------------------------
+
+# Every flop without a reset ties RESET_B high, and the tie repair gives
+# each its own tie (run 012: 5,852). With the flops placed, the ties in
+# one 40 um square share a tie, at most the kit's fanout of 8.
+set tie_fanout 8
+set tie_square [ord::microns_to_dbu 40.0]
+set block      [ord::get_db_block]
+set ties_before 0
+set ties_after  0
+foreach tie_cell [list $tie_low_cell $tie_high_cell] {
+    lassign $tie_cell tie_master tie_port
+    set squares [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tie_master} continue
+        set net [[$inst findITerm $tie_port] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm $tie_port]]
+        if {[llength $loads] != 1} continue
+        set load [lindex $loads 0]
+        if {[[[$load getInst] getMaster] isBlock]} continue
+        lassign [[$load getInst] getLocation] x y
+        dict lappend squares "[expr {$x / $tie_square}] [expr {$y / $tie_square}]" [list $inst $load]
+    }
+    dict for {square entries} $squares {
+        set shared 0
+        foreach entry $entries {
+            lassign $entry inst load
+            incr ties_before
+            if {$shared > 0 && $shared < $tie_fanout} {
+                set old_net [$load getNet]
+                $load disconnect
+                $load connect $tie_net
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $old_net
+                incr shared
+            } else {
+                set tie_net [[$inst findITerm $tie_port] getNet]
+                set shared 1
+                incr ties_after
+            }
+        }
+    }
+}
+utl::info FLW 46 "flop pins share $ties_after ties instead of $ties_before"
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
 # The tiles' clock pins are macro sinks whose own insertion delay comes
 # from their timing models, so the tree reaches them ahead of the SRAMs and
 # the top's flops by about the tiles' insertion. The kit's fanout limit of 8

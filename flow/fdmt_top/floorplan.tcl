@@ -159,6 +159,56 @@ foreach entry $banks {
 }
 
 # ---------------------------------------------------------------------------
+# Shared ties on macro pins
+# ---------------------------------------------------------------------------
+
+# The tie repair gives every constant pin a tie of its own, 7,500 of them
+# on the SRAMs' mask and BIST pins (run 012: 13,440 ties, 11.5% of the
+# cell area). Now that the macros are placed, neighbouring pins of one
+# macro share a tie, at most the kit's fanout of 8 within 40 um.
+set tie_fanout  8
+set tie_span    [ord::microns_to_dbu 40.0]
+set ties_before 0
+set ties_after  0
+foreach tie_cell [list $tie_low_cell $tie_high_cell] {
+    lassign $tie_cell tie_master tie_port
+    set pins [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tie_master} continue
+        set net [[$inst findITerm $tie_port] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm $tie_port]]
+        if {[llength $loads] != 1} continue
+        set load [lindex $loads 0]
+        if {![[[$load getInst] getMaster] isBlock]} continue
+        set box [$load getBBox]
+        dict lappend pins [[$load getInst] getName] [list [$box xMin] [$box yMin] $inst $load]
+    }
+    dict for {macro entries} $pins {
+        set shared 0
+        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $entries]] {
+            lassign $entry x y inst load
+            incr ties_before
+            if {$shared > 0 && $shared < $tie_fanout && $x - $first_x <= $tie_span && abs($y - $first_y) <= $tie_span} {
+                set old_net [$load getNet]
+                $load disconnect
+                $load connect $tie_net
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $old_net
+                incr shared
+            } else {
+                set tie_net [[$inst findITerm $tie_port] getNet]
+                set first_x $x
+                set first_y $y
+                set shared 1
+                incr ties_after
+            }
+        }
+    }
+}
+utl::info FLW 45 "macro pins share $ties_after ties instead of $ties_before"
+
+# ---------------------------------------------------------------------------
 # Keep-outs
 # ---------------------------------------------------------------------------
 
