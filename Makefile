@@ -138,6 +138,11 @@ endif
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log
 
+# Cells of the final database by class, a report and no check
+.PHONY: cell-classes
+cell-classes:
+	CLASSES_DB=$(BUILD_DIR)/8_final.odb $(OPENROAD) scripts/cell_classes.tcl
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD_DIR)
@@ -244,6 +249,25 @@ $(REVIEW_IMAGE): $(BUILD_DIR)/4_place.def flow/lib/layout_image.py
 	$(TIMED) klayout -zz -rd def_file=$(BUILD_DIR)/4_place.def -rd lef_files="$(REVIEW_LEFS)" \
 	    -rd image=$@ -rd small_image=$(@:.png=_small.png) \
 	    -r flow/lib/layout_image.py 2>&1 | tee $(BUILD_DIR)/logs/4_place_image.log
+
+# Picture of the final level with its cells coloured by unit, from the
+# top-level instance names
+UNIT_IMAGE := $(BUILD_DIR)/reports/$(BLOCK:fdmt_%=%)_units.png
+UNIT_LEFS  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(LEF_INPUTS_$(BLOCK))
+UNITS_fdmt_top := u_tile*=aec7e8 \
+                  g_column?0?.u_bank_feeder=ff7f0e g_column?1?.u_bank_feeder=2ca02c \
+                  g_column?2?.u_bank_feeder=d62728 g_column?3?.u_bank_feeder=9467bd \
+                  g_column*.u_ct_writer=8c564b u_input_port=17becf u_block_control=bcbd22 \
+                  u_collector=1f77b4 u_reg_port=e377c2 u_reg_core=e377c2
+
+.PHONY: unit-picture
+unit-picture: $(UNIT_IMAGE)
+
+$(UNIT_IMAGE): $(BUILD_DIR)/8_final.def flow/lib/layout_image.py
+	@mkdir -p $(BUILD_DIR)/reports
+	$(TIMED) klayout -zz -rd def_file=$(BUILD_DIR)/8_final.def -rd lef_files="$(UNIT_LEFS)" \
+	    -rd units="$(UNITS_$(BLOCK))" -rd image=$@ -rd image_width=1000 \
+	    -r flow/lib/layout_image.py 2>&1 | grep -v "No mapping for layer" | tee $(BUILD_DIR)/logs/8_units_image.log
 
 # ---------------------------------------------------------------------------
 # Own checks

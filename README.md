@@ -7,19 +7,16 @@ built as two hardened levels: the tile `fdmt_tile` (two streams) is placed
 four times, abutted, under the top `fdmt_top`, which holds 36 SRAMs, the
 input and output ports, the register port and the block control.
 
-![Routed tile, cells coloured by unit](runs/004_tile_final.png)
+![Routed top, cells coloured by unit](runs/012_top_units.png)
 
-The routed tile (run 004, 1215.84 x 480.06 um): ratio table orange,
-sequencer red, corner-turn reader blue, chain and configuration stages
-green, aligner purple and merge datapath brown along the south edge, other
-cells grey.
-
-![Routed top, cells coloured by unit](runs/008_top_final.png)
-
-The routed top (run 008, 5060.16 x 3167.64 um): the four abutted tiles
-along the north edge and the SRAMs in grey, the collector blue, the bank
-feeders and corner-turn writers of columns 0 to 3 orange, green, red and
-purple, buffers, hold cells and diodes light grey.
+The routed top of run 012 (5060.16 x 3167.64 um) with its four abutted
+tiles in pale blue along the north edge and its SRAMs hatched. The bank
+feeders of columns 0 to 3 are orange, green, red and purple, the
+corner-turn writers brown, the collector blue, the input port cyan, the
+block control olive and the register port pink. Buffers and ties take the
+unit of the cells they connect to, and the few left over are light grey.
+The picture is drawn by `make BLOCK=fdmt_top unit-picture`
+(`flow/lib/layout_image.py`).
 
 ## Status
 
@@ -101,6 +98,7 @@ Table 1 compares the targets with the measured results.
 | Top hold buffers | under 10% | 5.00% (`make own-hold-fdmt_top`) | 7cd8d82, run 012 | met |
 | Top against flat timing | within 3% of the period | up to 0.650 ns, 1,192 tile pins over 0.255 ns; flat setup -0.449 ns at u_tile0/bank_rdata_a_i[103] (`make own-flat`) | 7cd8d82, run 012 | open |
 | Scan shift, top | every chain delivers the pattern | chains 0 to 3 of 3,304 through the tiles, 4 to 7 of 1,560 and 1,561, pass (`make own-scan-fdmt_top`) | 7cd8d82, run 012 | met |
+| Top floorplan and scan settings | tiles abutted along the north edge, keep-outs, pin edges, orientations, chains, layers | pass (`make own-floorplan-fdmt_top`) | 905fea7 on run 012's placed top | met |
 | Tile nets joined by abutment | every net without a wire is two touching tile pins | 360 nets (`make own-abutment`) | 7cd8d82, run 012 | met |
 
 The locked limits give planned sizes of 28,000 cells for the tile and
