@@ -146,6 +146,11 @@ endif
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log
 
+# Cells of the final database by class, a report and no check
+.PHONY: cell-classes
+cell-classes:
+	CLASSES_DB=$(BUILD_DIR)/8_final.odb $(OPENROAD) scripts/cell_classes.tcl
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD_DIR)
@@ -253,6 +258,25 @@ $(REVIEW_IMAGE): $(BUILD_DIR)/4_place.def flow/lib/layout_image.py
 	    -rd image=$@ -rd small_image=$(@:.png=_small.png) \
 	    -r flow/lib/layout_image.py 2>&1 | tee $(BUILD_DIR)/logs/4_place_image.log
 
+# Picture of the final level with its cells coloured by unit, from the
+# top-level instance names
+UNIT_IMAGE := $(BUILD_DIR)/reports/$(BLOCK:fdmt_%=%)_units.png
+UNIT_LEFS  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(LEF_INPUTS_$(BLOCK))
+UNITS_fdmt_top := u_tile*=aec7e8 \
+                  g_column?0?.u_bank_feeder=ff7f0e g_column?1?.u_bank_feeder=2ca02c \
+                  g_column?2?.u_bank_feeder=d62728 g_column?3?.u_bank_feeder=9467bd \
+                  g_column*.u_ct_writer=8c564b u_input_port=17becf u_block_control=bcbd22 \
+                  u_collector=1f77b4 u_reg_port=e377c2 u_reg_core=e377c2
+
+.PHONY: unit-picture
+unit-picture: $(UNIT_IMAGE)
+
+$(UNIT_IMAGE): $(BUILD_DIR)/8_final.def flow/lib/layout_image.py
+	@mkdir -p $(BUILD_DIR)/reports
+	$(TIMED) klayout -zz -rd def_file=$(BUILD_DIR)/8_final.def -rd lef_files="$(UNIT_LEFS)" \
+	    -rd units="$(UNITS_$(BLOCK))" -rd image=$@ -rd image_width=1000 \
+	    -r flow/lib/layout_image.py 2>&1 | grep -v "No mapping for layer" | tee $(BUILD_DIR)/logs/8_units_image.log
+
 # ---------------------------------------------------------------------------
 # Own checks
 # ---------------------------------------------------------------------------
@@ -268,8 +292,8 @@ OWN_FLAT  := TOP_NETLIST=build/fdmt_top/8_final.v TILE_NETLIST=$(OWN_TILE)/8_fin
              ABUTMENT_PINS=$(OWN_DIR)/abutment_pins.txt \
              TOP_SPEF_SLOW=$(OWN_TOP)_slow.spef TOP_SPEF_FAST=$(OWN_TOP)_fast.spef \
              TILE_SPEF_SLOW=$(OWN_TILE)/fdmt_tile_slow.spef TILE_SPEF_FAST=$(OWN_TILE)/fdmt_tile_fast.spef
-OWN_CHECKS := own-outline own-hold-fdmt_tile own-hold-fdmt_top own-clock-fdmt_tile own-abutment \
-              own-clock-fdmt_top own-flat own-scan-fdmt_tile own-scan-fdmt_top own-four-state
+OWN_CHECKS := own-outline own-floorplan-fdmt_tile own-floorplan-fdmt_top own-hold-fdmt_tile own-hold-fdmt_top \
+              own-clock-fdmt_tile own-abutment own-clock-fdmt_top own-flat own-scan-fdmt_tile own-scan-fdmt_top own-four-state
 
 .PHONY: own-checks own-top-spef $(OWN_CHECKS)
 
@@ -292,6 +316,12 @@ own-top-spef:
 own-outline:
 	@mkdir -p $(OWN_DIR)
 	OUTLINE_DB=$(OWN_TILE)/4_place.odb $(OWN_OR) scripts/outline.tcl 2>&1 | tee $(OWN_DIR)/outline.log
+
+# The placed database of each level against its floorplan and scan settings
+own-floorplan-fdmt_tile own-floorplan-fdmt_top: own-floorplan-%:
+	@mkdir -p $(OWN_DIR)
+	BLOCK=$* BLOCK_DIR=flow/$* BUILD_DIR=build/$* \
+	    $(OWN_OR) scripts/check_floorplan.tcl 2>&1 | tee $(OWN_DIR)/floorplan_$*.log
 
 own-hold-fdmt_tile own-hold-fdmt_top: own-hold-%:
 	@mkdir -p $(OWN_DIR)
