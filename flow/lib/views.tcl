@@ -50,7 +50,6 @@ write_corner_spefs $build/${design_name} [list $corner]
 read_corner_spefs $build/${design_name} [list $corner]
 
 write_timing_model -library_name ${design_name}_$corner $build/${design_name}_$corner.lib.tmp
-file rename -force $build/${design_name}_$corner.lib.tmp $build/${design_name}_$corner.lib
 
 # ---------------------------------------------------------------------------
 # Abstract, constraints without the port environment, pin order
@@ -96,4 +95,154 @@ if {$corner eq "slow"} {
     close $handle
 }
 
+# ---------------------------------------------------------------------------
+# Input checks
+# ---------------------------------------------------------------------------
+
+# write_timing_model sets the derates aside and drives the inputs with an
+# ideal slew, so its setup and hold arcs are scalars without on-chip
+# variation, and the top derates only cell and net delays, never a check.
+# Each input's checks are timed again here with the derates on, at every
+# slew of the table, and replace the scalar ones. The paths start from a
+# virtual clock of the core clock's waveform, added to the port budgets,
+# since an input delay with a reference pin cannot be removed.
+set check_slews {0.02 0.2 0.6 1.2 2.4}
+create_clock -name model_probe -period [get_property [get_clocks clk] period]
+
+set checks [dict create]
+foreach port [all_inputs -no_clocks] {
+    if {[sta::port_direction $port] ne "input"} continue
+    set name [get_full_name $port]
+    foreach transition {rise fall} {
+        set_input_delay 0.0 -clock model_probe -add_delay -$transition $port
+        foreach slew $check_slews {
+            set_input_transition $slew $port
+            set ends [find_timing_paths -from [get_clocks model_probe] \
+                -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1]
+            foreach end $ends {
+                if {[$end is_output_delay] || [$end is_path_delay] || [$end is_unconstrained]} continue
+                set arrival [$end data_arrival_time]
+                set latency [$end target_clk_delay]
+                if {[regexp {hold|removal} [$end check_role]]} {
+                    set kind hold
+                    set margin [expr {($latency - $arrival + [$end margin]) * 1e9}]
+                } else {
+                    set kind setup
+                    set margin [expr {($arrival - $latency + [$end margin]) * 1e9}]
+                }
+                set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
+                set key [list $name ${kind}_$edge $transition $slew]
+                if {![dict exists $checks $key] || $margin > [dict get $checks $key]} {
+                    dict set checks $key $margin
+                }
+            }
+        }
+        unset_input_delay -clock model_probe $port
+    }
+}
+
+# Check groups of each input pin
+set groups [dict create]
+dict for {key margin} $checks {
+    lassign $key name type transition slew
+    dict lappend groups $name $type
+}
+set timing_text [dict create]
+foreach name [dict keys $groups] {
+    set text ""
+    foreach type [lsort -unique [dict get $groups $name]] {
+        append text "      timing() {\n"
+        append text "        related_pin : \"clk\";\n"
+        append text "        timing_type : $type;\n"
+        foreach transition {rise fall} {
+            set values {}
+            foreach slew $check_slews {
+                set key [list $name $type $transition $slew]
+                if {[dict exists $checks $key]} {
+                    lappend values [format %.5f [dict get $checks $key]]
+                }
+            }
+            if {![llength $values]} continue
+            if {[llength $values] != [llength $check_slews]} {
+                utl::error FLW 53 "$name has a $transition $type check at only some input slews"
+            }
+            append text "        ${transition}_constraint(input_check_template) {\n"
+            append text "          index_1(\"[join $check_slews {, }]\");\n"
+            append text "          values(\"[join $values {, }]\");\n"
+            append text "        }\n"
+        }
+        append text "      }\n"
+    }
+    dict set timing_text $name $text
+}
+
+# The model's own check groups are dropped and the new ones written at the
+# end of each pin. Every pin that had a check must get one again.
+set handle [open $build/${design_name}_$corner.lib.tmp]
+set lines [split [read $handle] \n]
+close $handle
+set out {}
+set pin ""
+set depth 0
+set group {}
+set replaced 0
+foreach line $lines {
+    if {$pin eq "" && [regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+        set depth 1
+        lappend out $line
+        continue
+    }
+    if {$pin eq ""} {
+        lappend out $line
+        if {[regexp {^\s*lu_table_template\(template_1\)} $line]} {
+            set template_line [llength $out]
+        }
+        continue
+    }
+    set opened [regexp -all {\{} $line]
+    set closed [regexp -all {\}} $line]
+    if {[llength $group] || ($depth == 1 && [regexp {^\s*timing\(\)\s*\{} $line])} {
+        lappend group $line
+        set depth [expr {$depth + $opened - $closed}]
+        if {$depth == 1} {
+            if {[regexp {timing_type : (setup|hold)_} [join $group \n]]} {
+                if {![dict exists $timing_text $pin]} {
+                    utl::error FLW 54 "$pin had a check in the model and none was found again"
+                }
+            } else {
+                lappend out {*}$group
+            }
+            set group {}
+        }
+        continue
+    }
+    set depth [expr {$depth + $opened - $closed}]
+    if {$depth == 0} {
+        if {[dict exists $timing_text $pin]} {
+            lappend out {*}[split [string trimright [dict get $timing_text $pin] \n] \n]
+            incr replaced
+        }
+        set pin ""
+    }
+    lappend out $line
+}
+if {![info exists template_line]} {
+    utl::error FLW 55 "no table template found in the model"
+}
+set template [list \
+    "  lu_table_template(input_check_template) \{" \
+    "    variable_1 : constrained_pin_transition;" \
+    "    index_1(\"[join $check_slews {, }]\");" \
+    "  \}"]
+set out [linsert $out [expr {$template_line - 1}] {*}$template]
+if {$replaced != [dict size $timing_text]} {
+    utl::error FLW 56 "checks of [dict size $timing_text] inputs measured, $replaced written"
+}
+
+set handle [open $build/${design_name}_$corner.lib.tmp w]
+puts -nonewline $handle [join $out \n]
+close $handle
+file rename -force $build/${design_name}_$corner.lib.tmp $build/${design_name}_$corner.lib
+
+utl::info FLW 52 "$design_name model: derated checks of $replaced inputs at [llength $check_slews] input slews"
 utl::info FLW 51 "$design_name views at the $corner corner written from $build/8_final.odb"
