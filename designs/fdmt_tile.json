@@ -38,6 +38,7 @@
       "rtl/top/fdmt_input_port.sv",
       "rtl/top/fdmt_reg_core.sv",
       "rtl/top/fdmt_reg_port.sv",
+      "rtl/top/fdmt_reset_release.sv",
       "rtl/top/fdmt_top.sv",
       "tb/fdmt_tb.sv"
     ],

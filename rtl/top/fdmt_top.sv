@@ -44,7 +44,9 @@ module fdmt_top #(
   // Signals
   // ---------------------------------------------------------------------------
 
+  logic                         core_sync_rst_n;
   logic                         core_rst_n;
+  logic [3:0]                   column_rst_n;
   logic                         cfg_sync_rst_n;
 
   // register port crossing
@@ -117,7 +119,18 @@ module fdmt_top #(
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (core_rst_n)
+    .rst_sync_n (core_sync_rst_n)
+  );
+
+  // One release stage for the shared logic and one per column (its writer,
+  // corner turn, feeder and tile), so that no reset net spans the die. Every
+  // region leaves reset on the same edge.
+  fdmt_reset_release u_core_release (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (core_sync_rst_n),
+    .rst_local_n (core_rst_n)
   );
 
   fdmt_reset_sync u_cfg_reset (
@@ -234,9 +247,17 @@ module fdmt_top #(
     logic [31:0] ct_write_data;
     logic [31:0] ct_write_mask;
 
+    fdmt_reset_release u_reset_release (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_mode   (test_mode),
+      .rst_sync_n  (core_sync_rst_n),
+      .rst_local_n (column_rst_n[t])
+    );
+
     fdmt_ct_writer u_ct_writer (
       .clk           (clk),
-      .rst_n         (core_rst_n),
+      .rst_n         (column_rst_n[t]),
       .scan_en       (scan_en),
       .word_valid    (word_valid[t]),
       .word_data     (word_data),
@@ -255,7 +276,7 @@ module fdmt_top #(
 
     fdmt_ct_sram u_ct_sram (
       .clk        (clk),
-      .rst_n      (core_rst_n),
+      .rst_n      (column_rst_n[t]),
       .scan_en    (scan_en),
       .write      (ct_write),
       .write_addr (ct_write_addr),
@@ -270,7 +291,7 @@ module fdmt_top #(
       .LANES (LANES)
     ) u_bank_feeder (
       .clk          (clk),
-      .rst_n        (core_rst_n),
+      .rst_n        (column_rst_n[t]),
       .scan_en      (scan_en),
       .bank_addr    (bank_addr[t]),
       .bank_en      (bank_en[t]),
@@ -295,7 +316,7 @@ module fdmt_top #(
 
   fdmt_tile u_tile0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (column_rst_n[0]),
     .bank_addr_o    (bank_addr[0]),
     .bank_en_o      (bank_en[0]),
     .bank_we_o      (bank_we[0]),
@@ -333,7 +354,7 @@ module fdmt_top #(
 
   fdmt_tile u_tile1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (column_rst_n[1]),
     .bank_addr_o    (bank_addr[1]),
     .bank_en_o      (bank_en[1]),
     .bank_we_o      (bank_we[1]),
@@ -371,7 +392,7 @@ module fdmt_top #(
 
   fdmt_tile u_tile2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (column_rst_n[2]),
     .bank_addr_o    (bank_addr[2]),
     .bank_en_o      (bank_en[2]),
     .bank_we_o      (bank_we[2]),
@@ -409,7 +430,7 @@ module fdmt_top #(
 
   fdmt_tile u_tile3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (column_rst_n[3]),
     .bank_addr_o    (bank_addr[3]),
     .bank_en_o      (bank_en[3]),
     .bank_we_o      (bank_we[3]),
