@@ -486,22 +486,41 @@ enable on ``scan_en``.
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration
 domain. Each asserts asynchronously and is released through a two-stage
 synchronizer in its own domain, and ``test_mode`` selects the raw port for
-scan. The tile's ``rst_n`` is the top's synchronized core reset.
+scan.
+
+The synchronized core reset drives five release stages, one for the
+shared logic (the register port's core side, block control, input port
+and collector) and one for each column (its corner-turn writer, corner
+turn, bank feeder and tile). A release stage is a flop that the
+synchronized reset clears and that loads 1 on the next clk edge, behind
+the same ``test_mode`` selection as the synchronizer. Each column's stage
+is fixed in the logic channel under its tile's ``rst_n`` pin, at the head
+of the column, so that no reset net crosses the die, and the placer puts
+the shared stage among the shared logic. The tile's ``rst_n`` is its
+column's release stage.
+
+The release stages assert as soon as the synchronizer does, without a
+clock, and all five release on the same edge. The core domain therefore
+leaves reset as a whole on the third clk rising edge after ``rst_n``
+rises, or on the fourth when the rise falls inside the first stage's
+recovery window.
 
 Table 6.1 gives the minimum length of each reset.
 
 ===========  ======================  ==================================================================
 Reset        Minimum low time        Reason
 ===========  ======================  ==================================================================
-rst_n        4 clk cycles            Two synchronizer stages and the tile reset distribution, with margin
+rst_n        4 clk cycles            The asynchronous clear through the synchronizer, the release stages
+                                     and their distribution takes under one cycle, with margin
 cfg_rst_n    16 cfg_clk cycles       The core's longest register round trip, 17 clk cycles (145 ns)
 ===========  ======================  ==================================================================
 
 A core reset alone clears the tiles, the block control, the corner-turn
 state, the collector and the ratio tables (to 0x8000), drops ``in_ready``
-and ``out_valid``, and is followed by a history clear. Partial input blocks
-and output words not yet taken are lost, and the first input word accepted
-afterwards is word 0 of a block. A register transfer in flight waits: the
+and ``out_valid``, and is followed by a history clear, which begins when
+the core leaves reset. Partial input blocks and output words not yet taken
+are lost, and the first input word accepted afterwards is word 0 of a
+block. A register transfer in flight waits: the
 core's acknowledge is low during the reset, so the request stays pending
 and the core performs it after the reset ends. If the reset met an access
 that the core had already performed but whose acknowledge the configuration

@@ -206,6 +206,46 @@ foreach entry [concat $corners $banks] {
 }
 
 # ---------------------------------------------------------------------------
+# Reset release stages
+# ---------------------------------------------------------------------------
+
+# Each column's release stage is fixed in the logic channel under its
+# tile's rst_n pin, at the head of the column's feeder. Left free, the
+# placer keeps all five stages beside the synchronizer and each stage's
+# reset net still crosses the die.
+set release_drop_um 20.0
+set release_stages  0
+foreach inst [$block getInsts] {
+    if {![regexp {g_column\\?\[(\d)\\?\]\.u_reset_release\.stage} [$inst getName] -> column]} continue
+    if {![is_scan_flop $inst]} continue
+    set tile [lindex [lsearch -inline -index 1 $tiles $column] 0]
+    set pin  [[$tile findITerm rst_n] getBBox]
+    set x    [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y    [ord::microns_to_dbu [expr {$tile_y - $release_drop_um}]]
+    set row  {}
+    foreach candidate [$block getRows] {
+        set box [$candidate getBBox]
+        if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+            set row $candidate
+        }
+    }
+    if {$row eq {}} {
+        utl::error FLW 45 "no row under u_tile$column/rst_n for [$inst getName]"
+    }
+    lassign [$row getOrigin] row_x row_y
+    set site [[$row getSite] getWidth]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {$row_x + (($x - $row_x) / $site) * $site}] $row_y
+    $inst setPlacementStatus FIRM
+    incr release_stages
+    utl::info FLW 46 [format "%s at %.2f %.2f um" [$inst getName] \
+        [microns [lindex [$inst getOrigin] 0]] [microns [lindex [$inst getOrigin] 1]]]
+}
+if {$release_stages != 4} {
+    utl::error FLW 47 "expected 4 column reset release stages, found $release_stages"
+}
+
+# ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
 
