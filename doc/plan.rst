@@ -510,8 +510,8 @@ Table 6.1 gives the minimum length of each reset.
 ===========  ======================  ==================================================================
 Reset        Minimum low time        Reason
 ===========  ======================  ==================================================================
-rst_n        4 clk cycles            The asynchronous clear through the synchronizer, the release stages
-                                     and their distribution takes under one cycle, with margin
+rst_n        4 clk cycles            The asynchronous clear through the synchronizer, a release stage and
+                                     its distribution, about 10 ns at slow, with margin
 cfg_rst_n    16 cfg_clk cycles       The core's longest register round trip, 17 clk cycles (145 ns)
 ===========  ======================  ==================================================================
 
