@@ -23,9 +23,10 @@ slow corner on 8 endpoints, all in column 2's bank feeder::
 
 One synchronizer output reset the whole top and the four tiles' ``rst_n``.
 The synchronizer sat at the west edge, next to the ``rst_n`` pin, and its
-net reached column 2's feeder copies in the pin channels about 4 mm east
-and 1.6 mm south. It took 7.8 ns through a repair tree of 12 buffers, of
-which the weak ones (buf_1 and buf_2) left slews up to 2.0 ns.
+net reached column 2's feeder copies in the pin channels 3 to 4 mm east
+and 1.6 mm south. It took 7.8 ns from the flop's output through the test
+selection and a repair tree of 10 buffers, of which the weak ones (buf_1
+and buf_2) left slews up to 2.0 ns.
 
 2 Fix
 =====
