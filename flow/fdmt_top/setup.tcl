@@ -85,17 +85,29 @@ set pin_mirrors {}
 # Scan
 # ---------------------------------------------------------------------------
 
-# Chains 0 to 3 pass through the tiles in the RTL. The top stitches its own
-# flops into chains 4 to 7.
-set scan_enable_port scan_en
-set scan_in_port     scan_in
-set scan_out_port    scan_out
-set scan_chains      {4 5 6 7}
-set scan_column_um   100.0
-# The top's chains end at its own ports, so they need no lockup latch.
-set scan_lockup_cell ""
-set scan_not_last    *stage1*
-set scan_not_first   {^(hold_|reg_rdata|reg_ack|request|u_reg_port\.|u_cfg_reset\.)}
+# Chains 0 to 3 pass through the tiles in the RTL. Each leaves tile 3 on
+# its east pins, where a lockup latch that opens at half the period would
+# launch scan_out and miss the output budget in both modes, so it continues
+# through the eight top flops nearest its scan_out, so that a rising-edge top
+# flop launches it. Each flop more would lengthen the longest chain. The
+# other top flops form chains 4 to 7, and every chain ends in a port buffer.
+set scan_enable_port      scan_en
+set scan_in_port          scan_in
+set scan_out_port         scan_out
+set scan_chains           {4 5 6 7}
+set scan_through_chains   {0 1 2 3}
+set scan_through_instance u_tile3
+set scan_through_flops    8
+set scan_column_um        100.0
+set scan_out_buffer       sg13g2_buf_2
+
+# The register port's flops run on cfg_clk, whose tree is balanced apart
+# from the core clock's (run 012: shift hold -0.238 ns from cfg_clk flops
+# into clk flops). A chain therefore changes clock only through a lockup
+# latch on the launching clock.
+set scan_lockup_cell      sg13g2_dllrq_1
+set scan_not_last         *stage1*
+set scan_not_first        {^(hold_|reg_rdata|reg_ack|request|u_reg_port\.|u_cfg_reset\.)}
 
 # ---------------------------------------------------------------------------
 # Power grid
