@@ -309,7 +309,7 @@ own-abutment:
 
 own-scan-fdmt_tile:
 	@mkdir -p $(OWN_DIR)
-	python3 scripts/scan_shift.py --top fdmt_tile $(OWN_TILE)/8_final.v \
+	python3 scripts/scan_shift.py --top fdmt_tile --chain-end latch $(OWN_TILE)/8_final.v \
 	    --report fdmt_tile=$(OWN_TILE)/logs/4_place.log --work $(OWN_DIR)/scan_fdmt_tile 2>&1 \
 	    | tee $(OWN_DIR)/scan_fdmt_tile.log
 

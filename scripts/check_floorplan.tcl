@@ -199,10 +199,20 @@ proc chain_loads {net} {
     return $loads
 }
 
+# Chains through a partition start at its scan output.
+set through {}
+if {[info exists scan_through_chains]} {
+    set through $scan_through_chains
+}
 set stitched 0
-foreach chain $scan_chains {
-    set bterm [$block findBTerm "$scan_in_port\[$chain\]"]
-    set net [$bterm getNet]
+foreach chain [concat $through $scan_chains] {
+    if {$chain in $through} {
+        set start "$scan_through_instance/$scan_out_port\[$chain\]"
+        set net [[[$block findInst $scan_through_instance] findITerm "$scan_out_port\[$chain\]"] getNet]
+    } else {
+        set start "$scan_in_port\[$chain\]"
+        set net [[$block findBTerm $start] getNet]
+    }
     set length 0
     set end ""
     while {$net ne "NULL"} {
@@ -228,7 +238,7 @@ foreach chain $scan_chains {
         set net $next
     }
     if {$end ne "$scan_out_port\[$chain\]"} {
-        fault "scan chain $chain from $scan_in_port\[$chain\] ends at '$end', not $scan_out_port\[$chain\]"
+        fault "scan chain $chain from $start ends at '$end', not $scan_out_port\[$chain\]"
     }
     if {$length == 0} {
         fault "scan chain $chain holds no flops"

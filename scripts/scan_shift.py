@@ -376,11 +376,12 @@ def model_output_pins(path):
 # Chain tracing
 # ---------------------------------------------------------------------------
 
-BUFFER    = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
-INVERTER  = re.compile(r"sg13g2_inv_\d+$")
-LATCH     = re.compile(r"sg13g2_dl(lr|hr|h|l)q?_\d+$")
-SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
-FLOP      = re.compile(r"sg13g2_\w*df\w+$")
+BUFFER     = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
+INVERTER   = re.compile(r"sg13g2_inv_\d+$")
+LATCH      = re.compile(r"sg13g2_dl(lr|hr|h|l)q?_\d+$")
+SCAN_FLOP  = re.compile(r"sg13g2_sdf\w+$")
+FLOP       = re.compile(r"sg13g2_\w*df\w+$")
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 
 
 class Design:
@@ -389,6 +390,7 @@ class Design:
         self.cell_outputs = cell_outputs
         self.drivers      = {}
         self.segments     = {}
+        self.instances    = {}
 
     def outputs_of(self, cell):
         if cell in self.modules:
@@ -507,6 +509,58 @@ class Design:
         self.segments[key] = result
         return result
 
+    # The clock of a chain element, as a port bit of the top or the net at
+    # which the trace through buffers, inverters and clock gates stops
+    def element_clock(self, top, name):
+        path = name.split("/")
+        modules = [top]
+        instances = []
+        for part in path:
+            instance = self.instance(modules[-1], part)
+            instances.append(instance)
+            modules.append(instance.cell)
+        leaf = instances[-1]
+        pin = "GATE_N" if LATCH.match(leaf.cell) else "CLK"
+        net = self.pin_net(leaf, pin)
+        level = len(instances) - 1
+        while True:
+            if net is None:
+                return "open"
+            net, is_port = self.clock_root(modules[level], net)
+            if not is_port or level == 0:
+                return net
+            level -= 1
+            net = self.pin_net(instances[level], net)
+
+    def instance(self, module_name, name):
+        if module_name not in self.instances:
+            self.instances[module_name] = {i.name: i for i in self.modules[module_name].instances}
+        return self.instances[module_name][name]
+
+    def clock_root(self, module_name, net):
+        module = self.modules[module_name]
+        drivers, _ = self.driver_map(module)
+        inputs = set(module.port_bits("input"))
+        for _ in range(256):
+            if net in inputs:
+                return net, True
+            net_drivers = drivers.get(net)
+            if not net_drivers or len(net_drivers) > 1:
+                return net, False
+            instance, pin = net_drivers[0]
+            if instance is None:
+                next_net = pin
+            elif BUFFER.match(instance.cell) or INVERTER.match(instance.cell):
+                next_net = self.pin_net(instance, "A")
+            elif CLOCK_GATE.match(instance.cell):
+                next_net = self.pin_net(instance, "CLK")
+            else:
+                return net, False
+            if next_net is None:
+                return net, False
+            net = next_net
+        return net, False
+
     def all_flops(self, module_name, prefix=""):
         for instance in self.modules[module_name].instances:
             if instance.cell in self.modules:
@@ -530,6 +584,42 @@ def own_chains(design, module_name):
     return chains
 
 
+# A chain changes clock only through a lockup latch on the launching flop's
+# clock, and its scan output is driven by a flop, or by a lockup latch on the
+# last flop's clock where chains end in one.
+def structure_faults(design, top, elements, chain_end):
+    faults = []
+    changes = 0
+    launch = None
+    latch = None
+    for kind, name, cell in elements:
+        clock = design.element_clock(top, name)
+        if kind == "latch":
+            if launch is None:
+                faults.append("latch %s has no flop before it" % name)
+            elif clock != launch[1]:
+                faults.append("latch %s is on clock %s, the flop %s before it on %s"
+                              % (name, clock, launch[0], launch[1]))
+            latch = name
+            continue
+        if launch is not None and clock != launch[1]:
+            changes += 1
+        if launch is not None and clock != launch[1] and latch is None:
+            faults.append("the chain passes from %s (%s) to %s (%s) without a lockup latch"
+                          % (launch[0], launch[1], name, clock))
+        launch = (name, clock)
+        latch = None
+    if elements:
+        kind, name, _ = elements[-1]
+        if chain_end == "flop" and kind != "flop":
+            faults.append("the scan output is driven by %s %s, not by a rising-edge flop" % (kind, name))
+        if chain_end == "latch" and kind != "latch":
+            faults.append("the scan output is driven by %s %s, not by a lockup latch" % (kind, name))
+    if len(faults) > 3:
+        faults = faults[:3] + ["%d more such faults" % (len(faults) - 3)]
+    return faults, changes
+
+
 def flow_chain_lengths(log):
     lengths = {}
     with open(log, errors="replace") as f:
@@ -547,6 +637,9 @@ def flow_chain_lengths(log):
 # ---------------------------------------------------------------------------
 
 def make_broken(kind, design, top, texts, work):
+    if kind == "lockup":
+        return bypass_lockup(design, top, texts, work)
+
     # Break a flop of the top where the top holds 8 or more of its own flops
     # on two chains, else one of the first module that does.
     for module_name in [top] + sorted(design.modules):
@@ -565,8 +658,6 @@ def make_broken(kind, design, top, texts, work):
     flop = victim[k]
     instances = {instance.name: instance for instance in module.instances}
     instance = instances[flop]
-    text = texts[module.path]
-    statement = text[instance.start:instance.end]
 
     # Fault
     if kind == "scd":
@@ -587,16 +678,43 @@ def make_broken(kind, design, top, texts, work):
         what = "SCE of %s (flop %d of %d of chain %d) tied to 0" % (flop, k + 1, len(victim), victim_chain)
     else:
         raise ScanError("unknown break kind %s" % kind)
+    return write_broken(module, instance, pin, new_net, what, texts, work)
 
-    # Copy with the pin reconnected
+
+# The first lockup latch of the top where its chain changes clock is left
+# out: the flop after it takes its scan data from the latch's input.
+def bypass_lockup(design, top, texts, work):
+    module = design.modules[top]
+    for bit in module.port_bits("output"):
+        if not bit.startswith("scan_out"):
+            continue
+        try:
+            _, elements, _ = design.segment(top, bit)
+        except TraceFault:
+            continue
+        for before, latch, after in zip(elements, elements[1:], elements[2:]):
+            if (before[0], latch[0], after[0]) != ("flop", "latch", "flop") or "/" in latch[1] + after[1]:
+                continue
+            if design.element_clock(top, before[1]) == design.element_clock(top, after[1]):
+                continue
+            latch_instance = design.instance(top, latch[1])
+            instance = design.instance(top, after[1])
+            what = "SCD of %s on %s taken from the D net of lockup latch %s" % (after[1], bit, latch[1])
+            return write_broken(module, instance, "SCD", latch_instance.connections["D"][1], what, texts, work)
+    raise ScanError("%s has no lockup latch at a clock change to leave out" % top)
+
+
+def write_broken(module, instance, pin, new_net, what, texts, work):
+    text = texts[module.path]
+    statement = text[instance.start:instance.end]
     new_statement, count = re.subn(r"\.%s\s*\([^()]*\)" % pin, ".%s(%s )" % (pin, new_net.replace("\\", "\\\\")),
                                    statement, count=1)
     if count != 1:
-        raise ScanError("pin %s of %s not found in %s" % (pin, flop, module.path))
+        raise ScanError("pin %s of %s not found in %s" % (pin, instance.name, module.path))
     broken = os.path.join(work, "broken_" + os.path.basename(module.path))
     with open(broken, "w") as f:
         f.write(text[:instance.start] + new_statement + text[instance.end:])
-    return module.path, broken, "module %s: %s" % (module_name, what)
+    return module.path, broken, "module %s: %s" % (module.name, what)
 
 
 # ---------------------------------------------------------------------------
@@ -774,7 +892,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--sram", choices=("kit", "stub"), default="kit",
                         help="kit models of the SRAM macros, or empty stubs")
-    parser.add_argument("--break", dest="break_kind", choices=("scd", "bypass", "sce"),
+    parser.add_argument("--chain-end", choices=("flop", "latch"), default="flop",
+                        help="what drives each scan output: a rising-edge flop, or a lockup latch")
+    parser.add_argument("--break", dest="break_kind", choices=("scd", "bypass", "sce", "lockup"),
                         help="check a copy with one chain broken")
     parser.add_argument("--report", action="append", metavar="MODULE=LOG",
                         help="placement log with the chain lengths of MODULE")
@@ -872,6 +992,12 @@ def run(args):
             chain_faults[index].append("%s traces back to %s, not %s" % (bit, in_bit, expected))
         chains[index] = (elements, parity)
 
+    # Clock changes and chain ends
+    clock_changes = {}
+    for index, (elements, _) in chains.items():
+        faults, clock_changes[index] = structure_faults(design, args.top, elements, args.chain_end)
+        chain_faults[index].extend(faults)
+
     # One chain for each flop
     on_chain = {}
     for index, (elements, _) in chains.items():
@@ -943,6 +1069,8 @@ def run(args):
             length = flop_count(elements)
             latches = sum(1 for element in elements if element[0] == "latch")
             parts.append("length %d, %d latches" % (length, latches))
+            if index in clock_changes and clock_changes[index] > 0:
+                parts.append("%d clock changes" % clock_changes[index])
             if length == 0:
                 chain_faults[index].append("no flop on the chain")
             if parity:

@@ -12,11 +12,12 @@ BAD=${BAD:-build/own_checks/bad}
 PLACE_DB=${PLACE_DB:-build/fdmt_tile/4_place.odb}
 TILE_DB=${TILE_DB:-build/fdmt_tile/8_final.odb}
 TOP_DB=${TOP_DB:-build/fdmt_top/8_final.odb}
+TOP_NETLIST=${TOP_NETLIST:-build/fdmt_top/8_final.v}
 THREADS=${THREADS:-3}
 
 # clock_tile is left out, because the pin it moves on a routed database
 # has no wire and the check fails on the parasitics instead.
-CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib abutment}
+CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib abutment scan_lockup}
 
 OPENROAD="openroad -no_init -no_splash -exit -threads $THREADS"
 STA="sta -no_init -no_splash -exit -threads $THREADS"
@@ -37,7 +38,7 @@ expect_fail() {
     local last
     last=$(echo "$output" | tail -1)
     echo "[$name: exit $code, $((SECONDS - start)) s]"
-    if [[ $code -eq 0 || $last != *": FAIL "* ]]; then
+    if [[ $code -eq 0 || ( $last != *": FAIL "* && $last != "SCAN SHIFT FAIL" ) ]]; then
         echo "run_bad_inputs: $name was NOT caught"
         status=1
     fi
@@ -105,6 +106,13 @@ for check in $CHECKS; do
         made $? $check &&
         expect_fail flat_lib env TILE_LIB_SLOW=$BAD/tile_arc_slow.lib FLAT_WORK=$BAD/flat_lib \
             $STA scripts/flat_timing.tcl
+        ;;
+    scan_lockup)
+        # The scan check makes its own copy, with one clock change of the
+        # top's chains left without its lockup latch.
+        expect_fail scan_lockup python3 scripts/scan_shift.py --top fdmt_top "$TOP_NETLIST" \
+            "${TILE_NETLIST:-build/fdmt_tile/8_final.v}" --no-report --break lockup --trace-only \
+            --work $BAD/scan_lockup
         ;;
     *)
         echo "run_bad_inputs: unknown check $check"
