@@ -39,9 +39,23 @@ reg_wdata        in   32     cfg_clk     10 ns                Write data
 reg_rdata        out  32     cfg_clk     10 ns                Read data, valid while reg_ack is high
 scan_en          in   1      clk         shift mode           Scan shift enable, 0 in functional mode
 test_mode        in   1      static                           1 in scan modes: raw resets, 0 in functional mode
-scan_in          in   8      clk         shift mode           Chains 0 to 3 through the tiles, 4 to 7 top
-scan_out         out  8      clk         shift mode           Chain outputs
+scan_in          in   8      clk         shift mode           Chain inputs, table 1.2
+scan_out         out  8      clk         shift mode           Chain outputs, each from a rising-edge top flop
 ===============  ===  =====  ==========  ===================  ==================================================
+
+Table 1.2 gives the scan chains from ``scan_in[k]`` to ``scan_out[k]``. A
+chain shifts one bit per rising edge of ``clk`` and ``cfg_clk``, which the
+tester drives in phase, and its lockup latches add no cycle.
+
+=====  =====  ============================================================================
+Chain  Flops  Path
+=====  =====  ============================================================================
+0-3    3,312  Tiles 0 to 3 (826 each, through each tile's lockup latch), then 8 top flops
+4      1,552  Top flops
+5      1,553  Top flops
+6      1,552  Top flops, entering and leaving ``cfg_clk`` through a lockup latch
+7      1,553  Top flops, entering and leaving ``cfg_clk`` through a lockup latch
+=====  =====  ============================================================================
 
 2 Protocols
 ===========
@@ -224,7 +238,7 @@ cfg_addr_o           out  16     east         3.0 ns
 cfg_data_o           out  32     east         3.0 ns
 cfg_hit_o            out  1      east         3.0 ns
 scan_in              in   4      west         shift     Scan chain inputs
-scan_out             out  4      east         shift     Scan chain outputs, through a lockup latch
+scan_out             out  4      east         shift     Scan chain outputs (826 flops each), through a lockup latch
 scan_en              in   1      south        shift     Scan shift enable
 ===================  ===  =====  ===========  ========  ==========================================================
 

@@ -475,8 +475,33 @@ for setup and 50 ps for hold in both modes, with 5% OCV.
 
 Every register is a scan flop. The tile's four chains enter on the west and
 leave on the east through a lockup latch, so the four tiles form chains 0
-to 3 from ``scan_in`` to ``scan_out`` across the top. The top's own flops
-form chains 4 to 7, and no chain ends on a synchronizer's first stage.
+to 3 from ``scan_in`` across the top. From tile 3's east pins each of these
+chains passes through the eight top flops nearest its ``scan_out``, so every
+``scan_out`` is launched by a rising-edge top flop and meets its budget in
+both modes. The latch of tile 3 opens at half the period, which would leave
+the port only the first half of the cycle. The top's other flops form chains
+4 to 7. Every top chain ends in a port buffer, and no chain ends on a
+synchronizer's first stage.
+
+A chain that passes between ``clk`` and ``cfg_clk`` flops does so through a
+lockup latch (sg13g2_dllrq_1) whose gate is the launching flop's clock, so
+the capturing flop takes the bit half a shift period later and the skew
+between the two clock trees cannot break hold. The flops of the register
+port's configuration side form one group within their chain, so a chain
+enters and leaves ``cfg_clk`` once.
+
+Table 6.1 gives the chains of the top.
+
+=====  ==================================  =====  =======================
+Chain  Flops in order                      Flops  Lockup latches
+=====  ==================================  =====  =======================
+0-3    4 x 826 tile flops, 8 top flops     3,312  4 (one in each tile)
+4      top flops                           1,552  none
+5      top flops                           1,553  none
+6      top flops, one cfg_clk group        1,552  2 (clock changes)
+7      top flops, one cfg_clk group        1,553  2 (clock changes)
+=====  ==================================  =====  =======================
+
 Clock gates are kit cells (sg13g2_slgcp_1) behind a wrapper, with the test
 enable on ``scan_en``.
 
@@ -488,7 +513,7 @@ domain. Each asserts asynchronously and is released through a two-stage
 synchronizer in its own domain, and ``test_mode`` selects the raw port for
 scan. The tile's ``rst_n`` is the top's synchronized core reset.
 
-Table 6.1 gives the minimum length of each reset.
+Table 6.2 gives the minimum length of each reset.
 
 ===========  ======================  ==================================================================
 Reset        Minimum low time        Reason

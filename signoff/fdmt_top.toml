@@ -100,4 +100,4 @@ reason = "the core holds the response while the acknowledge is high, and the con
 hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
-reason = "scan flops replace the plain flops at the floorplan and the top's chains 4 to 7 are stitched by location after placement"
+reason = "scan flops replace the plain flops at the floorplan and the top's flops are stitched by location after placement, into chains 4 to 7 and into the ends of chains 0 to 3 after tile 3, with lockup latches where a chain changes clock"
