@@ -85,12 +85,12 @@ set pin_mirrors {}
 # Scan
 # ---------------------------------------------------------------------------
 
-# Chains 0 to 3 pass through the tiles in the RTL. Each leaves tile 3 on
-# its east pins, where a lockup latch that opens at half the period would
-# launch scan_out and miss the output budget in both modes, so it continues
-# through the eight top flops nearest its scan_out, so that a rising-edge top
-# flop launches it. Each flop more would lengthen the longest chain. The
-# other top flops form chains 4 to 7, and every chain ends in a port buffer.
+# Chains 0 to 3 pass through the tiles in the RTL and leave tile 3 through
+# its lockup latches, which open at half the period and would miss the
+# output budget at scan_out in both modes. Each of them therefore ends in
+# the eight top flops nearest its scan_out, and each flop more would only
+# lengthen the longest chain. The other top flops form chains 4 to 7, and
+# every top chain ends in a port buffer.
 set scan_enable_port      scan_en
 set scan_in_port          scan_in
 set scan_out_port         scan_out
