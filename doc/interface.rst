@@ -37,11 +37,17 @@ reg_write        in   1      cfg_clk     10 ns                1 for a write, 0 f
 reg_addr         in   16     cfg_clk     10 ns                Register address, section 4
 reg_wdata        in   32     cfg_clk     10 ns                Write data
 reg_rdata        out  32     cfg_clk     10 ns                Read data, valid while reg_ack is high
-scan_en          in   1      clk         shift mode           Scan shift enable, 0 in functional mode
+scan_en          in   1      clk         0 (case analysis)    Scan shift enable, 0 in functional mode
 test_mode        in   1      static                           1 in scan modes: raw resets, 0 in functional mode
-scan_in          in   8      clk         shift mode           Chain inputs, table 1.2
-scan_out         out  8      clk         shift mode           Chain outputs, each from a rising-edge top flop
+scan_in          in   8      clk         4.25 ns              Chain inputs, table 1.2
+scan_out         out  8      clk         3.8 ns               Chain outputs, each from a rising-edge top flop
 ===============  ===  =====  ==========  ===================  ==================================================
+
+In shift mode both clocks run at 40 ns in phase, and every input and
+output except the resets has a budget of 20 ns, half the shift period,
+from the mean arrival of its own clock at the top's registers. The setup
+check of ``scan_in`` and of the tiles' scan pins is not made in func mode,
+where ``scan_en`` is 0 and the scan data pins are not selected.
 
 Table 1.2 gives the scan chains from ``scan_in[k]`` to ``scan_out[k]``. A
 chain shifts one bit per rising edge of ``clk`` and ``cfg_clk``, which the

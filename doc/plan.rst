@@ -475,20 +475,25 @@ for setup and 50 ps for hold in both modes, with 5% OCV.
 
 Every register is a scan flop. The tile's four chains enter on the west and
 leave on the east through a lockup latch, so the four tiles form chains 0
-to 3 from ``scan_in`` across the top. From tile 3's east pins each of these
-chains passes through the eight top flops nearest its ``scan_out``, so every
-``scan_out`` is launched by a rising-edge top flop and meets its budget in
-both modes. The latch of tile 3 opens at half the period, which would leave
-the port only the first half of the cycle. The top's other flops form chains
-4 to 7. Every top chain ends in a port buffer, and no chain ends on a
-synchronizer's first stage.
+to 3 from ``scan_in`` across the top. The latch of tile 3 opens at half the
+period, after the budget of the top's ``scan_out`` has run out (4.255 ns
+against 8.51 - 3.8 - 0.255 = 4.455 ns less the latch's own delay in func,
+20 ns against 19.745 ns in shift). From tile 3's east pins each of these
+chains therefore passes through one top flop, so that every ``scan_out`` is
+launched by a rising-edge top flop. The four flops nearest the four
+``scan_out`` pins are taken and given to the chains in the order of their
+pins from south to north. The top's other flops form chains 4 to 7. Every
+top chain ends in a port buffer, and no chain ends on a synchronizer's
+first stage.
 
 A chain that passes between ``clk`` and ``cfg_clk`` flops does so through a
 lockup latch (sg13g2_dllrq_1) whose gate is the launching flop's clock, so
 the capturing flop takes the bit half a shift period later and the skew
-between the two clock trees cannot break hold. The flops of the register
-port's configuration side form one group within their chain, so a chain
-enters and leaves ``cfg_clk`` once.
+between the two clock trees cannot break hold. Within every chain that
+holds ``cfg_clk`` flops they form one group, so such a chain enters and
+leaves ``cfg_clk`` once, through two latches. Which chains hold them
+follows from the placement of the register port's flops against the band
+cuts, and the place stage logs it (FLW-0022, FLW-0024).
 
 Table 6.1 gives the chains of the top.
 

@@ -86,18 +86,18 @@ set pin_mirrors {}
 # ---------------------------------------------------------------------------
 
 # Chains 0 to 3 pass through the tiles in the RTL and leave tile 3 through
-# its lockup latches, which open at half the period and would miss the
-# output budget at scan_out in both modes. Each of them therefore ends in
-# the eight top flops nearest its scan_out, and each flop more would only
-# lengthen the longest chain. The other top flops form chains 4 to 7, and
-# every top chain ends in a port buffer.
+# its lockup latches, which open at half the period, after the output
+# budget at scan_out has run out in both modes. Each of them therefore ends
+# in one top flop near the scan outputs, since a rising-edge launch needs
+# no more and each flop more lengthens the longest chain. The other top
+# flops form chains 4 to 7, and every top chain ends in a port buffer.
 set scan_enable_port      scan_en
 set scan_in_port          scan_in
 set scan_out_port         scan_out
 set scan_chains           {4 5 6 7}
 set scan_through_chains   {0 1 2 3}
 set scan_through_instance u_tile3
-set scan_through_flops    8
+set scan_through_flops    1
 set scan_column_um        100.0
 set scan_out_buffer       sg13g2_buf_2
 
