@@ -38,4 +38,5 @@ Run  Level      Commit      Stage reached  WNS (ns)   TNS (ns)  Hold (ns)  Overf
 012  fdmt_top   7cd8d82     8_final, GDS   -0.528     -1.841    -0.238     0         0     870,772         make signoff; FAIL (clocks); hold is shift's
 013  fdmt_top   17d13eb     5_cts          -          -         -          -         -     -               clock tree probes, no timing repair
 014  fdmt_top   7cd8d82     7_eco          -1.073     -         -          -         -     -               ECO trial on run 009's route; 117 limits
+015  fdmt_top   a68b28d     4_place        -          -         -          -         -     -               clock trunk trials on placement estimates
 ===  =========  ==========  =============  =========  ========  =========  ========  ====  ==============  ===============================================

@@ -1,0 +1,121 @@
+.. ---------------------------------------------------------------------------
+.. 015_top_clock.rst
+.. Trials of a buffered clock trunk for the top
+.. ---------------------------------------------------------------------------
+
+=================================================
+Run 015: Clock Trunk Trials on the Placed Top
+=================================================
+
+1 Run
+=====
+
+The top's tree of run 012 reaches the tiles first and column 2's bank read
+word flops last, so its insertion through the hierarchy reads 4.221 to
+5.992 ns (skew 1.771 ns) against the specification's 5.1 ns and 0.8 ns.
+Run 015 tried a designed distribution in its place: a buffered trunk from
+the ``clk`` port with one tap per region, local trees built from the taps
+alone, and delay cells in front of the taps to match them.
+
+Every trial opened ``build/fdmt_top/4_place.odb`` of the build of commit
+a68b28d (tile views of its ``8_final``), read the slow, typical and fast
+libraries, sourced a clock script in place of ``flow/fdmt_top/clock.tcl``
+and estimated the placement parasitics, at 4 threads. Arrivals are read at
+slow at every clock pin of a ``clk`` register and SRAM of the top. A tile's
+flops are taken as its clock pin's arrival plus 1.955 to 2.279 ns, the
+tile's own insertion in run 012. No trial ran timing repair, routing or
+the project's insertion check, and the ``5_cts`` stage was not run with
+any of them.
+
+The trial script is ``015_top_clock.tcl`` in this folder. It replaces the
+stage's ``clock.tcl`` as it stands, and the flow keeps the tree of run 012.
+
+2 Trial tree
+============
+
+The script finds the regions from the macros. The columns span their
+tiles, and the pin channels lie between the two SRAMs of each pair. The
+port's loads fall into 4 tile pins, the logic channel of each column and
+each column's four pin channels, and each region is split into clock gate
+inputs and other sinks (43 taps). A tile tap sits 10 um south of its pin,
+and every other tap at its region's centroid.
+
+Two trunks of sg13g2_buf_16 run east from the port with a stage every
+600 um. The tile trunk lies 20 um south of the tiles and drives the tile
+taps. The sink trunk, at the port's height, drives the channel taps and
+four spines, which run south in each column's vertical channel with one
+stage at each pin channel. ``clock_tree_synthesis -clk_nets`` then builds
+the local trees from the 39 top taps, followed by ``repair_clock_nets``
+at 600 um and the fanout split of the stage's script.
+
+Delay cells (sg13g2_dlygate4sd3_1 above a gap of 0.65 ns, else
+sg13g2_buf_4) are then added in front of every tap, and of every clock
+gate of a gated region, until the midpoint of its arrivals is within
+0.07 ns of the latest midpoint found before any delay was added.
+
+3 Results
+=========
+
+Table 1 gives each tree on the same probe. The window spans the top's own
+sinks and the tiles' flops; the stock tree is the stage's ``clock.tcl`` of
+commit a68b28d.
+
+===================================  ==============  ========  ======  ===============================
+Tree                                 Window (ns)     Skew      Delay   Note
+                                                     (ns)      cells
+===================================  ==============  ========  ======  ===============================
+stock (run 012's script)             4.211 to 5.426  1.215     0       tile flops 4.211 to 4.969
+taps per region                      3.678 to 7.006  3.328     190     no local trees, moving target
+taps per region and kind             4.745 to 7.098  2.353     304     no local trees (CTS-0105)
+taps matched per clock gate          5.143 to 6.655  1.512     703     no local trees (CTS-0105)
+local trees of buf_4 and buf_8       5.166 to 6.702  1.536     700     338 repair buffers
+===================================  ==============  ========  ======  ===============================
+
+In the first three trials the builder built no local tree, because it
+skips a net that touches a cell of its own buffer list::
+
+    [WARNING CTS-0105] Net "clktap_bank_0_0_gated_net39664" already has
+    clock buffer clktap_bank_0_0_gated39668. Skipping...
+
+The last trial leaves sg13g2_buf_16, the taps' cell, out of the local
+trees' list, and the trees were built.
+
+4 Diagnosis
+===========
+
+Each trunk stage costs about 0.3 ns on the estimate at slow, not the
+0.1 ns the stage's settings assume. The tile trunk's stage inputs read as
+follows, with the delay cells in place behind the trunk::
+
+    0.160  0.516  0.827  1.119  1.429  1.721  2.029  2.322 ns
+
+and column 3's spine adds 0.9 ns over its four stages (2.731 to
+3.606 ns). Before matching, the tile pins were reached at 0.79, 1.40,
+2.01 and 2.58 ns, and the read gates of column 3's last pin channel at 5.89 to 5.98 ns. The
+latest branch therefore sets the target near 5.9 ns, and every other
+region is delayed up to it, so the window sits about 0.9 ns above the
+specification's 5.1 ns with 700 delay cells.
+
+The spread left after matching is in the collector. Its entry gates
+(sg13g2_slgcp_1) drive their flops without a local tree: gate 28's output
+has 17 loads over 578 um and a slew of 1.48 ns, and ``repair_clock_nets``
+then chains buf_16 repeaters along it (5.77, 5.97, 6.12, 6.25, 6.47 and
+6.61 ns), so one gate's 65 flops spread over 1.4 ns. Given ``-clk_nets``,
+the builder seems to build only the listed nets and not the gated nets
+below them, while the stock run, which finds its roots itself, does
+build them. This was not confirmed.
+
+5 Open
+======
+
+The flow's tree is unchanged, so run 012's figures stand. Before a trunk
+can replace it, the local trees must include the gated nets (their
+output nets listed for the builder, or a second build on them), and the
+latest branch must be shortened, since the matching only adds delay. The
+window's target and the taps' delays follow from those measurements.
+
+The probe did not measure the clock pins' slew at typical, because its
+report read the design's data pins, nor the skew at the port registers,
+whose query failed. Placement estimates are not routed figures: the same
+stock tree reads 4.221 to 5.992 ns through the hierarchy on run 012's
+SPEF against 4.211 to 5.426 ns here.
