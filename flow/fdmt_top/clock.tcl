@@ -1,24 +1,268 @@
 # ---------------------------------------------------------------------------
 # clock.tcl
-# Clock trees of the top
+# Clock trunk, taps and local trees of the top
 # ---------------------------------------------------------------------------
 
-# The tiles' clock pins are macro sinks whose own insertion delay comes
-# from their timing models, so the tree reaches them ahead of the SRAMs and
-# the top's flops by about the tiles' insertion. The kit's fanout limit of 8
-# binds the tree too.
+set block      [ord::get_db_block]
+set clock_net  [[$block findBTerm clk] getNet]
+set tap_buffer [lindex $cts_buffers end]
+
+proc pin_xy {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centroid {pins} {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [pin_xy $pin] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
+proc microns {xy} {
+    return [lmap value $xy {ord::dbu_to_microns $value}]
+}
+
+proc input_pin {cell} {
+    return [get_pins -of_objects $cell -filter "direction == input"]
+}
+
+# insert_buffer takes the name as a prefix, so a new buffer is found as the
+# driver of one of its loads.
+proc driver_of {pin} {
+    return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+}
+
+# ---------------------------------------------------------------------------
+# Regions
+# ---------------------------------------------------------------------------
+
+# Columns and pin channels are found from the macros. Each column spans
+# its tile, and its pin channels lie between the facing SRAMs of a pair.
+set tile_pins {}
+set columns   {}
+foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] eq "fdmt_tile" ? [$inst getName] : [continue]}}]] {
+    set tile [$block findInst $inst]
+    set box  [$tile getBBox]
+    lappend tile_pins [get_pins $inst/clk]
+    lappend columns [list [$box xMin] [$box xMax] [$box yMin]]
+}
+
+set channels {}
+set spine_x  {}
+set sram_top 0
+foreach column $columns {
+    lassign $column west east
+    set lows   {}
+    set highs  {}
+    set right  0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $bank_sram} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < $west || [$box xMin] >= $east} continue
+        set right [expr {max($right, [$box xMax])}]
+        set sram_top [expr {max($sram_top, [$box yMax])}]
+        if {[regexp {g_word\W*0} [$inst getName]]} {
+            lappend lows [$box yMax]
+        } else {
+            lappend highs [$box yMin]
+        }
+    }
+    set centres {}
+    foreach low [lsort -integer $lows] high [lsort -integer $highs] {
+        lappend centres [expr {($low + $high) / 2}]
+    }
+    lappend channels [lsort -integer -decreasing $centres]
+    lappend spine_x [expr {($right + $east) / 2}]
+}
+
+# Sinks of the port by region: each tile pin alone, the logic channel of
+# each column (the ct SRAMs included) and each pin channel of its column.
+set groups [dict create]
+foreach pin [get_pins -of_objects [get_nets [$clock_net getName]] -filter "direction == input"] {
+    if {[lsearch -exact $tile_pins $pin] >= 0} continue
+    lassign [pin_xy $pin] x y
+    set column 0
+    foreach span $columns {
+        if {$x >= [lindex $span 1]} { incr column }
+    }
+    set column [expr {min($column, [llength $columns] - 1)}]
+    set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1" ? "gated" : "direct"}]
+    if {$y > $sram_top} {
+        dict lappend groups [list channel $column $kind] $pin
+        continue
+    }
+    set nearest 0
+    set best    ""
+    set index   0
+    foreach centre [lindex $channels $column] {
+        set distance [expr {abs($y - $centre)}]
+        if {$best eq "" || $distance < $best} {
+            set best    $distance
+            set nearest $index
+        }
+        incr index
+    }
+    dict lappend groups [list bank $column $nearest $kind] $pin
+}
+
+# ---------------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------------
+
+# Every region gets a tap buffer at its centroid, whose net is the root of
+# its own local tree.
+set taps [dict create]
+set tap_count 0
+dict for {group pins} $groups {
+    set name clktap_[join $group _]
+    insert_buffer -buffer_cell $tap_buffer -net [$clock_net getName] -load_pins $pins \
+        -location [microns [centroid $pins]] -buffer_name $name -net_name ${name}_net
+    dict set taps $group [driver_of [lindex $pins 0]]
+    incr tap_count
+}
+foreach pin $tile_pins index {0 1 2 3} {
+    set name clktap_tile_$index
+    lassign [pin_xy $pin] x y
+    insert_buffer -buffer_cell $tap_buffer -net [$clock_net getName] -load_pins [list $pin] \
+        -location [microns [list $x [expr {$y - 10000}]]] -buffer_name $name -net_name ${name}_net
+    dict set taps [list tile $index] [driver_of $pin]
+    incr tap_count
+}
+utl::info FLW 65 "$tap_count clock taps"
+
+# ---------------------------------------------------------------------------
+# Trunk
+# ---------------------------------------------------------------------------
+
+# A chain of buffers is built from its far end, each stage driving the loads
+# assigned to it and the next stage.
+proc chain {net name points loads} {
+    global tap_buffer
+    set next {}
+    for {set stage [expr {[llength $points] - 1}]} {$stage >= 0} {incr stage -1} {
+        set pins [concat [lindex $loads $stage] $next]
+        if {![llength $pins]} continue
+        insert_buffer -buffer_cell $tap_buffer -net $net -load_pins $pins \
+            -location [microns [lindex $points $stage]] \
+            -buffer_name ${name}_$stage -net_name ${name}_net_$stage
+        set next [input_pin [driver_of [lindex $pins 0]]]
+    }
+    return $next
+}
+
+# Spines run south in the vertical channel of each column, one stage at
+# each pin channel, whose tap they drive.
+set spine_heads {}
+foreach centres $channels x $spine_x column {0 1 2 3} {
+    set points {}
+    set loads  {}
+    set index 0
+    foreach centre $centres {
+        lappend points [list $x $centre]
+        set pins {}
+        foreach kind {direct gated} {
+            if {[dict exists $taps [list bank $column $index $kind]]} {
+                lappend pins [input_pin [dict get $taps [list bank $column $index $kind]]]
+            }
+        }
+        lappend loads $pins
+        incr index
+    }
+    lappend spine_heads [chain [$clock_net getName] clkspine_$column $points $loads]
+}
+
+# Two trunks run east along the logic channel from the port with a stage
+# every trunk_step_um. The tile trunk lies under the tiles' south edge and
+# drives the tile taps. The sink trunk, in the middle of the channel,
+# drives each column's channel tap and spine.
+set trunk_step_um 600
+set port_box   [[$block findBTerm clk] getBBox]
+set port_x     [$port_box xMax]
+set port_y     [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set tiles_y    [lindex $columns 0 2]
+set die_east   [[$block getDieArea] xMax]
+set step       [ord::microns_to_dbu $trunk_step_um]
+set tile_trunk_y [expr {$tiles_y - [ord::microns_to_dbu 20]}]
+
+proc trunk_loads {points items} {
+    set loads [lrepeat [llength $points] {}]
+    foreach item $items {
+        lassign $item x pin
+        set nearest 0
+        set best ""
+        set index 0
+        foreach point $points {
+            set distance [expr {abs($x - [lindex $point 0])}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $index
+            }
+            incr index
+        }
+        lset loads $nearest [concat [lindex $loads $nearest] [list $pin]]
+    }
+    return $loads
+}
+
+set tile_items {}
+foreach index {0 1 2 3} {
+    set pin [input_pin [dict get $taps [list tile $index]]]
+    lappend tile_items [list [lindex [pin_xy $pin] 0] $pin]
+}
+set sink_items {}
+foreach column {0 1 2 3} {
+    foreach kind {direct gated} {
+        if {[dict exists $taps [list channel $column $kind]]} {
+            set pin [input_pin [dict get $taps [list channel $column $kind]]]
+            lappend sink_items [list [lindex [pin_xy $pin] 0] $pin]
+        }
+    }
+    lappend sink_items [list [lindex $spine_x $column] [lindex $spine_heads $column]]
+}
+
+set east_most [tcl::mathfunc::max {*}[lmap item [concat $tile_items $sink_items] {lindex $item 0}]]
+set tile_points {}
+set sink_points {}
+for {set x [expr {$port_x + $step / 2}]} {$x < $east_most + $step / 2} {incr x $step} {
+    lappend tile_points [list $x $tile_trunk_y]
+    lappend sink_points [list $x $port_y]
+}
+chain [$clock_net getName] clktrunk_tile $tile_points [trunk_loads $tile_points $tile_items]
+chain [$clock_net getName] clktrunk_sink $sink_points [trunk_loads $sink_points $sink_items]
+
+# ---------------------------------------------------------------------------
+# Local trees
+# ---------------------------------------------------------------------------
+
+# Each region's tree is built from its tap alone, through its clock gates.
+# The builder skips a net that touches a cell of its own buffer list, so
+# the local trees leave out the taps' sg13g2_buf_16.
+set local_buffers [lrange $cts_buffers 0 end-1]
+set local_nets [lmap group [dict keys $groups] {
+    get_full_name [get_nets -of_objects [get_pins -of_objects [dict get $taps $group] -filter "direction == output"]]}]
+# Given its nets, the builder builds no tree below a clock gate, so the
+# gates' output nets are listed too. Their names hold escaped brackets,
+# which a Tcl list would brace, so the list is passed joined.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend local_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
 clock_tree_synthesis \
-    -buf_list $cts_buffers \
+    -clk_nets [join $local_nets " "] \
+    -buf_list $local_buffers \
     -sink_clustering_enable \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
-    -balance_levels \
     -repair_clock_nets
 
-# The builder wires a sink that forms a cluster of its own straight to its
-# branch buffer (run 008: 1,012 um to a block control flop, 575 ps of slew
-# at typical), so long clock wires are buffered again.
 repair_clock_nets -max_wire_length $cts_max_wire_um
 
 # Clock buffers over the fanout limit
@@ -62,6 +306,116 @@ foreach net [get_nets -hierarchical clknet_*] {
     }
 }
 utl::info FLW 63 "$split clock buffers split roots over a fanout of $cts_fanout_limit"
+
+# ---------------------------------------------------------------------------
+# Tap delays
+# ---------------------------------------------------------------------------
+
+# The tile's flops are clocked 1.955 to 2.279 ns after its clock pin at the
+# slow corner (the tile's own insertion check), so a tile tap is judged by
+# its pin's arrival plus that window. Delay cells are added in front of the
+# taps until the midpoint of every region's arrivals meets the latest one.
+set tile_insertion_ns   {1.955 2.279}
+set tap_tolerance_ns    0.07
+set tap_coarse_ns       0.65
+set tap_delay_cell      sg13g2_dlygate4sd3_1
+set tap_rounds_max      12
+
+proc tap_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^sg13g2_(buf|inv|slgcp|dlygate)} [get_property $cell ref_name]]} {
+                lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } else {
+                lappend sinks $pin
+            }
+        }
+    }
+    return $sinks
+}
+
+proc tap_span {sinks offsets} {
+    set arrivals {}
+    foreach pin $sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival > -1e6} {
+            lappend arrivals $arrival
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    return [list [expr {[lindex $arrivals 0] + [lindex $offsets 0]}] \
+                 [expr {[lindex $arrivals end] + [lindex $offsets end]}]]
+}
+
+proc output_net {cell} {
+    return [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+
+# The gates of one region drive trees of different depth, so each gate is
+# matched on its own at its clock pin.
+set_propagated_clock [all_clocks]
+set tap_sink_list [dict create]
+set tap_pins      [dict create]
+dict for {group cell} $taps {
+    if {[lindex $group end] ne "gated"} {
+        dict set tap_sink_list $group [tap_sinks [output_net $cell]]
+        dict set tap_pins      $group [input_pin $cell]
+        continue
+    }
+    set nets [list [output_net $cell]]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set load [get_cells -of_objects $pin]
+            set master [get_property $load ref_name]
+            if {$master eq "sg13g2_slgcp_1"} {
+                set gate [get_full_name $load]
+                dict set tap_sink_list [list gate $gate] [tap_sinks [output_net $load]]
+                dict set tap_pins      [list gate $gate] $pin
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                lappend nets [output_net $load]
+            }
+        }
+    }
+}
+
+set padded 0
+for {set round 0} {$round < $tap_rounds_max} {incr round} {
+    estimate_parasitics -placement
+    set spans [dict create]
+    dict for {group sinks} $tap_sink_list {
+        set offsets [expr {[lindex $group 0] eq "tile" ? $tile_insertion_ns : {0 0}}]
+        dict set spans $group [tap_span $sinks $offsets]
+    }
+    if {!$round} {
+        set target [tcl::mathfunc::max {*}[lmap {group span} $spans {expr {([lindex $span 0] + [lindex $span 1]) / 2}}]]
+    }
+    set low  [tcl::mathfunc::min {*}[lmap {group span} $spans {lindex $span 0}]]
+    set high [tcl::mathfunc::max {*}[lmap {group span} $spans {lindex $span 1}]]
+    utl::info FLW 66 [format "clock window %.3f to %.3f ns with %d tap delay cells" $low $high $padded]
+    set added 0
+    dict for {group span} $spans {
+        set gap [expr {$target - ([lindex $span 0] + [lindex $span 1]) / 2}]
+        if {$gap <= $tap_tolerance_ns} continue
+        set pin  [dict get $tap_pins $group]
+        set cell [expr {$gap > $tap_coarse_ns ? $tap_delay_cell : [lindex $cts_buffers 0]}]
+        insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] \
+            -load_pins [list $pin] -location [microns [pin_xy $pin]] \
+            -buffer_name clkpad_$padded -net_name clkpad_net_$padded
+        incr padded
+        incr added
+    }
+    if {!$added} break
+}
+foreach {group span} $spans {
+    utl::info FLW 67 [format "tap %-22s %.3f to %.3f ns" [join $group _] {*}$span]
+}
 
 # ---------------------------------------------------------------------------
 # Configuration clock delay
