@@ -528,12 +528,27 @@ earliest flop is clocked 1.9 ns after the clock pin at the slow corner, so
 that every flop lies within the tile's insertion window of 1.8 to 2.4 ns
 and the top can plan on it.
 
-The top's tree treats each tile's clock pin as a sink with the tile's own
-insertion from its timing model, so it reaches the tile pins earlier than
-the top's flops and SRAMs by about that insertion, and the tiles' flops
-line up with the top's. The trunk is buffered every 600 um, since a stage
-of sg13g2_buf_16 costs about 0.1 ns while 600 um of wire adds only tens of
-picoseconds.
+The top's clock runs from the ``clk`` port on the west edge along two
+trunks of sg13g2_buf_16 in the logic channel, with a stage every 600 um.
+The tile trunk lies just south of the tiles and drives one tap 10 um south
+of each tile's clock pin. The sink trunk drives one tap for each column's
+logic channel and a spine in each column's vertical channel, which drives
+one tap at each of the column's pin channels. Each region's tap is split
+into the clock gates' inputs and the other sinks. The local trees below
+the taps and below every clock gate are built with sg13g2_buf_4 and
+sg13g2_buf_8 under the kit's fanout limit of 8.
+
+The taps are then matched. Without added delay, the latest region sets
+the target for the midpoint of every region's arrivals, about 4.8 ns at
+the slow corner in run 015. A tile's flops lie 1.955 to 2.279 ns after its
+clock pin, so a tile tap is aimed at the target less 2.117 ns, about
+2.7 ns. Delay cells in front of each tap and each clock gate bring its
+midpoint to within 0.07 ns of the target. The window is then the target
+widened by half the widest region's own spread. In run 015 it read 4.48
+to 5.14 ns on placement estimates (skew 0.66 ns), the logic channel of
+column 0 being the widest region, against the targets of 5.1 ns and
+0.8 ns. After the stage's legalization and timing repair it read 4.38 to
+5.24 ns (0.86 ns).
 
 7 Floorplan and power
 =====================

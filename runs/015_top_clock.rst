@@ -24,11 +24,10 @@ and estimated the placement parasitics, at 4 threads. Arrivals are read at
 slow at every clock pin of a ``clk`` register and SRAM of the top. A tile's
 flops are taken as its clock pin's arrival plus 1.955 to 2.279 ns, the
 tile's own insertion in run 012. No trial ran timing repair, routing or
-the project's insertion check, and the ``5_cts`` stage was not run with
-any of them.
+the project's insertion check.
 
-The trial script is ``015_top_clock.tcl`` in this folder. It replaces the
-stage's ``clock.tcl`` as it stands, and the flow keeps the tree of run 012.
+The last trial is the stage's ``clock.tcl`` from commit 1f3c39c, and
+section 5 gives its ``5_cts`` stage.
 
 2 Trial tree
 ============
@@ -46,7 +45,8 @@ taps. The sink trunk, at the port's height, drives the channel taps and
 four spines, which run south in each column's vertical channel with one
 stage at each pin channel. ``clock_tree_synthesis -clk_nets`` then builds
 the local trees from the 39 top taps, followed by ``repair_clock_nets``
-at 600 um and the fanout split of the stage's script.
+at 600 um and the fanout split of the stage's script. The last trial also
+lists every clock gate's output net for the builder.
 
 Delay cells (sg13g2_dlygate4sd3_1 above a gap of 0.65 ns, else
 sg13g2_buf_4) are then added in front of every tap, and of every clock
@@ -69,6 +69,7 @@ taps per region                      3.678 to 7.006  3.328     190     no local 
 taps per region and kind             4.745 to 7.098  2.353     304     no local trees (CTS-0105)
 taps matched per clock gate          5.143 to 6.655  1.512     703     no local trees (CTS-0105)
 local trees of buf_4 and buf_8       5.166 to 6.702  1.536     700     338 repair buffers
+local trees below the gates too      4.481 to 5.141  0.660     601     154 repair buffers
 ===================================  ==============  ========  ======  ===============================
 
 In the first three trials the builder built no local tree, because it
@@ -101,21 +102,59 @@ The spread left after matching is in the collector. Its entry gates
 has 17 loads over 578 um and a slew of 1.48 ns, and ``repair_clock_nets``
 then chains buf_16 repeaters along it (5.77, 5.97, 6.12, 6.25, 6.47 and
 6.61 ns), so one gate's 65 flops spread over 1.4 ns. Given ``-clk_nets``,
-the builder seems to build only the listed nets and not the gated nets
-below them, while the stock run, which finds its roots itself, does
-build them. This was not confirmed.
+the builder builds only the listed nets and not the gated nets below
+them. With the 94 gates' output nets listed as well, the collector's
+spread left the window, and the widest region became column 0's logic
+channel (4.481 to 5.141 ns, its ct SRAM clock pins first and block
+control flops last). The joined list matters, because a Tcl list braces
+the escaped names and the builder then stops::
 
-5 Open
+    [ERROR CTS-0056] Error when finding -clk_nets in DB.
+
+5 Stage
+=======
+
+The stage ran with the new script on the same placed top::
+
+    make BLOCK=fdmt_top BUILD_DIR=build/fdmt_top NUM_THREADS=4 \
+        TILE_VIEW_STAGE=8_final cts
+
+Only ``5_cts`` ran, since the stamps of the earlier stages were
+unchanged. It took 227.6 s (1.19 GB). The tree itself read as in the
+last trial (43 taps, 601 delay cells, 70 fanout splits). Timing repair
+then left -0.803 ns of setup at ``scan_out[1]`` (7 endpoints, -3.2 ns in
+all) and inserted 1,002 hold buffers, where run 012's stage inserted
+1,768. Table 2 gives the probe read again on ``5_cts.odb`` without
+building a tree.
+
+=========================  ==============  ========
+Database                   Window (ns)     Skew (ns)
+=========================  ==============  ========
+tree before legalization   4.481 to 5.141  0.660
+``5_cts.odb``              4.381 to 5.237  0.856
+=========================  ==============  ========
+
+On the stage's database the earliest sinks are column 2's bank read word
+flops (4.381 ns) and the latest the collector's entry flops (5.237 ns).
+The SRAMs read 4.553 to 4.872 ns, the tiles' flops 4.633 to 4.985 ns and
+the own registers' mean is 4.881 ns. Run 012's ``5_cts.odb`` was
+overwritten by this stage, so the stock tree has no figure on this line.
+
+6 Open
 ======
 
-The flow's tree is unchanged, so run 012's figures stand. Before a trunk
-can replace it, the local trees must include the gated nets (their
-output nets listed for the builder, or a second build on them), and the
-latest branch must be shortened, since the matching only adds delay. The
-window's target and the taps' delays follow from those measurements.
+The window's end lies 0.04 ns past the specification's 5.1 ns before
+legalization and 0.14 ns past it on the stage's database, and its skew
+there is 0.056 ns over 0.8 ns. The latest branch sets the target, since
+column 3's spine and the east end of the trunk cost about 0.3 ns a stage.
+Shortening that branch, or splitting column 0's logic channel, would
+lower it. The matching only adds delay, so the 601 delay cells hold every
+other region back to the latest one. Legalization and repair widened the
+window by 0.2 ns, so the matching may need to run again after them.
 
 The probe did not measure the clock pins' slew at typical, because its
 report read the design's data pins, nor the skew at the port registers,
 whose query failed. Placement estimates are not routed figures: the same
 stock tree reads 4.221 to 5.992 ns through the hierarchy on run 012's
-SPEF against 4.211 to 5.426 ns here.
+SPEF against 4.211 to 5.426 ns here. Routing, the ECO and sign-off were
+not run on the new tree.
