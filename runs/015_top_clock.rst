@@ -140,6 +140,13 @@ The SRAMs read 4.553 to 4.872 ns, the tiles' flops 4.633 to 4.985 ns and
 the own registers' mean is 4.881 ns. Run 012's ``5_cts.odb`` was
 overwritten by this stage, so the stock tree has no figure on this line.
 
+A second probe read ``5_cts.odb`` with the typical libraries alone, on
+placement estimates. Of 6,335 clock pins of registers, clock gates and
+SRAMs, 6 are over 150 ps: four ``g_column[2].u_ct_writer.entry`` flops
+(151.7 to 160.7 ps) and the clock pins of the register port's two gates
+on ``cfg_clk`` (294.7 ps at ``u_reg_port.u_hold_gate.u_cell/CLK``), whose
+tree this run did not change.
+
 6 Open
 ======
 
@@ -152,9 +159,10 @@ lower it. The matching only adds delay, so the 601 delay cells hold every
 other region back to the latest one. Legalization and repair widened the
 window by 0.2 ns, so the matching may need to run again after them.
 
-The probe did not measure the clock pins' slew at typical, because its
-report read the design's data pins, nor the skew at the port registers,
-whose query failed. Placement estimates are not routed figures: the same
+The first probe's slew report read the design's data pins, so the trials
+have no slew figure, and the skew at the port registers was not measured,
+since its query failed. The clock buffers' own input pins were not read
+for slew. Placement estimates are not routed figures: the same
 stock tree reads 4.221 to 5.992 ns through the hierarchy on run 012's
 SPEF against 4.211 to 5.426 ns here. Routing, the ECO and sign-off were
 not run on the new tree.
