@@ -136,3 +136,108 @@ Table 1.1 lists the findings.
      - None needed in the plan. It fits the 10% hold-buffer budget if the
        top's own cell area is at least about 190,000 um2.
      - The hold-buffer script on the first routed top (not yet run).
+
+2 Changes after the first routed top
+====================================
+
+Three changes to the architecture followed the first sign-off of the
+routed top (run 012): the scan chain structure, the reset distribution and
+the top's clock distribution. Each was reviewed against the statement of
+work and the changed sections of the specification by a reviewer who had
+no part in it. The scan and reset changes were reviewed before they were
+built, and the clock distribution while the first build on it ran.
+
+Table 2.1 lists the findings on the scan chains (SC) and the reset
+distribution (RS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SC1
+     - The tile's east lockup latch launches ``scan_out`` at half the shift
+       period (20 ns), and the tile's shift output budget was also half the
+       period, so the data was due at 19.745 ns (run 012: -1.002 ns at
+       slow on 4 endpoints).
+     - high
+     - The scan edge gets budgets of its own, derived from the latch: the
+       east output below half the period and the west input's minimum
+       delay near half the period, adding up to the shift period with
+       margin for the skew between tiles. The derivation and the changed
+       shift constraints of the tile are written but not yet built, since
+       every stage of the tile reads the constraint files.
+     - Tile sign-off, shift setup at ``scan_out[3:0]`` (open in run 020).
+   * - SC2
+     - The interface specification gave "shift mode" as the func budget of
+       the scan ports, though func timing gives them 4.25 ns and 3.8 ns,
+       and no document gave the shift budgets, so a tester could not tell
+       when to drive ``scan_in`` or strobe ``scan_out``.
+     - medium
+     - The interface specification, section 1, gives both modes' budgets.
+     - Sign-off port budgets in func and shift.
+   * - SC3
+     - The specification said that tile 3's latch would leave the port half
+       the cycle. Worked through, it leaves nothing: the latch opens at
+       4.255 ns against a deadline of 4.455 ns in func, and at 20 ns against
+       19.745 ns in shift.
+     - low
+     - Reworded with these figures (specification, section 6.1).
+     - Document only.
+   * - SC4
+     - The chain tables stated which chains hold the ``cfg_clk`` flops,
+       which follows from placement and not from the stitching rules.
+     - low
+     - The specification states the rule (one ``cfg_clk`` group with two
+       latches in every chain that holds such flops), and the place stage
+       logs the outcome.
+     - ``make own-scan-fdmt_top``, which prints every chain's latches and
+       clock changes.
+   * - SC5
+     - Chains 0 to 3 passed through eight top flops after tile 3, where one
+       gives the rising-edge launch at ``scan_out``; seven shift cycles a
+       pattern were lost.
+     - low
+     - One top flop at the end of each of chains 0 to 3.
+     - ``make own-scan-fdmt_top`` chain lengths.
+   * - SC6
+     - The specification said each chain takes the flops nearest its own
+       ``scan_out``, while the stitching takes the flops nearest any of the
+       four pins and hands them out in pin order.
+     - low
+     - The specification describes what the stitching does.
+     - Document only; func timing at ``scan_out[3:0]``.
+   * - RS1
+     - The specification said the release stages are placed so that no
+       reset net crosses the die, but the synchronized reset still reaches
+       the column 0 and column 3 stages, and the shared stage's net spans
+       the logic channel from the input port to the collector.
+     - low
+     - Reworded: no column's reset net crosses the die, the synchronizer
+       reaches the five stages on one net of five loads, and the shared
+       net spans the logic channel.
+     - Routed recovery at slow and removal at fast (run 020).
+   * - RS2
+     - ``test_mode`` falling with ``rst_n`` high after a scan can leave one
+       column's release stage at 0 while the others are at 1, so that
+       column is reset alone for one cycle.
+     - low
+     - The specification requires that ``test_mode`` changes only while
+       both resets are low.
+     - None in the bench, which holds ``test_mode`` at 0; the scan shift
+       simulation does not leave test mode.
+   * - RS3
+     - The bench checks the ports only while ``rst_n`` is low, so nothing
+       checks the release edge or the no-transfer rule in the cycles after
+       ``rst_n`` rises, and a mutant that bypasses a release stage would
+       likely survive.
+     - low
+     - None yet. An assertion on the release stages' outputs would name
+       internal nets, which the gate-level runs of the same bench do not
+       keep. The weakness is listed.
+     - Not covered. The weakness is listed in the run record of run
+       020.

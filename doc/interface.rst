@@ -38,7 +38,7 @@ reg_addr         in   16     cfg_clk     10 ns                Register address, 
 reg_wdata        in   32     cfg_clk     10 ns                Write data
 reg_rdata        out  32     cfg_clk     10 ns                Read data, valid while reg_ack is high
 scan_en          in   1      clk         0 (case analysis)    Scan shift enable, 0 in functional mode
-test_mode        in   1      static                           1 in scan modes: raw resets, 0 in functional mode
+test_mode        in   1      static                           1 in scan modes: raw resets; changes only in reset
 scan_in          in   8      clk         4.25 ns              Chain inputs, table 1.2
 scan_out         out  8      clk         3.8 ns               Chain outputs, each from a rising-edge top flop
 ===============  ===  =====  ==========  ===================  ==================================================

@@ -525,9 +525,11 @@ turn, bank feeder and tile). A release stage is a flop that the
 synchronized reset clears and that loads 1 on the next clk edge, behind
 the same ``test_mode`` selection as the synchronizer. Each column's stage
 is fixed in the logic channel under its tile's ``rst_n`` pin, at the head
-of the column, so that no reset net crosses the die, and the placer puts
-the shared stage among the shared logic. The tile's ``rst_n`` is its
-column's release stage.
+of the column, so that no column's reset net crosses the die, and the
+placer puts the shared stage among the shared logic. The synchronizer
+reaches the five stages on one net of five loads, and the shared stage's
+net spans the logic channel from the input port to the collector. The
+tile's ``rst_n`` is its column's release stage.
 
 The release stages assert as soon as the synchronizer does, without a
 clock, and all five release on the same edge. The core domain therefore
@@ -566,6 +568,10 @@ leaves reset, so no stale acknowledge is seen and no holding register is
 reloaded while the core still reads it. The core domain is not disturbed.
 
 Both resets together reset the whole subsystem.
+
+``test_mode`` changes only while both resets are low. A release stage
+that a scan pattern left at 0 would otherwise reset its column alone for
+one cycle when ``test_mode`` falls.
 
 6.3 Clock trees
 ---------------
