@@ -78,6 +78,8 @@ module fdmt_tb;
   logic [15:0] reg_addr   = '0;
   logic [31:0] reg_wdata  = '0;
   logic [31:0] reg_rdata;
+  logic        scan_en    = 1'b0;
+  logic        test_mode  = 1'b0;
   logic [7:0]  scan_out;
 
   fdmt_top dut (
@@ -97,8 +99,8 @@ module fdmt_tb;
     .reg_addr  (reg_addr),
     .reg_wdata (reg_wdata),
     .reg_rdata (reg_rdata),
-    .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
     .scan_in   (8'h00),
     .scan_out  (scan_out)
   );
@@ -180,7 +182,7 @@ module fdmt_tb;
   // The functional constraints drop the setup check of the scan paths,
   // which holds only while both test inputs stay low.
   always @(posedge clk)
-    if (dut.scan_en !== 1'b0 || dut.test_mode !== 1'b0)
+    if (scan_en !== 1'b0 || test_mode !== 1'b0)
       fail("scan_en or test_mode left 0 in a functional run");
 
   task automatic stop_on_errors();
