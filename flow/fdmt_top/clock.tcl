@@ -305,6 +305,10 @@ foreach inst [$block getInsts] {
         lappend local_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
+
+# The configuration clock has no trunk, so its tree is built from its port,
+# and the root delay below goes above that tree's root buffer.
+lappend local_nets [[[$block findBTerm $cfg_clock_port] getNet] getName]
 clock_tree_synthesis \
     -clk_nets [join $local_nets " "] \
     -buf_list $local_buffers \
