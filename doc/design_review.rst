@@ -241,3 +241,76 @@ distribution (RS).
        keep. The weakness is listed.
      - Not covered. The weakness is listed in the run record of run
        020.
+
+Table 2.2 lists the findings on the top's clock distribution (CK).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CK1
+     - By the specification's own derivation the window ends at the target
+       plus half the widest region's spread, 4.81 + 0.33 = 5.14 ns, past
+       5.1 ns, and run 019 read 4.381 to 5.237 ns (0.856 ns) after the
+       stage's legalization, on placement estimates. A trunk fed from the
+       west edge costs about 2.3 ns to its east end and 0.9 ns down a spine,
+       and every other region is padded up to it.
+     - high
+     - None in this build. The proposed fix is one trunk to the die centre
+       that branches evenly to the four columns (about 1.8 ns to each), a
+       tap of its own for column 0's corner-turn SRAM, and matching again
+       after legalization. The specification says that the targets are
+       not met.
+     - ``make own-clock-fdmt_top`` on the routed top (run 020).
+   * - CK2
+     - The two trunks start at the port, so a tile flop and a top flop share
+       no clock path beyond it, and 5% OCV on about 4.8 ns of each clock
+       path costs about 0.48 ns of setup between them, 18% of the top's
+       bank share of 2.725 ns.
+     - medium
+     - None in this build. Each column's tile tap and sink taps should
+       hang from one shared stage.
+     - Sign-off setup at slow on bank read paths into the tiles (run 020).
+   * - CK3
+     - The spine heads sit 698 to 741 um from the nearest trunk stage, over
+       the 600 um repeater spacing, and the wire repair only covers the
+       port's wire.
+     - medium
+     - None in this build. A spine stage in the logic channel at each
+       spine is proposed.
+     - Sign-off clock-pin slew at typical (run 020).
+   * - CK4
+     - The tree builder was given only the core clock's taps and the gate
+       outputs, so the configuration clock's flops and gates hung on its
+       first root delay cell (294.7 ps of slew at typical at the hold
+       gate's clock pin in run 019).
+     - medium
+     - The configuration clock's tree is built from its port, under its
+       root delay (commit fa2cb16).
+     - Sign-off clock-pin slew at typical, shift hold at fast (run 020).
+   * - CK5
+     - The matching error is -0.07 to +0.11 ns, since a gap just over
+       0.07 ns takes a whole sg13g2_buf_4 of about 0.18 ns, and the
+       specification stated 0.07 ns.
+     - low
+     - The specification gives the band and widens the window by it.
+     - FLW-0067 lines of the clock stage.
+   * - CK6
+     - A clock gate without loads, a gate without an output net or a column
+       without pin-channel sinks would stop the script.
+     - low
+     - None yet; none of these occurs in this design.
+     - None.
+   * - CK7
+     - The setup file still says a sg13g2_buf_16 stage costs about 0.1 ns
+       (run 019 measured about 0.3 ns), and the cell class count took the
+       trunk, tap, spine and pad cells for plain buffers.
+     - low
+     - The class count knows the new names. The setup comment is
+       corrected after run 020, since every stage reads that file.
+     - ``make cell-classes``.

@@ -591,19 +591,24 @@ logic channel and a spine in each column's vertical channel, which drives
 one tap at each of the column's pin channels. Each region's tap is split
 into the clock gates' inputs and the other sinks. The local trees below
 the taps and below every clock gate are built with sg13g2_buf_4 and
-sg13g2_buf_8 under the kit's fanout limit of 8.
+sg13g2_buf_8 under the kit's fanout limit of 8. The configuration clock has
+no trunk. Its tree is built from its port, and delay cells above its root
+bring its flops to the median core flop for shift mode.
 
 The taps are then matched. Without added delay, the latest region sets
 the target for the midpoint of every region's arrivals, about 4.8 ns at
 the slow corner in run 019. A tile's flops lie 1.955 to 2.279 ns after its
 clock pin, so a tile tap is aimed at the target less 2.117 ns, about
 2.7 ns. Delay cells in front of each tap and each clock gate bring its
-midpoint to within 0.07 ns of the target. The window is then the target
-widened by half the widest region's own spread. In run 019 it read 4.48
-to 5.14 ns on placement estimates (skew 0.66 ns), the logic channel of
-column 0 being the widest region, against the targets of 5.1 ns and
-0.8 ns. After the stage's legalization and timing repair it read 4.38 to
-5.24 ns (0.86 ns).
+midpoint to between 0.07 ns before and 0.11 ns after the target, since
+the finest step is one sg13g2_buf_4 (about 0.18 ns). The window is then
+the target widened by half the widest region's own spread and by that
+error. In run 019 it read 4.48 to 5.14 ns on placement estimates (skew
+0.66 ns), the logic channel of column 0 being the widest region, and
+4.38 to 5.24 ns (0.86 ns) after the stage's legalization and timing
+repair, so the tree misses both targets of 5.1 ns and 0.8 ns. The
+trunk's east end sets the target: its stages cost about 0.3 ns each, and
+every other region is padded up to the end of the longest branch.
 
 7 Floorplan and power
 =====================

@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 # RTL has flops named hold_*, so a hold buffer is hold and a number.
 set instance_rules {
     hold    {^hold[0-9]+$}
-    clock   {^(clkbuf|clkload|clksplit|delaybuf|clock_root_delay|cfg_clock_delay)}
+    clock   {^(clkbuf|clkload|clksplit|clktap|clktrunk|clkspine|clkpad|delaybuf|clock_root_delay|cfg_clock_delay)}
 }
 set master_rules {
     clock   {sg13g2_lgcp* sg13g2_slgcp*}
