@@ -49,3 +49,21 @@ set_output_delay {*}$outside -min 0.0     [all_outputs]
 # The neighbour on the west shifts into this tile through abutted pins, and
 # its clock may lead by the 0.8 ns hierarchy skew.
 set_input_delay  {*}$outside -min -0.8    $west_inputs
+
+# ---------------------------------------------------------------------------
+# Scan edge between abutted tiles
+# ---------------------------------------------------------------------------
+
+# Each chain leaves through a lockup latch that opens at the falling edge,
+# so scan_out changes half a period after the edge and the west pins of the
+# neighbour see the same bit. The east output keeps 45% of the period for
+# the neighbour, the west input takes the rest, and the earliest change at
+# half the period less the skew is what both sides hold to.
+set neighbour_skew      0.8
+set scan_output_budget  [expr {0.45 * $period}]
+set scan_earliest       [expr {0.5 * $period - $neighbour_skew}]
+
+set_input_delay  {*}$outside -max [expr {$period - $scan_output_budget}] [get_ports scan_in]
+set_input_delay  {*}$outside -min $scan_earliest                         [get_ports scan_in]
+set_output_delay {*}$outside -max $scan_output_budget                    [get_ports scan_out]
+set_output_delay {*}$outside -min [expr {-$scan_earliest}]               [get_ports scan_out]

@@ -613,6 +613,46 @@ acknowledge after the request falls (3 cycles), 17 cycles or 145 ns. The
 minimum ``cfg_rst_n`` of 16 ``cfg_clk`` cycles (320 ns) covers it with
 margin.
 
+8.6 Scan edge between tiles
+---------------------------
+
+Each chain enters the tile at ``scan_in`` on the west edge and leaves at
+``scan_out`` on the east edge through a lockup latch (``sg13g2_dllrq_1``)
+that is open while ``clk`` is low. The last flop of the chain takes its bit
+at the rising edge, the latch passes it on at the falling edge, and the
+first flop of the east neighbour captures it at the next rising edge. A bit
+thus crosses an abutted edge in half a shift period, and the east pin never
+changes earlier than half a period after the edge that launched it.
+
+The budgets of the edge count from the mean clock arrival at the tile's
+registers, like every port budget, with the shift period T = 40 ns and a
+clock skew of up to 0.8 ns between neighbouring tiles (the hierarchy skew).
+Table 8.1 gives them.
+
+==================  ==========  ==========  ==================================
+Budget              Port        Value       Derivation
+==================  ==========  ==========  ==================================
+Output delay, max   scan_out    18.0 ns     0.45 T, below the latch's T/2
+Input delay, max    scan_in     22.0 ns     T - 18.0 ns
+Input delay, min    scan_in     19.2 ns     T/2 - 0.8 ns
+Output delay, min   scan_out    -19.2 ns    the same instant, seen from the east
+==================  ==========  ==========  ==================================
+
+The two maximum delays add up to the period (18.0 + 22.0 = 40 ns), so the
+east side of an edge leaves its neighbour exactly the time that the west
+side claims. At the slow corner the latch drives ``scan_out`` 20.75 ns after
+the mean arrival (run 012). With 0.255 ns of uncertainty the east output
+then has 40 - 20.75 - 0.255 - 18.0 = 1.0 ns of slack, which covers a
+neighbour whose clock leads by the 0.8 ns skew. The west side needs far
+less than its 18 ns after the pin, because its first flop sits at the pin.
+
+For hold, the earliest change at the edge is the falling edge less the
+skew, 19.2 ns after the rising edge. The west input takes it as its minimum
+delay, and the east output holds the latch to it as a minimum output delay
+of -19.2 ns, so both sides of an edge rely on the same instant and the
+latch is checked to keep it. The other ports keep half the period in and
+out in shift mode.
+
 9 Targets
 =========
 

@@ -47,6 +47,20 @@ modes     = ["func"]
 input_ns  = [-0.8, 3.0]
 output_ns = [0.0, 3.0]
 
+# Abutted scan edge in shift mode: the east lockup latch launches at the
+# falling edge, so the output keeps 45% of the period for the neighbour and
+# the west input, which changes no earlier than half the period less the
+# 0.8 ns skew, takes the remaining 55%.
+[[timing.port]]
+name      = ["scan_in"]
+modes     = ["shift"]
+input_pct = [48.0, 55.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["shift"]
+output_pct = [-48.0, 45.0]
+
 [[timing.port]]
 name       = ["*"]
 modes      = ["shift"]

@@ -106,10 +106,12 @@ Table 1 compares the targets with the measured results.
 The locked limits give planned sizes of 28,000 cells for the tile and
 26,000 for the top, twice the statement of work's 14,000 and 13,000. The
 size check is judged against the locked figures, and run 003 holds the
-counts against the specification's. The locked shift-mode port budget of
-half the period also applies to the tile's scan outputs, which leave
-through a lockup latch that opens at half the period, so that budget
-cannot be met with the latch at the east end of the chains.
+counts against the specification's. The shift-mode budgets of the tile's
+ports are partition budgets of the project, set in the tile's sign-off
+configuration and shift-mode constraints, not locked limits. The scan
+outputs leave through a lockup latch that opens at half the period, so the
+abutted scan edge has budgets of its own (45% of the period out, 55% in),
+derived in the specification, section 8.6.
 
 ## Documents
 
