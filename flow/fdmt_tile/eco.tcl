@@ -56,12 +56,32 @@ foreach net [get_nets -hierarchical clknet_*] {
     }
 }
 
+# Bank read input buffers. The port buffers are sg13g2_buf_1 and drive the
+# aligner's select gates up to 0.1 pF away (0.59 ns and 0.68 ns of slew at
+# slow on bank_rdata_a_i[6] in run 012). The setup repair below stopped at
+# its margin before reaching them, and sign-off read -0.022 ns there. Each
+# bank read input buffer over input_slew_ns at slow takes buf_4.
+set input_slew_ns 0.25
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match bank_rdata_* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set cell   [[$iterm getInst] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$master ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+        set slew [get_property [get_pins $cell/X] slew_max]
+        if {$slew <= $input_slew_ns} continue
+        utl::info FLW 63 "$cell: $master to sg13g2_buf_4, slew [format %.3f $slew] ns at slow"
+        replace_cell $cell sg13g2_buf_4
+    }
+}
+
 # Timing repair on extracted parasitics, hold at the fast corner first.
 # Setup is repaired by sizing alone, since a net that the ECO makes has no
 # wire until it is routed. Sign-off read run 007's bank read paths
 # 0.057 ns worse than this stage did on the same corners, after the final
-# stage's antenna diodes and wires, so setup is repaired with that much
-# more margin.
+# stage's antenna diodes and wires. In run 012 the same paths lost 0.067 ns
+# more when the resized cells were routed again and 0.058 ns in the final
+# stage, so setup is repaired to 0.3 ns.
 repair_timing -hold -hold_margin $hold_margin_ns
-repair_timing -setup -setup_margin [expr {$setup_margin_ns + 0.1}] \
+repair_timing -setup -setup_margin [expr {$setup_margin_ns + 0.3}] \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning
