@@ -147,9 +147,9 @@ set place_density 0.60
 # ---------------------------------------------------------------------------
 
 # A buffer every 150 um put 33 stages on the trunk across the die and
-# clocked the tiles 4.6 ns after the port. A stage of sg13g2_buf_16 costs
-# about 0.1 ns, and 600 um of Metal4 adds only tens of picoseconds, so the
-# trunk is buffered every 600 um.
+# clocked the tiles 4.6 ns after the port, so the trunk is buffered every
+# 600 um. A stage of sg13g2_buf_16 with its 600 um of wire costs about
+# 0.3 ns at slow (run 019).
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size     8
 set cts_cluster_diameter 80
