@@ -73,6 +73,12 @@ from   = ["test_mode"]
 reason = "set once by the tester for scan and held at 0 in functional mode"
 
 [[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan data, which reaches only scan data pins that functional mode never selects, since scan_en is 0; the bench fails a functional run in which scan_en leaves 0"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["request"]
 reason = "register port request level from cfg_clk, two stages on clk"
@@ -101,3 +107,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops replace the plain flops at the floorplan and the top's flops are stitched by location after placement, into chains 4 to 7 and into the ends of chains 0 to 3 after tile 3, with lockup latches where a chain changes clock"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup*"]
+reason = "lockup latches where a scan chain passes between clk and cfg_clk, so that the capturing flop takes the bit half a shift period later"
