@@ -15,7 +15,8 @@ sign-off command's, on extracted parasitics; run 005's are the flow's at
 global route after repair, on estimated wires. A dash marks a figure that the stage does not give. Run 014's
 setup figure is the flow's, on the SPEF that its ECO stage writes. Each
 run has a record in this folder: runs 010 and 011 are in run 009's, and
-runs 013 and 014 in run 012's.
+runs 013 and 014 in run 012's. Run 020's top figures were read from its
+sign-off log before the machine stopped; the run has no verdict for the top.
 
 Table 1 gives the runs.
 
@@ -39,7 +40,10 @@ Run  Level      Commit      Stage reached  WNS (ns)   TNS (ns)  Hold (ns)  Overf
 013  fdmt_top   17d13eb     5_cts          -          -         -          -         -     -               clock tree probes, no timing repair
 014  fdmt_top   7cd8d82     7_eco          -1.073     -         -          -         -     -               ECO trial on run 009's route; 117 limits
 015  fdmt_top   fa216c4     5_cts          -0.927     -3.602    +0.050     -         -     727,358         shared ties, 2,675 of 13,440; run 012's netlist
+016  fdmt_tile  15ffc99     7_eco          -          -         -          -         -     -               bank read buffers and 0.3 ns margin; ECO route not finished
 017  fdmt_top   6ba3df6     4_place        -0.732     -18.875   -0.880     -         -     681,427         reset release stages; recovery +1.885 ns
 018  both       62a5064     views          -          -         -          -         -     -               tile models against flat: 0.235 ns, was 0.650
 019  fdmt_top   1f3c39c     5_cts          -0.803     -         -          -         -     -               clock trunk and region taps; 4.381 to 5.237 ns (estimate)
+020  fdmt_tile  fa2cb16     8_final, GDS   -0.022     -0.046    +0.047     0         0     -               make signoff; OPEN, 27 pass; run 012's stages
+020  fdmt_top   fa2cb16     8_final, GDS   -0.395     -         -0.088     0         -     747,362         make signoff cut off in DRC; see its record
 ===  =========  ==========  =============  =========  ========  =========  ========  ====  ==============  ===============================================
