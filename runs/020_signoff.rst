@@ -135,7 +135,20 @@ cells). A dash marks a class not copied from the tile's count.
   carry no hold check between the clocks. The flow's constraints now
   give them a minimum delay of zero (run 021).
 
-6 Not checked
+6 Weaknesses
+============
+
+- The bench checks the top's ports only while ``rst_n`` is low, so nothing
+  checks the release edge, or the rule that no transfer happens in the
+  cycles after ``rst_n`` rises (finding RS3 of the design review record).
+  A mutant that bypasses a column's release stage would likely survive.
+  An assertion on the release stages' outputs would name internal nets,
+  which the gate-level runs of the same bench do not keep.
+- ``test_mode`` falling with ``rst_n`` high after a scan can reset one
+  column alone for a cycle (finding RS2); the bench holds ``test_mode`` at
+  0 and does not exercise it.
+
+7 Not checked
 =============
 
 The top's verdict, DRC, the levels check and the project's own checks,
