@@ -145,7 +145,9 @@ routed top (run 012): the scan chain structure, the reset distribution and
 the top's clock distribution. Each was reviewed against the statement of
 work and the changed sections of the specification by a reviewer who had
 no part in it. The scan and reset changes were reviewed before they were
-built, and the clock distribution while the first build on it ran.
+built, and the clock distribution while the first build on it ran. The
+trunk's stage spacing (run 021) was reviewed in the same way before run
+022 built it, and its findings are CK8 to CK13.
 
 Table 2.1 lists the findings on the scan chains (SC) and the reset
 distribution (RS).
@@ -314,3 +316,57 @@ Table 2.2 lists the findings on the top's clock distribution (CK).
      - The class count knows the new names. The setup comment is
        corrected after run 020, since every stage reads that file.
      - ``make cell-classes``.
+   * - CK8
+     - The trunk at 1200 um reads 4.271 to 5.103 ns (0.832 ns) in run 021,
+       after legalization but before timing repair, so both targets are
+       still missed, and run 019's repair moved each end of the window by
+       about 0.1 ns more. The first draft of the section named only the
+       skew miss.
+     - high
+     - The specification states that both targets are missed on these
+       estimates, and names the remaining fixes.
+     - ``make own-clock-fdmt_top`` on the routed top (run 022).
+   * - CK9
+     - With a repeater every 600 um of clock net, an 1800 um spacing should
+       not be slower than 1200 um, yet run 021 read it 0.32 ns later. The
+       repeater cell is the repair's own choice (the 1200 um trunk got
+       sg13g2_buf_16 and sg13g2_buf_8), and no slew limit is set at the
+       trunk stages' inputs.
+     - high
+     - None in this build. The 1800 um result is stated as unexplained.
+       The trunk script should place its repeaters itself, with a named
+       cell and an input slew limit, and report each stage.
+     - None yet.
+   * - CK10
+     - The tile trunk and the sink trunk share only the port, so a bank
+       read register and the tile flops it feeds have no common clock path,
+       and 5% derates on about 4.7 ns of each path cost 0.24 to 0.47 ns of
+       setup at slow and some hold pessimism at fast (finding CK2 again).
+     - high
+     - None in this build. One stage per column should drive that column's
+       tile tap, channel tap and spine.
+     - Sign-off setup at slow on bank read paths into the tiles (run 022).
+   * - CK11
+     - The taps are matched at slow alone. Delay cells, buffers and wire
+       scale differently to the fast corner, where hold is signed off, and
+       the section gives no window at typical or fast.
+     - medium
+     - None in this build.
+     - Sign-off hold at fast and clock-pin slew at typical (run 022).
+   * - CK12
+     - The first trunk stages now sit 600 um from the port, so the port net
+       carries over 1200 um of wire to two trunk inputs, and the two trunks
+       start at different depths. The constraints drive every input,
+       ``clk`` included, with sg13g2_buf_4.
+     - medium
+     - None in this build. A common sg13g2_buf_16 beside the port is
+       proposed, together with CK10.
+     - Sign-off clock checks (run 022).
+   * - CK13
+     - The section said that the trunk's east end sets the target, while
+       run 021's latest sinks are the collector's entry flops, and it read
+       as if the clock net repair applied only to the trunk.
+     - low
+     - Reworded: the east end set the target in run 019, the collector's
+       gates are latest in run 021, and the repair covers every clock net.
+     - Document only.

@@ -584,7 +584,7 @@ that every flop lies within the tile's insertion window of 1.8 to 2.4 ns
 and the top can plan on it.
 
 The top's clock runs from the ``clk`` port on the west edge along two
-trunks of sg13g2_buf_16 in the logic channel, with a stage every 600 um.
+trunks of sg13g2_buf_16 in the logic channel, with a stage every 1200 um.
 The tile trunk lies just south of the tiles and drives one tap 10 um south
 of each tile's clock pin. The sink trunk drives one tap for each column's
 logic channel and a spine in each column's vertical channel, which drives
@@ -606,9 +606,26 @@ the target widened by half the widest region's own spread and by that
 error. In run 019 it read 4.48 to 5.14 ns on placement estimates (skew
 0.66 ns), the logic channel of column 0 being the widest region, and
 4.38 to 5.24 ns (0.86 ns) after the stage's legalization and timing
-repair, so the tree misses both targets of 5.1 ns and 0.8 ns. The
-trunk's east end sets the target: its stages cost about 0.3 ns each, and
-every other region is padded up to the end of the longest branch.
+repair, so the tree misses both targets of 5.1 ns and 0.8 ns. In run 019
+the trunk's east end set the target, with stages of about 0.3 ns each, and
+every other region was padded up to the end of the longest branch.
+
+A stage every 1200 um reaches the east end sooner than a stage every
+600 um. The clock net repair that follows the local trees puts a repeater
+in every clock net whose path exceeds 600 um, local nets and trunk
+segments alike. Run 021 compared the spacings on one placed top, with the
+tile's clock-tree views, after the stage's legalization and before timing
+repair: 4.690 to 5.612 ns (skew 0.922 ns) at 600 um, 4.271 to 5.103 ns
+(0.832 ns) at 1200 um and 4.538 to 5.425 ns (0.887 ns) at 1800 um. The
+1800 um trunk was not read cell by cell, so its slower result is not
+explained. The trunk is built at 1200 um, which still misses both targets
+on these estimates, before timing repair and routing add to the window.
+Its latest sinks are the collector's entry flops, whose clock gates each
+span 64 flops, so a faster trunk alone does not close the window. The
+remaining fixes are one shared stage per column for the tile tap and the
+column's sink taps, so that on-chip variation is not charged on the whole
+of both clock paths, a common driver beside the port, and a shallower
+tree below each collector gate.
 
 7 Floorplan and power
 =====================

@@ -133,7 +133,7 @@ cells). A dash marks a class not copied from the tile's count.
 - The shift-hold misses that remain are the register port's functional
   crossings, which the flow never repaired because its func constraints
   carry no hold check between the clocks. The flow's constraints now
-  give them a minimum delay of zero (run 021).
+  give them a minimum delay of zero (run 022).
 
 6 Weaknesses
 ============

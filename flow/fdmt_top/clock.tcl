@@ -231,8 +231,12 @@ foreach centres $channels x $spine_x column {0 1 2 3} {
 # Two trunks run east along the logic channel from the port with a stage
 # every trunk_step_um. The tile trunk lies under the tiles' south edge and
 # drives the tile taps. The sink trunk, in the middle of the channel,
-# drives each column's channel tap and spine.
-set trunk_step_um 600
+# drives each column's channel tap and spine. The clock net repair below
+# puts repeaters in any trunk segment over cts_max_wire_um. On run 021's
+# placed top a stage every 1200 um ended the window 0.5 ns sooner than a
+# stage every 600 um (5.103 against 5.612 ns after legalization), and one
+# every 1800 um 0.3 ns later than 1200 um.
+set trunk_step_um 1200
 set port_box   [[$block findBTerm clk] getBBox]
 set port_x     [$port_box xMax]
 set port_y     [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
