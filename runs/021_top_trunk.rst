@@ -54,7 +54,7 @@ local trees. The clock net repair puts repeaters in each segment over
      1    0.03    0.04    0.15    0.88 ^ clktrunk_tile_139213/X (sg13g2_buf_16)
 
 The latest sinks of the 1200 um trial are collector entry flops (up to
-5.103 ns, median 4.735 ns), behind their clock gates. Commit 0000000
+5.103 ns, median 4.735 ns), behind their clock gates. Commit 76d3d14
 builds the trunk at 1200 um.
 
 3 Collector clock gates
