@@ -146,8 +146,10 @@ the top's clock distribution. Each was reviewed against the statement of
 work and the changed sections of the specification by a reviewer who had
 no part in it. The scan and reset changes were reviewed before they were
 built, and the clock distribution while the first build on it ran. The
-trunk's stage spacing (run 021) was reviewed in the same way before run
-022 built it, and its findings are CK8 to CK13.
+trunk's stage spacing (run 021) was reviewed in the same way, and its
+findings are CK8 to CK13. The one trunk with a stage at each column, which
+replaced it before run 022 built it, had a review of its own, whose
+findings are CK14 to CK19.
 
 Table 2.1 lists the findings on the scan chains (SC) and the reset
 distribution (RS).
@@ -369,4 +371,56 @@ Table 2.2 lists the findings on the top's clock distribution (CK).
      - low
      - Reworded: the east end set the target in run 019, the collector's
        gates are latest in run 021, and the repair covers every clock net.
+     - Document only.
+   * - CK14
+     - The one trunk's window of 4.294 to 4.935 ns (0.641 ns) is read before
+       timing repair and routing. If each end moves about 0.1 ns, as in run
+       019, the skew reaches about 0.84 ns. The section gave the
+       legalization effect as up to 0.5 ns, the script as 0.231 ns.
+     - high
+     - The specification says that the skew target may still be missed
+       after routing, and both texts give 0.23 to 0.50 ns.
+     - ``make own-clock-fdmt_top`` on the routed top (run 022).
+   * - CK15
+     - Every tap's delay cells stand below its column's stage, so a tile's
+       and a bank register's clock paths share only the trunk up to that
+       stage. Column 0 keeps about 4.1 ns of unshared path on each side,
+       about 0.41 ns of setup at 5% derates, only about 0.06 ns better than
+       two trunks.
+     - high
+     - None in this build. A hub per column that carries the column's
+       padding above its split, with small corrections per region below
+       it, is proposed. The specification states the limit.
+     - Sign-off setup at slow on bank read paths into the tiles (run 022).
+   * - CK16
+     - The matching target is fixed in round 0. A region can pass the
+       stated 0.11 ns bound without a message, and if the loop reaches its
+       12 rounds the last delay cells are never measured.
+     - medium
+     - The stage warns (FLW-0068) when the loop ends on its round limit.
+       The bound itself is not checked.
+     - FLW-0066 to FLW-0068 lines of the clock stage (run 022).
+   * - CK17
+     - Columns are indexed by tile name where the stages are built and by
+       position where sinks are grouped, so tiles named out of west-to-east
+       order would hang a column's taps on another column's stage.
+     - low
+     - None; the tiles are named west to east in this design.
+     - ``make own-floorplan-fdmt_top`` (tile order).
+   * - CK18
+     - Hold at fast across the abutted tile edges and on the shift-mode
+       crossings between ``cfg_clk`` and ``clk`` depends on delay cells
+       matched at slow alone.
+     - medium
+     - None in the tree. The flow now checks the shift-mode crossings'
+       hold as a minimum delay, so that its hold repair covers them.
+     - Sign-off hold at fast in both modes (run 022).
+   * - CK19
+     - The section gives no clock pin capacitance, input transition or
+       driving cell for ``clk``, no insertion at each corner, no phase
+       between ``clk`` and ``cfg_clk`` in shift mode, and does not say that
+       the tile's 1.955 to 2.279 ns are constants of the top's script.
+     - medium
+     - None in this build. The integration notes give the clocks' sources
+       and the shift clock.
      - Document only.

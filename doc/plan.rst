@@ -583,49 +583,54 @@ earliest flop is clocked 1.9 ns after the clock pin at the slow corner, so
 that every flop lies within the tile's insertion window of 1.8 to 2.4 ns
 and the top can plan on it.
 
-The top's clock runs from the ``clk`` port on the west edge along two
-trunks of sg13g2_buf_16 in the logic channel, with a stage every 1200 um.
-The tile trunk lies just south of the tiles and drives one tap 10 um south
-of each tile's clock pin. The sink trunk drives one tap for each column's
-logic channel and a spine in each column's vertical channel, which drives
-one tap at each of the column's pin channels. Each region's tap is split
-into the clock gates' inputs and the other sinks. The local trees below
-the taps and below every clock gate are built with sg13g2_buf_4 and
-sg13g2_buf_8 under the kit's fanout limit of 8. The configuration clock has
-no trunk. Its tree is built from its port, and delay cells above its root
-bring its flops to the median core flop for shift mode.
+The top's clock runs from the ``clk`` port on the west edge into one
+trunk of sg13g2_buf_16 along the logic channel. Its first stage stands
+50 um from the port, and each further stage stands at the middle of a
+column and drives that column's three kinds of tap: one 10 um south of the
+tile's clock pin, one for the column's logic channel and a spine in the
+column's vertical channel, which drives one tap at each of the column's
+pin channels. A tile and the sinks of its own column therefore share the
+clock path up to their column's stage, where the derates of both paths
+cancel. Each region's tap is split into the clock gates' inputs and the
+other sinks. The local trees below the taps and below every clock gate are
+built with sg13g2_buf_4 and sg13g2_buf_8 under the kit's fanout limit of
+8. The clock net repair then puts a repeater in every clock net whose path
+exceeds 600 um, the trunk's segments among them. The configuration clock
+has no trunk. Its tree is built from its port, and delay cells above its
+root bring its flops to the median core flop for shift mode.
 
 The taps are then matched. Without added delay, the latest region sets
-the target for the midpoint of every region's arrivals, about 4.8 ns at
-the slow corner in run 019. A tile's flops lie 1.955 to 2.279 ns after its
-clock pin, so a tile tap is aimed at the target less 2.117 ns, about
-2.7 ns. Delay cells in front of each tap and each clock gate bring its
-midpoint to between 0.07 ns before and 0.11 ns after the target, since
-the finest step is one sg13g2_buf_4 (about 0.18 ns). The window is then
-the target widened by half the widest region's own spread and by that
-error. In run 019 it read 4.48 to 5.14 ns on placement estimates (skew
-0.66 ns), the logic channel of column 0 being the widest region, and
-4.38 to 5.24 ns (0.86 ns) after the stage's legalization and timing
-repair, so the tree misses both targets of 5.1 ns and 0.8 ns. In run 019
-the trunk's east end set the target, with stages of about 0.3 ns each, and
-every other region was padded up to the end of the longest branch.
+the target for the midpoint of every region's arrivals. A tile's flops lie
+1.955 to 2.279 ns after its clock pin, so a tile tap is aimed at the
+target less 2.117 ns. Delay cells in front of each tap and each clock gate
+bring its midpoint to between 0.07 ns before and 0.11 ns after the target,
+since the finest step is one sg13g2_buf_4 (about 0.18 ns). Every round of
+matching is legalized before it is measured. The window is then the
+target widened by half the widest region's own spread and by that error.
 
-A stage every 1200 um reaches the east end sooner than a stage every
-600 um. The clock net repair that follows the local trees puts a repeater
-in every clock net whose path exceeds 600 um, local nets and trunk
-segments alike. Run 021 compared the spacings on one placed top, with the
-tile's clock-tree views, after the stage's legalization and before timing
-repair: 4.690 to 5.612 ns (skew 0.922 ns) at 600 um, 4.271 to 5.103 ns
-(0.832 ns) at 1200 um and 4.538 to 5.425 ns (0.887 ns) at 1800 um. The
-1800 um trunk was not read cell by cell, so its slower result is not
-explained. The trunk is built at 1200 um, which still misses both targets
-on these estimates, before timing repair and routing add to the window.
-Its latest sinks are the collector's entry flops, whose clock gates each
-span 64 flops, so a faster trunk alone does not close the window. The
-remaining fixes are one shared stage per column for the tile tap and the
-column's sink taps, so that on-chip variation is not charged on the whole
-of both clock paths, a common driver beside the port, and a shallower
-tree below each collector gate.
+Table 6.3 gives the window at the slow corner on one placed top (run 021),
+with the tile's clock-tree views, after the stage's legalization and
+before timing repair and routing.
+
+=========================================  ================  ========  ===========
+Top tree                                   Window (ns)       Skew      Delay cells
+=========================================  ================  ========  ===========
+Two trunks, a stage every 600 um           4.690 to 5.612    0.922     551
+Two trunks, a stage every 1200 um          4.271 to 5.103    0.832     581
+Same, matched with legalized rounds        4.248 to 4.920    0.672     505
+One trunk, a stage at each column          4.294 to 4.935    0.641     512
+=========================================  ================  ========  ===========
+
+Matched on cells that the stage had not yet legalized, the late end moved
+by 0.23 to 0.50 ns once they were legalized, the collector's entry flops
+being the latest. The one trunk is built. Its window leaves 0.165 ns to
+the 5.1 ns target and 0.159 ns to the 0.8 ns skew for timing repair and
+routing, which moved each end by about 0.1 ns in run 019, so the skew
+target may still be missed after routing. The delay cells of each tap
+stand below its column's stage, so the shared part of a tile's and a bank
+register's clock paths is only the trunk up to that stage, and most of
+both paths still carries the derates. The taps are matched at slow alone,
+and the window at fast is not derived.
 
 7 Floorplan and power
 =====================

@@ -228,68 +228,38 @@ foreach centres $channels x $spine_x column {0 1 2 3} {
     lappend spine_heads [chain [$clock_net getName] clkspine_$column $points $loads]
 }
 
-# Two trunks run east along the logic channel from the port with a stage
-# every trunk_step_um. The tile trunk lies under the tiles' south edge and
-# drives the tile taps. The sink trunk, in the middle of the channel,
-# drives each column's channel tap and spine. The clock net repair below
-# puts repeaters in any trunk segment over cts_max_wire_um. On run 021's
-# placed top a stage every 1200 um ended the window 0.5 ns sooner than a
-# stage every 600 um (5.103 against 5.612 ns after legalization), and one
-# every 1800 um 0.3 ns later than 1200 um.
-set trunk_step_um 1200
-set port_box   [[$block findBTerm clk] getBBox]
-set port_x     [$port_box xMax]
-set port_y     [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set tiles_y    [lindex $columns 0 2]
-set die_east   [[$block getDieArea] xMax]
-set step       [ord::microns_to_dbu $trunk_step_um]
-set tile_trunk_y [expr {$tiles_y - [ord::microns_to_dbu 20]}]
+set port_box [[$block findBTerm clk] getBBox]
+set port_x   [$port_box xMax]
+set port_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 
-proc trunk_loads {points items} {
-    set loads [lrepeat [llength $points] {}]
-    foreach item $items {
-        lassign $item x pin
-        set nearest 0
-        set best ""
-        set index 0
-        foreach point $points {
-            set distance [expr {abs($x - [lindex $point 0])}]
-            if {$best eq "" || $distance < $best} {
-                set best $distance
-                set nearest $index
-            }
-            incr index
-        }
-        lset loads $nearest [concat [lindex $loads $nearest] [list $pin]]
-    }
-    return $loads
-}
-
-set tile_items {}
-foreach index {0 1 2 3} {
-    set pin [input_pin [dict get $taps [list tile $index]]]
-    lappend tile_items [list [lindex [pin_xy $pin] 0] $pin]
-}
-set sink_items {}
-foreach column {0 1 2 3} {
+# One trunk runs east along the logic channel with a stage at each column,
+# which drives that column's tile tap, channel taps and spine, so that a
+# tile and its column's own sinks share the clock path up to that stage
+# and their derates cancel there. A first stage beside the port drives the
+# trunk. The clock net repair below puts repeaters in every clock net over
+# cts_max_wire_um, the trunk's segments among them. On run 021's placed
+# top this trunk ended the window at 4.935 ns, and two trunks from the
+# port with a stage every 600 um at 5.612 ns.
+set stages {}
+foreach span $columns column {0 1 2 3} {
+    lassign $span west east
+    set pins [list [input_pin [dict get $taps [list tile $column]]]]
     foreach kind {direct gated} {
         if {[dict exists $taps [list channel $column $kind]]} {
-            set pin [input_pin [dict get $taps [list channel $column $kind]]]
-            lappend sink_items [list [lindex [pin_xy $pin] 0] $pin]
+            lappend pins [input_pin [dict get $taps [list channel $column $kind]]]
         }
     }
-    lappend sink_items [list [lindex $spine_x $column] [lindex $spine_heads $column]]
+    lappend pins [lindex $spine_heads $column]
+    lappend stages [list [expr {($west + $east) / 2}] $pins]
 }
-
-set east_most [tcl::mathfunc::max {*}[lmap item [concat $tile_items $sink_items] {lindex $item 0}]]
-set tile_points {}
-set sink_points {}
-for {set x [expr {$port_x + $step / 2}]} {$x < $east_most + $step / 2} {incr x $step} {
-    lappend tile_points [list $x $tile_trunk_y]
-    lappend sink_points [list $x $port_y]
+set stages [lsort -integer -index 0 $stages]
+set trunk_points [list [list [expr {$port_x + [ord::microns_to_dbu 50]}] $port_y]]
+set trunk_loads  [list {}]
+foreach stage $stages {
+    lappend trunk_points [list [lindex $stage 0] $port_y]
+    lappend trunk_loads  [lindex $stage 1]
 }
-chain [$clock_net getName] clktrunk_tile $tile_points [trunk_loads $tile_points $tile_items]
-chain [$clock_net getName] clktrunk_sink $sink_points [trunk_loads $sink_points $sink_items]
+chain [$clock_net getName] clktrunk $trunk_points $trunk_loads
 
 # ---------------------------------------------------------------------------
 # Local trees
@@ -445,7 +415,11 @@ dict for {group cell} $taps {
 }
 
 set padded 0
+# Each round is legalized before it is measured. Matched on unlegalized
+# cells, the late end of run 021's window moved 0.23 to 0.50 ns once the
+# stage legalized the delay cells and the local trees.
 for {set round 0} {$round < $tap_rounds_max} {incr round} {
+    detailed_placement
     estimate_parasitics -placement
     set spans [dict create]
     dict for {group sinks} $tap_sink_list {
@@ -471,6 +445,9 @@ for {set round 0} {$round < $tap_rounds_max} {incr round} {
         incr added
     }
     if {!$added} break
+}
+if {$round == $tap_rounds_max} {
+    utl::warn FLW 68 "tap matching stopped after $tap_rounds_max rounds with $added delay cells added in the last"
 }
 foreach {group span} $spans {
     utl::info FLW 67 [format "tap %-22s %.3f to %.3f ns" [join $group _] {*}$span]
