@@ -32,13 +32,16 @@ of the ``clk`` tree, a tile's flops being its clock pin plus 1.955 to
 Table 2.1 gives the window of each trial: the stage's own estimate
 (FLW-0066, before legalization) and the window read after legalization.
 
-==============  =================  =================  ========  ==========  ===========
-Trunk stage     FLW-0066 (ns)      Legalized (ns)     Skew      Sinks late  Delay cells
-==============  =================  =================  ========  ==========  ===========
-600 um          4.652 to 5.269     4.690 to 5.612     0.922     2,477       551
-1200 um         4.206 to 4.872     4.271 to 5.103     0.832     4           581
-1800 um         4.493 to 5.109     4.538 to 5.425     0.887     566         578
-==============  =================  =================  ========  ==========  ===========
+=====================================  =================  =================  ========  ==========  ===========
+Trial                                  FLW-0066 (ns)      Legalized (ns)     Skew      Sinks late  Delay cells
+=====================================  =================  =================  ========  ==========  ===========
+Two trunks, stage every 600 um         4.652 to 5.269     4.690 to 5.612     0.922     2,477       551
+Two trunks, stage every 1200 um        4.206 to 4.872     4.271 to 5.103     0.832     4           581
+Two trunks, stage every 1800 um        4.493 to 5.109     4.538 to 5.425     0.887     566         578
+1200 um, legalized rounds              4.248 to 4.920     4.248 to 4.920     0.672     0           505
+One trunk, stage at each column        4.277 to 4.907     4.309 to 5.409     1.100     141         589
+One trunk, legalized rounds            4.294 to 4.935     4.294 to 4.935     0.641     0           512
+=====================================  =================  =================  ========  ==========  ===========
 
 "Sinks late" counts the 6,206 sinks that arrive after 5.1 ns. In every
 trial 8 clock pins exceed 150 ps at slow, worst 0.156 ns, from the same
@@ -54,8 +57,16 @@ local trees. The clock net repair puts repeaters in each segment over
      1    0.03    0.04    0.15    0.88 ^ clktrunk_tile_139213/X (sg13g2_buf_16)
 
 The latest sinks of the 1200 um trial are collector entry flops (up to
-5.103 ns, median 4.735 ns), behind their clock gates. Commit 76d3d14
-builds the trunk at 1200 um.
+5.103 ns, median 4.735 ns), behind their clock gates. The stage matched its
+taps on cells that it legalized only afterwards, and the legalization moved
+the late end by 0.23 to 0.50 ns. With every matching round legalized before
+it is measured, the window after the stage is the one the matching saw.
+One trunk with a stage at the middle of each column, which drives that
+column's tile tap, channel taps and spine, gave nearly the same window as
+two trunks at 1200 um and a smaller skew, and shares each column's clock
+path up to its stage. Commit 76d3d14 built the trunks at 1200 um, and
+commit 34a3f42 replaces them with the one trunk and legalized rounds, which
+run 022 builds. The last row is the committed script, run as a trial.
 
 3 Collector clock gates
 =======================
