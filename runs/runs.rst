@@ -46,5 +46,5 @@ Run  Level      Commit      Stage reached  WNS (ns)   TNS (ns)  Hold (ns)  Overf
 019  fdmt_top   1f3c39c     5_cts          -0.803     -         -          -         -     -               clock trunk and region taps; 4.381 to 5.237 ns (estimate)
 020  fdmt_tile  fa2cb16     8_final, GDS   -0.022     -0.046    +0.047     0         0     -               make signoff; OPEN, 27 pass; run 012's stages
 020  fdmt_top   fa2cb16     8_final, GDS   -0.395     -         -0.088     0         -     747,362         make signoff cut off in DRC; see its record
-021  fdmt_top   b695836     5_cts trial    -          -         -          -         -     -               trunk stage 600/1200/1800 um; 5.612, 5.103, 5.425 ns ends
+021  fdmt_top   b695836     5_cts trial    -          -         -          -         -     -               trunk trials; 5.612 ns end at 600 um, one trunk 4.935 
 ===  =========  ==========  =============  =========  ========  =========  ========  ====  ==============  ===============================================
