@@ -68,7 +68,27 @@ path up to its stage. Commit 76d3d14 built the trunks at 1200 um, and
 commit 34a3f42 replaces them with the one trunk and legalized rounds, which
 run 022 builds. The last row is the committed script, run as a trial.
 
-3 Collector clock gates
+3 Clock-tree stage
+==================
+
+The committed script then ran as the top's clock-tree stage (``make
+BLOCK=fdmt_top TILE_VIEW_STAGE=5_cts cts`` at commit 311f28e, 3 threads),
+with the stage's timing repair. It shared 1,389 ties among 5,863 flop pins,
+built 43 taps, split 64 clock roots over the fanout of 8 and matched the
+taps in legalized rounds:
+
+::
+
+    [INFO FLW-0066] clock window 4.300 to 4.848 ns with 507 tap delay cells
+    [INFO FLW-0064] cfg_clk flops 0.055 ns before the median clk flop with 6 delay cells
+
+After timing repair the top's own sinks read 4.300 to 4.850 ns at slow on
+placement estimates, and the tiles' clock pins 2.417 to 2.529 ns, which
+with the tile's 1.955 to 2.279 ns puts the tiles' flops at 4.372 to
+4.808 ns. The stage reports +0.025 ns of setup at slow and +0.017 ns of
+hold at fast (run 020's clock-tree stage: -0.023 ns of setup).
+
+4 Collector clock gates
 =======================
 
 Run 020's worst func setup path ends at the enable of a collector entry
@@ -92,8 +112,8 @@ gates (the subtree of one gate spans its 64 entry flops), and
 therefore about 2.7 ns for the pointer compare, the full flag and the
 wire from tile 3. Repair reached -0.395 ns in run 020. Not tried here.
 
-4 Not checked
-=============
+5 Not checked
+==============
 
 Routing, timing repair and sign-off of the 1200 um trunk are left to run
 022. The skew of 0.832 ns exceeds the 0.8 ns target on these estimates.
