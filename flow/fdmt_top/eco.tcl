@@ -100,3 +100,69 @@ set_dont_use $eco_weak_buffers
 repair_design
 unset_dont_use $eco_weak_buffers
 repair_timing -hold -hold_margin $hold_margin_ns
+
+# ---------------------------------------------------------------------------
+# Antenna diodes on partition nets
+# ---------------------------------------------------------------------------
+
+# The route stage puts a diode beside each gate that a tile output drives
+# and beside each tile input, since the tile's abstract has no antenna
+# values. Cells that the repairs above put on those nets have none (run
+# 020: ratio 309.4 on Metal2 at wire41985/A, a repair buffer), so each
+# gate and tile input there without a diode within 10 um gets one.
+set diode_reach [ord::microns_to_dbu 10.0]
+set eco_diodes  0
+set block       [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $diode_cell]
+
+proc diode_near {diodes x y reach} {
+    foreach diode $diodes {
+        lassign [$diode getLocation] dx dy
+        if {abs($dx - $x) + abs($dy - $y) <= $reach} { return 1 }
+    }
+    return 0
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partition_masters} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set diodes {}
+        set gates  {}
+        set top_wire [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+            set master [[$other getInst] getMaster]
+            if {[$master isBlock]} continue
+            set top_wire 1
+            if {[$master getName] eq $diode_cell} {
+                lappend diodes [$other getInst]
+            } elseif {[$other isInputSignal]} {
+                lappend gates [$other getInst]
+            }
+        }
+        if {!$top_wire} continue
+
+        set spots {}
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend spots [list $x [expr {$y - [ord::microns_to_dbu 4.0]}]]
+        } else {
+            foreach gate $gates {
+                set box [$gate getBBox]
+                lappend spots [list [$box xMin] [$box yMin]]
+            }
+        }
+        foreach spot $spots {
+            lassign $spot x y
+            if {[diode_near $diodes $x $y $diode_reach]} continue
+            set diode [odb::dbInst_create $block $diode_master eco_diode_$eco_diodes]
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            lappend diodes $diode
+            incr eco_diodes
+        }
+    }
+}
+utl::info FLW 69 "$eco_diodes antenna diodes added on partition nets"
