@@ -790,12 +790,12 @@ on die area that the limits take at freeze.
 
 Table 10.1 gives the tile outline at freeze.
 
-=======================  ====================
-Figure                   Value
-=======================  ====================
-Die                      1215.84 x 480.06 um
-Die area                 583,676 um2
-Core                     1206.24 x 472.50 um
-Aspect (die)             2.53 : 1
-Utilization at placement 58.2%
-=======================  ====================
+=========================  ====================
+Figure                     Value
+=========================  ====================
+Die                        1215.84 x 480.06 um
+Die area                   583,676 um2
+Core                       1206.24 x 472.50 um
+Aspect (die)               2.53 : 1
+Utilization at placement   58.2%
+=========================  ====================

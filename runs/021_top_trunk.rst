@@ -3,9 +3,9 @@
 .. Trunk stage spacing trials on the placed top
 .. ---------------------------------------------------------------------------
 
-=============================================
+==============================================
 Run 021: Trunk Stage Spacing on the Placed Top
-=============================================
+==============================================
 
 1 Run
 =====
