@@ -173,9 +173,9 @@ distribution (RS).
        east output below half the period and the west input's minimum
        delay near half the period, adding up to the shift period with
        margin for the skew between tiles. The derivation and the changed
-       shift constraints of the tile are written but not yet built, since
-       every stage of the tile reads the constraint files.
-     - Tile sign-off, shift setup at ``scan_out[3:0]`` (open in run 020).
+       shift constraints of the tile are built in run 022.
+     - Tile sign-off, shift setup at ``scan_out[3:0]``: +1.008 ns at slow
+       in run 022 (run 012: -1.002 ns).
    * - SC2
      - The interface specification gave "shift mode" as the func budget of
        the scan ports, though func timing gives them 4.25 ns and 3.8 ns,
@@ -424,3 +424,13 @@ Table 2.2 lists the findings on the top's clock distribution (CK).
      - None in this build. The integration notes give the clocks' sources
        and the shift clock.
      - Document only.
+
+Run 022 built the one trunk and judged it. Through the hierarchy the clock
+reads 4.036 to 4.897 ns at slow, so the latest sink meets 5.1 ns, and the
+skew of 0.860 ns still misses 0.8 ns (CK8, CK14), with column 3's
+corner-turn writer flops earliest and the collector's entry flops latest.
+Hold passes at fast in both modes (+0.041 ns), the register port's shift
+crossings included (CK18), and the worst bank read setup into a tile is
+positive, with the only func setup miss on the ``out_ready`` input path
+(CK10, CK15). The clock-pin slew target at typical is missed on 23 pins of
+column 2's bank read word flops (CK3, CK11).

@@ -17,10 +17,9 @@ ports, protocols and registers are given in the FDMT interface
 specification, and its function, clocks and resets in the FDMT
 specification.
 
-The design is not signed off. Every figure below comes from run 012
-(``make -j2 signoff SIGNOFF_RECORD=1`` at commit 7cd8d82), in which the
-top's sign-off ended in SIGNOFF FAIL and the tile's in SIGNOFF OPEN.
-Section 11 lists what was run and what is open.
+Every figure below comes from run 022, the release run at commit
+c3bb669, in which the tile's sign-off ended in SIGNOFF PASS and the top's
+in SIGNOFF OPEN. Section 11 lists what was run and what is open.
 
 2 Views
 =======
@@ -33,8 +32,8 @@ each level. It runs a level's flow only when one of that level's flow
 outputs is missing, so on a clean checkout it builds both levels, and with
 the final databases in place it reruns no stage. After a change to the
 design the flow must therefore be run first (``make -j2 signoff-build``).
-On run 012's databases it took 132 s with ``NUM_THREADS=2``, of which the
-top's extraction took 32 s.
+On run 022's databases it wrote every file of Tables 2.1 and 2.2 in under
+three minutes with ``NUM_THREADS=2``, and rebuilt no stage.
 
 Table 2.1 lists the views of the top, in ``build/views/fdmt_top``.
 
@@ -94,9 +93,11 @@ its extracted parasitics, one corner in each session, so that the fast
 model keeps the fast clock-to-output times. The model is written from the
 functional constraints without the port environment (driving cell and
 load), because the top drives and loads the tile's ports itself. Shift
-mode is not modelled. In run 012 the models read up to 0.650 ns more
-setup slack than flat extracted timing at the tile's bank read inputs
-(section 11), so top figures timed with them are estimates.
+mode is not modelled. The models are written derated and with tables over
+the input slew. In run 022 they agreed with flat extracted timing of the
+whole top within 0.237 ns at every tile pin (``u_tile2/cfg_valid_o`` the
+worst), against 0.255 ns, and flat timing read +0.014 ns of setup at slow
+and +0.060 ns of hold at fast at the tile pins.
 
 2.4 Constraints
 ---------------
@@ -127,8 +128,9 @@ cfg_clk    cfg_clk      20 ns (50 MHz)              40 ns        Asynchronous to
 
 Setup uncertainty is 255 ps and hold uncertainty 50 ps on both clocks, with
 5% on-chip variation. At the slow corner the core clock reaches the
-registers of the top and the tiles from 4.221 to 5.992 ns after the clk
-pin, and the chip's clock tree must balance against that insertion.
+registers and SRAMs of the top and the tiles from 4.036 to 4.897 ns after
+the clk pin (skew 0.860 ns), driven by an sg13g2_buf_4, and the chip's
+clock tree must balance against that insertion.
 
 Table 3.2 gives the modes.
 
@@ -188,39 +190,43 @@ The resets are timed as in section 4, with a maximum delay of 8.51 ns
 from ``rst_n`` and 20 ns from ``cfg_rst_n`` in func, and 40 ns from
 either in shift.
 
-In run 012 two outputs miss their budget at slow: ``scan_out`` of chains
-0 to 3 by 0.408 ns in func and 0.863 ns in shift, from the lockup latches
-at tile 3's east edge.
+In run 022 every port meets its budget in both modes, except one path
+from ``out_ready`` into the output register (``out_data[52]``), which
+misses func setup at slow by 0.062 ns.
 
 6 Scan chains
 =============
 
 Every register is a scan flop. Chains 0 to 3 enter on the west edge, run
-through u_tile0 to u_tile3 in that order, and leave on the east edge. Each
-tile ends each of its chains with a lockup latch, so that the next tile's
-first flop takes the bit half a cycle later. Chains 4 to 7 hold the top's
-own flops, stitched by placement in bands from the south, and have no
-lockup latch.
-No chain ends on a synchronizer's first stage.
+through u_tile0 to u_tile3 in that order, and end in one top flop near the
+east edge, so that every ``scan_out`` is launched by a rising-edge flop.
+Each tile ends each of its chains with a lockup latch, so that the next
+tile's first flop takes the bit half a cycle later. Chains 4 to 7 hold the
+top's own flops, stitched by placement in bands from the south. Chains 6
+and 7 hold the ``cfg_clk`` flops as one group, with a lockup latch at each
+change of clock. No chain ends on a synchronizer's first stage.
 
-Table 6.1 gives the chains of run 012. The pin heights are measured from
+Table 6.1 gives the chains of run 022. The pin heights are measured from
 the die's south edge.
 
 =====  =======  ============  ========  ==========  ===========
 Chain  Flops    Path          Pin y     Pin y       Last flop
                               (west)    (east)
 =====  =======  ============  ========  ==========  ===========
-0      3,304    tiles 0 to 3  2724.96   2724.96     lockup latch of tile 3
-1      3,304    tiles 0 to 3  2805.18   2805.18     lockup latch of tile 3
-2      3,304    tiles 0 to 3  3005.10   3005.10     lockup latch of tile 3
-3      3,304    tiles 0 to 3  3084.90   3084.90     lockup latch of tile 3
+0      3,305    tiles 0 to 3  2724.96   2724.96     a collector entry
+1      3,305    tiles 0 to 3  2805.18   2805.18     a collector entry
+2      3,305    tiles 0 to 3  3005.10   3005.10     a collector entry
+3      3,305    tiles 0 to 3  3084.90   3084.90     a collector entry
 4      1,560    top           820.68    820.68      a bank read register of column 3
 5      1,561    top           2620.38   2584.26     a collector entry
-6      1,560    top           2621.64   2585.52     a collector entry
+6      1,561    top           2621.64   2585.52     a collector entry
 7      1,561    top           2622.90   2586.78     a collector entry
 =====  =======  ============  ========  ==========  ===========
 
-Each tile contributes 826 flops to each of chains 0 to 3.
+Each tile contributes 826 flops to each of chains 0 to 3, and the top
+one. Chains 0 to 3 pass 4 lockup latches, chains 6 and 7 two each.
+``make own-scan-fdmt_top`` shifted a pattern through every chain of the
+final netlists in run 022.
 
 7 Pins and layers
 =================
@@ -280,24 +286,24 @@ measured figures.
 Table 8.2 gives the shares and the measured drops.
 
 =======  =====  =====================================
-Level    Share  Measured, worst rail (run 012)
+Level    Share  Measured, worst rail (run 022)
 =======  =====  =====================================
-tile     1.0%   0.0665% (0.798 mV)
-top      2.0%   0.128% (1.533 mV)
+tile     1.0%   0.067% (0.803 mV)
+top      2.0%   0.089% (1.070 mV)
 chip     0%     not part of the hand-off
 =======  =====  =====================================
 
 The drops are static, at the workload's power at the typical corner, with
 ideal supplies at each level's own pins. Tile and top together take
-0.194%.
+0.156%.
 
 8.3 Workload power
 ------------------
 
 On the sustained workload at 8.51 ns and the typical corner the top draws
-234.8 mW (run 012). Of that, 60.1 mW is the four tiles at 15.04 mW each,
-and about 130.1 mW is the 36 SRAMs. The SRAM share rests on the kit's
-typical SRAM library and is an estimate.
+226.1 mW (run 022). Of that, 190.6 mW is in its macros, the four tiles at
+15.13 mW each (60.5 mW) and about 130.1 mW in the 36 SRAMs. The SRAM share
+rests on the kit's typical SRAM library and is an estimate.
 
 9 Blockages
 ===========
@@ -313,7 +319,7 @@ the Metal3 signal pins at the west and east edges.
 10 Outline
 ==========
 
-Table 10.1 gives the top's outline, read from run 012's final database.
+Table 10.1 gives the top's outline, read from run 022's final database.
 
 ==========================  =======================
 Figure                      Value
@@ -322,8 +328,8 @@ Die                         5060.16 x 3167.64 um
 Die area                    16.03 mm2
 Core                        5019.84 x 3122.28 um
 Macros                      4 tiles, 36 SRAMs
-Standard cells              49,452 (870,772 um2)
-Utilization                 54.9%
+Standard cells              37,798 (734,371 um2)
+Utilization                 54.0%
 ==========================  =======================
 
 Utilization counts standard cells and macros over the core area.
@@ -331,37 +337,34 @@ Utilization counts standard cells and macros over the core area.
 11 Verification status
 ======================
 
-Sign-off ran every check on both levels in run 012. The top's DRC ran the
-kit's main rules. Its extra rules and the density check were not run,
-which is sign-off's release setting for a layout of over 10,000 cells.
-The tile's DRC ran the extra rules. The top's LVS treats the tiles and
-SRAMs as black boxes, and the tile's LVS passes in its own run.
+Sign-off ran every check on both levels in run 022. The tile's sign-off
+ended in SIGNOFF PASS, and ``signoff run --release`` on it passed as well.
+The top's ended in SIGNOFF OPEN with 26 checks passing. Both levels' DRC
+ran the kit's main rules; the extra rules and the density check were not
+run, which is sign-off's release setting for a layout of over 10,000
+cells. The top's DRC and LVS treat the tiles and SRAMs as black boxes, and
+the tile's DRC and LVS pass in its own run.
 
 Sign-off counts the 360 nets between abutted tiles as nets without
 parasitics, because they have no wire by design. The project's abutment
 check stands in for that item and finds every one of them two touching
 tile pins.
 
-Table 11.1 lists the items still open after run 012.
+Table 11.1 lists the items still open after run 022.
 
 ================================  ==================================================
 Item                              Figure (slow unless named)
 ================================  ==================================================
-Tile setup, func                  -0.022 ns on 3 bank read endpoints
-Tile output setup, shift          -1.002 ns at scan_out, lockup latch to port
-Top setup and recovery, func      -0.528 ns on 14 scan paths into tile 0,
-                                  recovery -0.223 ns on 8 reset endpoints
-Top output setup at scan_out      -0.408 ns in func, -0.863 ns in shift
-Top hold, shift                   -0.238 ns at fast on 92 endpoints
-Top slew, capacitance, fanout     14, 28 and 9 pins over the limits
-Top clocks                        20 of 6,242 clock pins over 150 ps at typical,
-                                  port skew 0.520 ns against 0.5 ns
-Insertion through the hierarchy   4.221 to 5.992 ns, skew 1.771 ns, against 5.1 ns
+Top setup, func                   -0.062 ns on 1 endpoint, out_ready to out_data[52]
+Top slew, capacitance, fanout     50, 19 and 1 pins over the limits
+Top clocks                        23 of 6,251 clock pins over 150 ps at typical,
+                                  worst 192.26 ps
+Insertion through the hierarchy   4.036 to 4.897 ns, skew 0.860 ns, against 5.1 ns
                                   and 0.8 ns
-Tile models against flat timing   up to 0.650 ns optimistic, flat setup -0.449 ns
-                                  at u_tile0/bank_rdata_a_i[103]
+Top parasitics                    360 abutted nets without a wire (tool row)
 ================================  ==================================================
 
-Figures that rest on the tile's timing models or on the kit's typical SRAM
-library are estimates. These are every top slack figure timed with the
-tile models, the SRAMs' share of the power and the IR drop at that power.
+Figures that rest on the kit's typical SRAM library are estimates: the
+SRAMs' share of the power and the IR drop at that power. The top's slack
+is timed with the tile models, which agree with flat timing within
+0.237 ns at every tile pin.

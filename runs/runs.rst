@@ -47,4 +47,6 @@ Run  Level      Commit      Stage reached  WNS (ns)   TNS (ns)  Hold (ns)  Overf
 020  fdmt_tile  fa2cb16     8_final, GDS   -0.022     -0.046    +0.047     0         0     -               make signoff; OPEN, 27 pass; run 012's stages
 020  fdmt_top   fa2cb16     8_final, GDS   -0.395     -         -0.088     0         -     747,362         make signoff cut off in DRC; see its record
 021  fdmt_top   b695836     5_cts trial    -          -         -          -         -     -               trunk trials; 5.612 ns end at 600 um, one trunk 4.935 
+022  fdmt_tile  864900c     8_final, GDS   +0.118     0.000     +0.049     0         0     380,262         make signoff; PASS, 28 checks; --release PASS
+022  fdmt_top   c3bb669     8_final, GDS   -0.062     -0.062    +0.041     0         0     734,371         make signoff; OPEN, 26 pass; one trunk
 ===  =========  ==========  =============  =========  ========  =========  ========  ====  ==============  ===============================================
