@@ -50,7 +50,18 @@ SIGNOFF_THREADS=7`` while the top was routed::
     SIGNOFF PASS fdmt_tile: 28 passed; not applicable: frozen, macros,
     rebuilt, levels, faults, record
 
-It is the first level of the design that is signed off. Table 2.1 gives
+It is the first level of the design that is signed off. The clone then
+ran ``signoff run signoff/fdmt_tile.toml --release -j 7`` into a folder of
+its own::
+
+    SIGNOFF PASS fdmt_tile: 29 passed; not applicable: frozen, macros,
+    rebuilt, levels, faults
+
+Its DRC ran the kit's main rules; the command left out the extra rules and
+density at a release of over 10,000 cells. Its record check compared the
+figures with ``runs/signoff.csv`` as the runs with ``--record`` had
+written it in the clone, and every figure was within its tolerance. That
+file is committed with this record. Table 2.1 gives
 its figures against run 012.
 
 ==============================================  ================  ================
