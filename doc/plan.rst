@@ -630,7 +630,11 @@ target may still be missed after routing. The delay cells of each tap
 stand below its column's stage, so the shared part of a tile's and a bank
 register's clock paths is only the trunk up to that stage, and most of
 both paths still carries the derates. The taps are matched at slow alone,
-and the window at fast is not derived.
+and the window at fast is not derived. Routed in run 022, the clock
+reaches the registers and SRAMs of the top and the tiles from 4.036 to
+4.897 ns at slow, so the 5.1 ns target is met and the 0.8 ns skew target
+is missed by 0.060 ns, between column 3's corner-turn writer flops and the
+collector's entry flops.
 
 7 Floorplan and power
 =====================
