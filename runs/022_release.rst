@@ -185,7 +185,7 @@ Func recovery at slow (ns)                      -0.223            pass
 Shift hold at fast (ns)                         -0.238            +0.041
 Slew, capacitance, fanout pins at slow          14, 28, 9         50, 19, 1
 Clock pins over 150 ps at typical               20 (258.5 ps)     23 (192.26 ps)
-Port skew at slow (ns)                          0.520             0.499
+Port skew at slow, func (ns)                    0.520             0.219
 Insertion through the hierarchy (ns)            4.221 to 5.992    4.036 to 4.897
 Skew through the hierarchy (ns)                 1.771             0.860
 Tile models against flat timing (ns)            0.650             0.237

@@ -98,7 +98,7 @@ Table 1 compares the targets with the measured results.
 | Top static IR drop | 2.0% per rail | 0.089% VDD, 0.082% VSS | c3bb669, run 022 | met |
 | Top power, workload at typical | - | 226.1 mW, of which 190.6 mW in the tiles and SRAMs | c3bb669, run 022 | measured |
 | Top clock-pin slew at typical | at most 150 ps | 192.26 ps, 23 of 6,251 pins (run 012: 258.5 ps, 20) | c3bb669, run 022 | open |
-| Top port skew at slow | at most 0.5 ns | 0.499 ns (run 012: 0.520 ns) | c3bb669, run 022 | met |
+| Top port skew at slow, func | at most 0.5 ns | 0.219 ns on 138 clk port registers (run 012: 0.520 ns); shift 0.499 ns against 1.2 ns | c3bb669, run 022 | met |
 | Insertion through the hierarchy | at most 5.1 ns, 0.8 ns skew | 4.036 to 4.897 ns, skew 0.860 ns (`make own-clock-fdmt_top`); run 012: 4.221 to 5.992 ns, 1.771 ns | c3bb669, run 022 | open (skew) |
 | Top hold buffers | under 10% | 3.80% (`make own-hold-fdmt_top`) | c3bb669, run 022 | met |
 | Tile models against flat timing | within 3% of the period | 0.237 ns at `u_tile2/cfg_valid_o` against 0.255 ns; flat setup +0.014 ns and hold +0.060 ns at the tile pins (`make own-flat`) | c3bb669, run 022 | met |
