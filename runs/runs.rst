@@ -49,4 +49,5 @@ Run  Level      Commit      Stage reached  WNS (ns)   TNS (ns)  Hold (ns)  Overf
 021  fdmt_top   b695836     5_cts trial    -          -         -          -         -     -               trunk trials; 5.612 ns end at 600 um, one trunk 4.935 
 022  fdmt_tile  864900c     8_final, GDS   +0.118     0.000     +0.049     0         0     380,262         make signoff; PASS, 28 checks; --release PASS
 022  fdmt_top   c3bb669     8_final, GDS   -0.062     -0.062    +0.041     0         0     734,371         make signoff; OPEN, 26 pass; one trunk
+023  fdmt_top   3191c9d     8_final trial  -0.056     -0.056    -          0         -     -               driver buffers in the ECO; slew pins 50 to 28
 ===  =========  ==========  =============  =========  ========  =========  ========  ====  ==============  ===============================================

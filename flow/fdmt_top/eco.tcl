@@ -81,6 +81,26 @@ for {set round 0} {$round < $electrical_size_rounds} {incr round} {
     if {$resized == 0} break
 }
 
+# Drivers still over a limit after sizing have no stronger size (the bank
+# read pick gates are sg13g2_nand4_1, run 022: 50 slew pins up to
+# 3.761 ns). Each gets a buf_8 at its own output, so that the short net to
+# the buffer keeps the weak gate and the buffer drives the long wire.
+set drive_buffers 0
+foreach cell [electrical_violators $build/reports/7_eco_electrical_left.rpt] {
+    set driver [get_pins -of_objects [get_cells $cell] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set net   [get_nets -of_objects $driver]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {![llength $loads]} continue
+    set box [[sta::sta_to_db_pin $driver] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $loads \
+        -location [list $x $y] -buffer_name eco_drive_$drive_buffers -net_name eco_drive_net_$drive_buffers
+    incr drive_buffers
+}
+utl::info FLW 69 "$drive_buffers drivers over a limit after sizing buffered at their outputs"
+
 # What sizing leaves is buffered. The new nets have no wire yet, so the
 # buffers are kept at buf_4 and up, and no delay cell stands in for one.
 set_dont_use $eco_weak_buffers

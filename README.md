@@ -62,7 +62,7 @@ The items of `signoff/pending` after run 022, with their causes:
 | Item | Figure | Cause |
 |---|---|---|
 | `fdmt_top:slack` | func setup -0.062 ns at slow, 1 of 16,923 endpoints (`out_ready` to `out_data[52]`) | the port's 4.25 ns input budget, then six levels of placement buffers to the 64 output register load enables; the ECO met it on the flow's extraction only |
-| `fdmt_top:electrical` | 50 slew pins (worst 3.761 ns against 2.507 ns), 19 capacitance (worst 323.8 fF against 300 fF), 1 fanout (16 against 8) at slow | the bank read pick gates (`sg13g2_nand4_1`, no stronger size) and read word flops driving the bus to the tiles; the ECO sizes and buffers on estimated wires |
+| `fdmt_top:electrical` | 50 slew pins (worst 3.761 ns against 2.507 ns), 19 capacitance (worst 323.8 fF against 300 fF), 1 fanout (16 against 8) at slow | the bank read pick gates (`sg13g2_nand4_1`, no stronger size) and read word flops driving the bus to the tiles; the ECO sizes and buffers on estimated wires; run 023's trial of driver buffers, after the release, left 28 slew pins |
 | `fdmt_top:clocks` | 23 of 6,251 clock pins over 150 ps at typical, worst 192.26 ps | leaf buffers of the bank read word flops of column 2 with long wires |
 | `fdmt_top:parasitics` | 360 of 37,234 nets without parasitics | tool row: nets between abutted tile pins have no wire by design; `make own-abutment` stands in |
 | `own-clock-fdmt_top` | 4.036 to 4.897 ns, skew 0.860 ns against 0.8 ns | column 3's corner-turn writer flops are earliest and the collector's entry flops, behind their clock gates, latest |
