@@ -3,6 +3,57 @@
 # ECO edits of the routed top
 # ---------------------------------------------------------------------------
 
+# ---------------------------------------------------------------------------
+# Helpers
+# ---------------------------------------------------------------------------
+
+proc eco_xy {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_centroid {pins} {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [eco_xy $pin] px py
+        incr x $px
+        incr y $py
+    }
+    set count [llength $pins]
+    return [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+}
+
+proc eco_driver {pin} {
+    return [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+
+# A buffer that an edit adds to the clock network drives a clock net, as
+# the tree's own buffers do. The buffer goes to the given place, or to the
+# centroid of its loads.
+proc eco_clock_buffer {cell pins name {location {}}} {
+    if {![llength $location]} {
+        set location [eco_centroid $pins]
+    }
+    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
+        -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
+    set buffer [sta::sta_to_db_inst [get_cells -of_objects [eco_driver [lindex $pins 0]]]]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setSigType CLOCK
+        }
+    }
+}
+
+proc eco_register_clock_pins {args} {
+    return [get_pins -of_objects [all_registers -edge_triggered {*}$args] \
+                -filter "direction == input && is_clock"]
+}
+
+# ---------------------------------------------------------------------------
+# Clock leaves
+# ---------------------------------------------------------------------------
+
 # Clock pins are held to 150 ps of slew at typical. Run 009 left 11 over
 # it (552.7 ps at worst), all on sinks far from a buf_16, which clock.tcl
 # now buffers; its estimate after the tree left one clock pin over 150 ps
@@ -12,11 +63,10 @@
 set clock_leaf_slew_ns 0.15
 set clock_buffer_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sized {}
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] \
-                 -filter "direction == input && is_clock"] {
+foreach pin [eco_register_clock_pins] {
     set slew [get_property $pin slew_max]
     if {$slew <= $clock_leaf_slew_ns} continue
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set driver [eco_driver $pin]
     if {[llength $driver] != 1} continue
     set cell [get_full_name [get_cells -of_objects $driver]]
     if {[lsearch -exact $sized $cell] >= 0} continue
@@ -29,6 +79,149 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] \
     lappend sized $cell
 }
 
+# Run 023 left 23 clock pins over 150 ps at typical (199 ps at worst and
+# 243 ps at slow) behind leaves of buf_16 that the step above had sized:
+# those leaves' read word flops lie in the next pin channel, and the wire
+# to them crosses an SRAM (955 um of wire for a span of 450 um). Sinks
+# still over clock_leaf_slew_ns at slow get a buf_8 of their own beside
+# them, which the long wire then drives alone.
+set clock_leaves 0
+set far_sinks [dict create]
+foreach pin [eco_register_clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_leaf_slew_ns} continue
+    set driver [eco_driver $pin]
+    if {[llength $driver] != 1} continue
+    dict lappend far_sinks [get_full_name $driver] $pin
+}
+dict for {driver pins} $far_sinks {
+    eco_clock_buffer sg13g2_buf_8 $pins eco_clock_leaf_$clock_leaves
+    utl::info FLW 62 "[llength $pins] clock pins behind $driver over [format %.3f $clock_leaf_slew_ns] ns at slow get a leaf buffer of their own"
+    incr clock_leaves
+}
+
+# Clock buffers over the kit's fanout of 8. In run 022 a repeater that the
+# clock net repair put on a long net (wire39327, buf_16) drove 16 leaf
+# buffers; the tree's own split sees only the builder's clknet_ nets. Each
+# such driver now feeds its loads through buffers of 8 or fewer, grouped
+# from west to east.
+set clock_fanout_limit 8
+set fanout_splits 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set inputs 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr inputs }
+    }
+    if {$inputs <= $clock_fanout_limit} continue
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    set placed [lsort -integer -index 1 [lmap pin $loads {list $pin {*}[eco_xy $pin]}]]
+    set count  [llength $placed]
+    set groups [expr {($count + $clock_fanout_limit - 1) / $clock_fanout_limit}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $placed [expr {$group * $count / $groups}] \
+            [expr {($group + 1) * $count / $groups - 1}]]
+        eco_clock_buffer sg13g2_buf_16 [lmap member $members {lindex $member 0}] eco_clock_split_$fanout_splits
+        incr fanout_splits
+    }
+    utl::info FLW 63 "[$net getName]: $count clock loads split into $groups groups of at most $clock_fanout_limit"
+}
+
+# ---------------------------------------------------------------------------
+# Skew through the hierarchy
+# ---------------------------------------------------------------------------
+
+# The tiles' flops, the top's flops and the SRAMs are held to one window
+# of at most 0.8 ns at slow through the hierarchy. Run 022 read 4.036 to
+# 4.897 ns (0.860 ns): the corner-turn writers of columns 2 and 3 and two
+# corner-turn SRAM clock pins of column 0 came first, 58 sinks under
+# 4.15 ns, while the collector's gated entries ended the window. On the
+# extracted wires each early leaf is delayed by buffers at its input, or
+# at the sink itself where the leaf also drives late sinks, until every
+# sink lies within clock_skew_target_ns of the latest. A tile pin counts
+# with the tile's own insertion (1.955 to 2.279 ns in its insertion check,
+# run 022: 1.956 to 2.275 ns). Arrivals here carry the late derate, which
+# the window of the check does not.
+set clock_skew_target_ns 0.74
+set clock_late_derate    1.05
+set tile_insertion_ns    {1.955 2.279}
+set clock_pad_cell       sg13g2_buf_4
+set clock_pad_rounds     4
+
+set tile_clock_pins [lmap inst [get_cells -filter "ref_name == fdmt_tile"] {get_pins [get_full_name $inst]/clk}]
+proc clock_window {} {
+    global tile_clock_pins tile_insertion_ns clock_late_derate
+    set arrivals [dict create]
+    foreach pin [eco_register_clock_pins -clock clk] {
+        if {[lsearch -exact $tile_clock_pins $pin] >= 0} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || $arrival < -1e6} continue
+        dict set arrivals [get_full_name $pin] [expr {$arrival / $clock_late_derate}]
+    }
+    set high [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set low  [tcl::mathfunc::min {*}[dict values $arrivals]]
+    foreach pin $tile_clock_pins {
+        set arrival [expr {[get_property $pin arrival_max_rise] / $clock_late_derate}]
+        set high [expr {max($high, $arrival + [lindex $tile_insertion_ns 1])}]
+        set low  [expr {min($low,  $arrival + [lindex $tile_insertion_ns 0])}]
+    }
+    return [list $low $high $arrivals]
+}
+
+set clock_pads 0
+for {set round 0} {$round < $clock_pad_rounds} {incr round} {
+    lassign [clock_window] low high arrivals
+    set floor [expr {$high - $clock_skew_target_ns}]
+    utl::info FLW 64 [format "clock window %.3f to %.3f ns at slow, without derates, with %d pad buffers" $low $high $clock_pads]
+    if {$low >= $floor} break
+    # Early sinks by the input of their leaf
+    set leaves [dict create]
+    dict for {name arrival} $arrivals {
+        if {$arrival >= $floor} continue
+        set pin [get_pins $name]
+        dict lappend leaves [get_full_name [get_cells -of_objects [eco_driver $pin]]] $pin
+    }
+    dict for {leaf pins} $leaves {
+        set latest 0.0
+        set loads [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == input"]
+        foreach load $loads {
+            set name [get_full_name $load]
+            if {[dict exists $arrivals $name]} {
+                set latest [expr {max($latest, [dict get $arrivals $name])}]
+            }
+        }
+        set master [get_property [get_cells $leaf] ref_name]
+        if {[regexp {^sg13g2_buf_} $master] && $latest < $floor} {
+            set targets [list [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]]
+        } else {
+            set targets $pins
+        }
+        foreach target $targets {
+            eco_clock_buffer $clock_pad_cell [list $target] eco_clock_pad_$clock_pads \
+                [eco_centroid [list $target]]
+            incr clock_pads
+        }
+    }
+}
+lassign [clock_window] low high arrivals
+utl::info FLW 64 [format "clock window %.3f to %.3f ns at slow, without derates, with %d pad buffers" $low $high $clock_pads]
+
+# ---------------------------------------------------------------------------
+# Slew, capacitance and fanout
+# ---------------------------------------------------------------------------
+
+# The routes that the edits change and the final stage's antenna diodes
+# (252 on 115 nets in run 023) move the neighbours' coupling and the
+# loads after this stage has judged them: run 023's sign-off found read
+# word flops at 301 to 311 fF against 300 fF that this stage had left
+# under the limit. Slew and capacitance are therefore repaired on the slow
+# wires with 5% more capacitance, and timing on the extracted wires again.
+# (The kit's limits differ from cell to cell, so that a tighter limit for
+# the whole design, tried first, took buffers with limits over 300 fF for
+# violators: 1,569 drivers sized in the first round.)
+set electrical_wire_margin 1.05
+scale_spef $build/objects/6_route_slow.spef $build/objects/6_route_margin_slow.spef $electrical_wire_margin
+read_corner_spefs $build/objects/6_route_margin {slow}
+
 # Slew and capacitance limits on extracted wires, by sizing first.
 # In run 009, 226 pins were over the slew limit and 200 drivers over the
 # capacitance limit at slow after this stage. The worst were bank SRAM
@@ -40,6 +233,7 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] \
 # its limit take the next size up, round after round. On run 009's routed
 # top three rounds left 24 of 426 slew and capacitance violations.
 set drive_sizes {1 2 4 8 16}
+# The driving pins of every pin over a limit
 proc electrical_violators {report} {
     report_check_types -max_slew -max_capacitance -violators -corner slow > $report
     set drivers {}
@@ -49,18 +243,19 @@ proc electrical_violators {report} {
         set pin [get_pins -quiet [lindex $line 0]]
         if {[llength $pin] != 1} continue
         if {[get_property $pin direction] ne "output"} {
-            set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            set pin [eco_driver $pin]
             if {[llength $pin] != 1} continue
         }
-        set cell [get_full_name [get_cells -of_objects $pin]]
-        if {[lsearch -exact $drivers $cell] < 0} { lappend drivers $cell }
+        set name [get_full_name $pin]
+        if {[lsearch -exact $drivers $name] < 0} { lappend drivers $name }
     }
     close $file
     return $drivers
 }
 for {set round 0} {$round < $electrical_size_rounds} {incr round} {
     set resized 0
-    foreach cell [electrical_violators $build/reports/7_eco_electrical_$round.rpt] {
+    foreach driver [electrical_violators $build/reports/7_eco_electrical_$round.rpt] {
+        set cell [get_full_name [get_cells -of_objects [get_pins $driver]]]
         set master [get_property [get_cells $cell] ref_name]
         if {![regexp {^(.*_)([0-9]+)$} $master -> family size]} continue
         set at [lsearch -exact $drive_sizes $size]
@@ -83,20 +278,35 @@ for {set round 0} {$round < $electrical_size_rounds} {incr round} {
 
 # Drivers still over a limit after sizing have no stronger size (the bank
 # read pick gates are sg13g2_nand4_1, run 022: 50 slew pins up to
-# 3.761 ns). Each gets a buf_8 at its own output, so that the short net to
-# the buffer keeps the weak gate and the buffer drives the long wire.
+# 3.761 ns), or are tile outputs (run 023: bank addresses and enables of
+# tiles 0 and 3 at up to 2.905 ns, 800 um from their pins). Each gets a
+# buf_8 at its own output pin, outside the tile for a tile's pin, so that
+# the short net to the buffer keeps the weak driver and the buffer drives
+# the long wire.
+# A driver of size 8 or 16 gains nothing from a buf_8 behind it, and is
+# left to repair_design below.
 set drive_buffers 0
-foreach cell [electrical_violators $build/reports/7_eco_electrical_left.rpt] {
-    set driver [get_pins -of_objects [get_cells $cell] -filter "direction == output"]
-    if {[llength $driver] != 1} continue
-    set net   [get_nets -of_objects $driver]
-    set loads [get_pins -of_objects $net -filter "direction == input"]
+foreach driver [electrical_violators $build/reports/7_eco_electrical_left.rpt] {
+    set driver [get_pins $driver]
+    if {[regexp {_(8|16)$} [get_property [get_cells -of_objects $driver] ref_name]]} continue
+    set net    [get_nets -of_objects $driver]
+    set loads  [get_pins -of_objects $net -filter "direction == input"]
     if {![llength $loads]} continue
-    set box [[sta::sta_to_db_pin $driver] getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lassign [eco_xy $driver] x y
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set step [ord::microns_to_dbu 5.0]
+        set edges [list \
+            [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
+    }
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $loads \
-        -location [list $x $y] -buffer_name eco_drive_$drive_buffers -net_name eco_drive_net_$drive_buffers
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_drive_$drive_buffers -net_name eco_drive_net_$drive_buffers
     incr drive_buffers
 }
 utl::info FLW 69 "$drive_buffers drivers over a limit after sizing buffered at their outputs"
@@ -106,10 +316,15 @@ utl::info FLW 69 "$drive_buffers drivers over a limit after sizing buffered at t
 set_dont_use $eco_weak_buffers
 repair_design
 unset_dont_use $eco_weak_buffers
+read_corner_spefs $build/objects/6_route {slow}
 
 # Timing repair on extracted parasitics. Setup repair had left 0.094 ns of
-# hold at the fast corner behind it, so hold is repaired last.
-repair_timing -setup -setup_margin $setup_margin_ns
+# hold at the fast corner behind it, so hold is repaired last. Run 022's
+# one setup miss at sign-off, out_ready to out_data[52] at -0.062 ns, read
+# -0.001 ns here, and the final stage's diodes and routes move such paths
+# by that much, so setup is repaired to a margin.
+set eco_setup_margin_ns 0.1
+repair_timing -setup -setup_margin $eco_setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns
 
 # Hold repair puts one buffer ahead of every load that misses hold, with no
