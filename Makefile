@@ -43,10 +43,15 @@ INPUTS_4_place     = $(BUILD_DIR)/3_pdn.odb flow/lib/place.tcl flow/lib/scan.tcl
 INPUTS_5_cts       = $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl
 INPUTS_6_route     = $(BUILD_DIR)/5_cts.odb flow/lib/route.tcl
 INPUTS_7_eco       = $(BUILD_DIR)/6_route.odb flow/lib/eco.tcl flow/lib/extract.tcl $(BLOCK_DIR)/eco.tcl \
-                     flow/lib/parasitics.tcl
+                     flow/lib/parasitics.tcl $(STAGE_SCRIPTS_$(BLOCK)_7_eco)
 INPUTS_8_final     = $(BUILD_DIR)/7_eco.odb flow/lib/final.tcl flow/lib/parasitics.tcl flow/lib/antennas.tcl
 
 STAGES := 1_synth 1_link 2_floorplan 3_pdn 4_place 5_cts 6_route 7_eco 8_final
+
+# A block may run a stage from scripts of its own, the first of which is
+# run. The top's ECO stage adds a round on the ECO's own routes.
+STAGE_SCRIPTS_fdmt_top_7_eco := flow/fdmt_top/eco_stage.tcl flow/fdmt_top/eco_routed.tcl
+stage_script = $(or $(firstword $(STAGE_SCRIPTS_$(BLOCK)_$(1))),flow/lib/$(word 2,$(subst _, ,$(1))).tcl)
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -81,7 +86,7 @@ $(BUILD_DIR)/1_synth.odb: $(BUILD_DIR)/stamps/1_link
 	$(TIMED) $(OPENROAD) flow/lib/link.tcl 2>&1 | tee $(BUILD_DIR)/logs/1_link.log
 
 $(BUILD_DIR)/%.odb: $(BUILD_DIR)/stamps/%
-	$(TIMED) $(OPENROAD) flow/lib/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(BUILD_DIR)/logs/$*.log
+	$(TIMED) $(OPENROAD) $(call stage_script,$*) 2>&1 | tee $(BUILD_DIR)/logs/$*.log
 
 # ---------------------------------------------------------------------------
 # Layout and views

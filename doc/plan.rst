@@ -636,6 +636,31 @@ reaches the registers and SRAMs of the top and the tiles from 4.036 to
 is missed by 0.060 ns, between column 3's corner-turn writer flops and the
 collector's entry flops.
 
+The top's ECO stage then closes the tree on the extracted wires of the
+routed top, before its timing repair, in three steps:
+
+- Leaves. A leaf of sg13g2_buf_4 or sg13g2_buf_8 whose sinks exceed 0.15 ns
+  of slew at slow takes the next size up. Sinks still over 0.15 ns after
+  that get an sg13g2_buf_8 of their own at their centroid, which the leaf's
+  long wire then drives alone. In run 022 these were bank read word flops
+  in the next pin channel from their leaf, whose wire crossed an SRAM.
+- Fanout. Every clock net with more than 8 loads, the clock net repair's
+  repeaters among them, drives its loads through sg13g2_buf_16 of 8 or
+  fewer, grouped from west to east.
+- Window. The arrival of every top register and SRAM clock pin, and of
+  each tile clock pin plus the tile's 1.955 to 2.279 ns, is read at slow
+  without derates. Every sink earlier than the latest less 0.74 ns is
+  delayed by one sg13g2_buf_4 at the input of its leaf, or at the sink
+  itself where its leaf also drives a sink that is not early, and the
+  window is read again, for at most four rounds. The late end is not
+  moved, so the window's end stays where the taps' matching left it. The
+  stage warns when the pads move it or the window stays over 0.74 ns.
+
+A second round of the stage opens the routed ECO database in a session of
+its own and judges its extracted wires: leaves over 0.15 ns at slow take
+the next size up again, and the bank and tile timing is repaired by sizing
+alone, which keeps the routes, before the changed nets are routed again.
+
 7 Floorplan and power
 =====================
 

@@ -170,6 +170,9 @@ proc clock_window {} {
 set clock_pads 0
 for {set round 0} {$round < $clock_pad_rounds} {incr round} {
     lassign [clock_window] low high arrivals
+    if {!$round} {
+        set first_high $high
+    }
     set floor [expr {$high - $clock_skew_target_ns}]
     utl::info FLW 64 [format "clock window %.3f to %.3f ns at slow, without derates, with %d pad buffers" $low $high $clock_pads]
     if {$low >= $floor} break
@@ -204,6 +207,13 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
 }
 lassign [clock_window] low high arrivals
 utl::info FLW 64 [format "clock window %.3f to %.3f ns at slow, without derates, with %d pad buffers" $low $high $clock_pads]
+if {$high > $first_high + 0.005} {
+    utl::warn FLW 71 [format "the pads moved the window's end from %.3f to %.3f ns" $first_high $high]
+}
+if {$high - $low > $clock_skew_target_ns + 0.005} {
+    utl::warn FLW 70 [format "clock window of %.3f ns still over %.3f ns after %d rounds" \
+        [expr {$high - $low}] $clock_skew_target_ns $clock_pad_rounds]
+}
 
 # ---------------------------------------------------------------------------
 # Slew, capacitance and fanout
