@@ -434,3 +434,111 @@ crossings included (CK18), and the worst bank read setup into a tile is
 positive, with the only func setup miss on the ``out_ready`` input path
 (CK10, CK15). The clock-pin slew target at typical is missed on 23 pins of
 column 2's bank read word flops (CK3, CK11).
+
+3 Clock closure in the top's ECO
+================================
+
+The top's ECO stage gained three clock steps (specification, section 6.3):
+own leaves for sinks still over the slew limit, a fanout split of every
+clock net, and delay at early leaves to hold the window through the
+hierarchy. A reviewer who had no part in them read the statement of work,
+section 6.3 and the steps' code after the trial on run 022's routed top
+and while run 024 built them, so not before they were built. Table 3.1
+lists the findings (EC).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC1
+     - Each pad is placed on the pin it drives and the window is read
+       again before the pad is legalized or its nets routed, as the taps
+       once were (section 6.3: the late end moved 0.23 to 0.50 ns after
+       legalization).
+     - high
+     - None in the ECO; the routed top is judged by the hierarchy
+       insertion check on its extracted wires.
+     - ``make own-clock-fdmt_top``: ECO estimate 4.175 to 4.914 ns, routed
+       4.168 to 4.893 ns (run 024).
+   * - EC2
+     - The fanout split and the own leaves add a stage in front of whole
+       subtrees before the window step, and nothing checks the late end.
+     - high
+     - The ECO warns (FLW-0071) when the pads move the window's end and
+       (FLW-0070) when the window is still over its target.
+     - Routed late end 4.893 ns in run 024 (run 022: 4.897 ns).
+   * - EC3
+     - Delaying early sinks costs setup on the paths they launch and hold
+       on the paths they capture, at fast and in shift mode too.
+     - high
+     - Timing repair follows the clock steps on the same wires, and the
+       second ECO round repairs both on the ECO's own routes.
+     - Sign-off in both modes: run 024 missed hold by 0.001 ns at a padded
+       corner-turn writer flop and setup by 0.066 ns on a bank write path;
+       the second round's trial met both (+0.054 ns, +0.049 ns).
+   * - EC4
+     - If the tile's model marked ``cfg_clk`` as a clock, a tile's
+       ``cfg_clk`` pin would enter the window and be padded every round.
+     - medium
+     - None needed: on the routed top the search for ``clk`` registers
+       returns 6,244 clock pins, of which the tiles give only their ``clk``
+       pins.
+     - Pin listing on run 022's routed top.
+   * - EC5
+     - A leaf that also drives a clock gate, a latch, a tile pin or an
+       earlier pad was padded at its input when its flops were early,
+       delaying those loads too.
+     - medium
+     - Not built yet: a leaf with any load outside the window's registers
+       is to be padded at its early sinks alone.
+     - Routed late end unchanged in run 024 (EC2).
+   * - EC6
+     - A window still over its target after four rounds passed silently,
+       and an early tile is never padded.
+     - medium
+     - The ECO warns (FLW-0070). An early tile is left to the taps'
+       matching at the clock-tree stage.
+     - Hierarchy insertion check.
+   * - EC7
+     - Arrivals are divided by 1.05; without a derate in the ECO's
+       constraints every arrival would read 4.8% low.
+     - medium
+     - None needed: the flow's constraints carry the 5% derates. The ECO
+       read 4.042 to 4.914 ns on run 022's routed top, and the insertion
+       check 4.036 to 4.897 ns on its final database.
+     - ``make own-clock-fdmt_top`` (run 022) against the ECO log (run 024).
+   * - EC8
+     - The 0.06 ns between the 0.74 ns target and the 0.8 ns limit is thin
+       against the routing of the ECO's nets, and the window is derived at
+       slow alone.
+     - medium
+     - None. The routed window is judged at slow, as the statement of work
+       sets it; fast is not derived.
+     - Routed skew 0.725 ns in run 024.
+   * - EC9
+     - A clock net of more than 64 loads stays over the fanout limit after
+       one split, and groups sorted by x alone can put a buffer over an
+       SRAM.
+     - low
+     - None; the one net split in run 024 had 16 loads.
+     - Sign-off fanout check.
+   * - EC10
+     - Running the ECO twice on one database would collide on the fixed
+       buffer names.
+     - low
+     - None needed: the stage always starts from the routed stage's
+       database, and the second round uses names of its own.
+     - Flow structure.
+   * - EC11
+     - The text gave own leaves only behind leaves of the largest size,
+       while the code gives them to any sink still over the limit, and
+       neither checks clock gate or latch clock pins.
+     - low
+     - The text now matches the code. Clock gate and latch clock pins are
+       left to sign-off's clock check.
+     - Document.
