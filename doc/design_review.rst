@@ -542,3 +542,9 @@ lists the findings (EC).
      - The text now matches the code. Clock gate and latch clock pins are
        left to sign-off's clock check.
      - Document.
+
+Run 025 built the second ECO round. Setup (+0.054 ns) and hold
+(+0.049 ns) pass in both modes (EC3), the window reads 4.168 to 4.905 ns
+(skew 0.738 ns; EC1, EC8) with no warning from the ECO (EC2, EC6), and
+one clock pin stays over 150 ps at typical behind an own leaf that the
+legalizer placed 440 um from its sinks.

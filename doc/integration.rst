@@ -17,9 +17,11 @@ ports, protocols and registers are given in the FDMT interface
 specification, and its function, clocks and resets in the FDMT
 specification.
 
-Every figure below comes from run 022, the release run at commit
-c3bb669, in which the tile's sign-off ended in SIGNOFF PASS and the top's
-in SIGNOFF OPEN. Section 11 lists what was run and what is open.
+The tile's figures come from run 022, the release run of release 1.0,
+in which its sign-off ended in SIGNOFF PASS. The top's come from run 025
+at commit 5e865f2, which rebuilt the top's ECO and final stages on run
+022's routed databases and ended in SIGNOFF OPEN. Section 11 lists what
+was run and what is open.
 
 2 Views
 =======
@@ -32,8 +34,8 @@ each level. It runs a level's flow only when one of that level's flow
 outputs is missing, so on a clean checkout it builds both levels, and with
 the final databases in place it reruns no stage. After a change to the
 design the flow must therefore be run first (``make -j2 signoff-build``).
-On run 022's databases it wrote every file of Tables 2.1 and 2.2 in under
-three minutes with ``NUM_THREADS=2``, and rebuilt no stage.
+On run 025's databases it wrote every file of Tables 2.1 and 2.2 in
+90 seconds with ``NUM_THREADS=2``, and rebuilt no stage.
 
 Table 2.1 lists the views of the top, in ``build/views/fdmt_top``.
 
@@ -128,8 +130,8 @@ cfg_clk    cfg_clk      20 ns (50 MHz)              40 ns        Asynchronous to
 
 Setup uncertainty is 255 ps and hold uncertainty 50 ps on both clocks, with
 5% on-chip variation. At the slow corner the core clock reaches the
-registers and SRAMs of the top and the tiles from 4.036 to 4.897 ns after
-the clk pin (skew 0.860 ns), driven by an sg13g2_buf_4, and the chip's
+registers and SRAMs of the top and the tiles from 4.168 to 4.905 ns after
+the clk pin (skew 0.738 ns), driven by an sg13g2_buf_4, and the chip's
 clock tree must balance against that insertion.
 
 Table 3.2 gives the modes.
@@ -190,9 +192,7 @@ The resets are timed as in section 4, with a maximum delay of 8.51 ns
 from ``rst_n`` and 20 ns from ``cfg_rst_n`` in func, and 40 ns from
 either in shift.
 
-In run 022 every port meets its budget in both modes, except one path
-from ``out_ready`` into the output register (``out_data[52]``), which
-misses func setup at slow by 0.062 ns.
+In run 025 every port meets its budget in both modes.
 
 6 Scan chains
 =============
@@ -286,22 +286,22 @@ measured figures.
 Table 8.2 gives the shares and the measured drops.
 
 =======  =====  =====================================
-Level    Share  Measured, worst rail (run 022)
+Level    Share  Measured, worst rail (runs 022, 025)
 =======  =====  =====================================
 tile     1.0%   0.067% (0.803 mV)
-top      2.0%   0.089% (1.070 mV)
+top      2.0%   0.082% (0.983 mV)
 chip     0%     not part of the hand-off
 =======  =====  =====================================
 
 The drops are static, at the workload's power at the typical corner, with
 ideal supplies at each level's own pins. Tile and top together take
-0.156%.
+0.149%.
 
 8.3 Workload power
 ------------------
 
 On the sustained workload at 8.51 ns and the typical corner the top draws
-226.1 mW (run 022). Of that, 190.6 mW is in its macros, the four tiles at
+226.3 mW (run 025). Of that, 190.6 mW is in its macros, the four tiles at
 15.13 mW each (60.5 mW) and about 130.1 mW in the 36 SRAMs. The SRAM share
 rests on the kit's typical SRAM library and is an estimate.
 
@@ -319,16 +319,16 @@ the Metal3 signal pins at the west and east edges.
 10 Outline
 ==========
 
-Table 10.1 gives the top's outline, read from run 022's final database.
+Table 10.1 gives the top's outline, read from run 025's final database.
 
 ==========================  =======================
 Figure                      Value
 ==========================  =======================
-Die                         5060.16 x 3167.64 um
-Die area                    16.03 mm2
-Core                        5019.84 x 3122.28 um
+Die                         5060.16 x 3171.42 um
+Die area                    16.05 mm2
+Core                        5019.84 x 3126.06 um
 Macros                      4 tiles, 36 SRAMs
-Standard cells              37,798 (734,371 um2)
+Standard cells              37,942 (737,450 um2)
 Utilization                 54.0%
 ==========================  =======================
 
@@ -337,9 +337,10 @@ Utilization counts standard cells and macros over the core area.
 11 Verification status
 ======================
 
-Sign-off ran every check on both levels in run 022. The tile's sign-off
-ended in SIGNOFF PASS, and ``signoff run --release`` on it passed as well.
-The top's ended in SIGNOFF OPEN with 26 checks passing. Both levels' DRC
+Sign-off ran every check of the tile in run 022, where it ended in
+SIGNOFF PASS, and ``signoff run --release`` on it passed as well. It ran
+every check of the top in run 025, where it ended in SIGNOFF OPEN with
+26 checks passing. Both levels' DRC
 ran the kit's main rules; the extra rules and the density check were not
 run, which is sign-off's release setting for a layout of over 10,000
 cells. The top's DRC and LVS treat the tiles and SRAMs as black boxes, and
@@ -350,17 +351,15 @@ parasitics, because they have no wire by design. The project's abutment
 check stands in for that item and finds every one of them two touching
 tile pins.
 
-Table 11.1 lists the items still open after run 022.
+Table 11.1 lists the items still open after run 025.
 
 ================================  ==================================================
 Item                              Figure (slow unless named)
 ================================  ==================================================
-Top setup, func                   -0.062 ns on 1 endpoint, out_ready to out_data[52]
-Top slew, capacitance, fanout     50, 19 and 1 pins over the limits
-Top clocks                        23 of 6,251 clock pins over 150 ps at typical,
-                                  worst 192.26 ps
-Insertion through the hierarchy   4.036 to 4.897 ns, skew 0.860 ns, against 5.1 ns
-                                  and 0.8 ns
+Top slew, capacitance             1 SRAM data input at 0.607 ns against 0.595 ns;
+                                  1 flop at 338.1 fF against 300 fF
+Top clocks                        1 of 6,251 clock pins over 150 ps at typical,
+                                  163.11 ps
 Top parasitics                    360 abutted nets without a wire (tool row)
 ================================  ==================================================
 

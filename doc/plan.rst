@@ -660,6 +660,10 @@ A second round of the stage opens the routed ECO database in a session of
 its own and judges its extracted wires: leaves over 0.15 ns at slow take
 the next size up again, and the bank and tile timing is repaired by sizing
 alone, which keeps the routes, before the changed nets are routed again.
+Routed in run 025, the clock reaches the registers and SRAMs of the top
+and the tiles from 4.168 to 4.905 ns at slow (skew 0.738 ns), and one
+clock pin stays over 150 ps at typical (163.11 ps), a read word flop whose
+own leaf the legalizer placed in the next pin channel.
 
 7 Floorplan and power
 =====================

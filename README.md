@@ -7,9 +7,9 @@ built as two hardened levels: the tile `fdmt_tile` (two streams) is placed
 four times, abutted, under the top `fdmt_top`, which holds 36 SRAMs, the
 input and output ports, the register port and the block control.
 
-![Routed top, cells coloured by unit](runs/022_top_units.png)
+![Routed top, cells coloured by unit](runs/025_top_units.png)
 
-The routed top of run 022 (5060.16 x 3167.64 um) with its four abutted
+The routed top of run 025 (5060.16 x 3171.42 um) with its four abutted
 tiles in pale blue along the north edge and its SRAMs hatched. The bank
 feeders of columns 0 to 3 are orange, green, red and purple, the
 corner-turn writers brown, the collector blue, the input port cyan, the
@@ -17,6 +17,30 @@ block control olive and the register port pink. Buffers and ties take the
 unit of the cells they connect to, and the few left over are light grey.
 The picture is drawn by `make BLOCK=fdmt_top unit-picture`
 (`flow/lib/layout_image.py`).
+
+## Current state
+
+Run 025 (`runs/025_top_eco_rounds.rst`) rebuilt the top from release
+1.0's routed database with the ECO stage of commit 5e865f2, which closes
+the clock tree, the electrical limits and the last timing misses on the
+routed wires in two rounds. The tile is release 1.0's and was not rebuilt.
+
+| Level | Sign-off verdict | Commit, run |
+|---|---|---|
+| `fdmt_tile` | SIGNOFF PASS, 28 checks passed; `signoff run --release` PASS, 29 passed | 864900c, run 022 |
+| `fdmt_top` | SIGNOFF OPEN, 26 checks passed; open: parasitics, clocks, electrical | 5e865f2, run 025 |
+| Project's own checks | 12 of 12 pass | 5e865f2, run 025 |
+
+Setup and hold of the top now pass in every mode and corner (+0.054 ns
+and +0.049 ns), and the clock reaches every register and SRAM of the
+top and the tiles within 4.168 to 4.905 ns at slow (skew 0.738 ns against
+0.8 ns). Three items stay open:
+
+| Item | Figure | Cause |
+|---|---|---|
+| `fdmt_top:electrical` | 1 slew pin (an SRAM data input, 0.607 ns against 0.595 ns) and 1 capacitance pin (a bank read gate enable flop, 338.1 fF against 300 fF) at slow | the ECO's routes of the nets whose cells it resizes come out longer than judged; each round mends what the previous one left (run 022: 50, 19 and 1 fanout; run 024: 8 and 11) |
+| `fdmt_top:clocks` | 1 of 6,251 clock pins over 150 ps at typical, 163.11 ps | a column 2 read word flop whose own ECO leaf the legalizer placed 440 um away, in the next pin channel (run 022: 23 pins, 192.26 ps) |
+| `fdmt_top:parasitics` | 360 of 37,357 nets without parasitics | tool row: nets between abutted tile pins have no wire by design; `make own-abutment` stands in |
 
 ## Release 1.0
 
@@ -55,9 +79,10 @@ later commits up to c3bb669 changes an input of those stages, only
 up to date. Every figure below comes from run 022 unless the table names
 another run.
 
-### Open items
+### Open items at release 1.0
 
-The items of `signoff/pending` after run 022, with their causes:
+The items of `signoff/pending` after run 022, with their causes (since
+closed or narrowed as above):
 
 | Item | Figure | Cause |
 |---|---|---|
@@ -69,7 +94,8 @@ The items of `signoff/pending` after run 022, with their causes:
 
 ## Status
 
-Table 1 compares the targets with the measured results.
+Table 1 compares the targets with the measured results. The top's rows
+come from run 025, the tile's from run 022.
 
 | Target | Value | Measured | Commit, run | Status |
 |---|---|---|---|---|
@@ -87,25 +113,25 @@ Table 1 compares the targets with the measured results.
 | Tile outline | 577,000 to 590,000 um2 | 583,676 um2 (1215.84 x 480.06 um) | 864900c, run 022 | met |
 | Tile clock insertion at slow | 1.8 to 2.4 ns, 0.5 ns skew | 1.956 to 2.275 ns, skew 0.319 ns (`make own-clock-fdmt_tile`) | c3bb669, run 022 | met |
 | Tile hold buffers | under 8% of cell area | 2.91% (`make cell-classes`) | d561d37, run 022 | met |
-| Placed cells | about 69,000 in all (14,000 a tile, 13,000 top) | synthesized: 68,083 logic cells in all (`all_levels_cells`); placed: tile 19,410, top 37,798 with 3,869 antenna diodes, 115,438 in all | c3bb669, run 022 | synthesized count met |
-| Top bench, coverage, mutants | every run passes; 90% lines and branches; 85% of all, 70% of control | pass; 99.78%, 99.09%; 90% (27 of 30), 90% (18 of 20) | c3bb669, run 022 | met |
-| Top setup, func, slow | no negative slack | -0.062 ns, 1 of 16,923 endpoints (`out_ready` to `out_data[52]`); run 012: -0.528 ns | c3bb669, run 022 | open |
-| Top setup, shift; recovery | no negative slack | +12.369 ns in shift; recovery passes (run 012: -0.223 ns) | c3bb669, run 022 | met |
-| Top hold, every mode and corner | no negative slack | +0.041 ns at fast in both modes (run 012: shift -0.238 ns) | c3bb669, run 022 | met |
-| Top electrical | Liberty's limits | 50 slew, 19 capacitance, 1 fanout pins at slow (run 012: 14, 28, 9) | c3bb669, run 022 | open |
-| Top routing, antenna | 0 violations | pass, no global routing overflow; 0 antenna nets | c3bb669, run 022 | met |
-| Top DRC, LVS | clean | 0 violations on the kit's main rules (extra rules and density not run, sign-off's setting over 10,000 cells), LVS pass | c3bb669, run 022 | met on the main rules |
-| Top static IR drop | 2.0% per rail | 0.089% VDD, 0.082% VSS | c3bb669, run 022 | met |
-| Top power, workload at typical | - | 226.1 mW, of which 190.6 mW in the tiles and SRAMs | c3bb669, run 022 | measured |
-| Top clock-pin slew at typical | at most 150 ps | 192.26 ps, 23 of 6,251 pins (run 012: 258.5 ps, 20) | c3bb669, run 022 | open |
-| Top port skew at slow, func | at most 0.5 ns | 0.219 ns on 138 clk port registers (run 012: 0.520 ns); shift 0.499 ns against 1.2 ns | c3bb669, run 022 | met |
-| Insertion through the hierarchy | at most 5.1 ns, 0.8 ns skew | 4.036 to 4.897 ns, skew 0.860 ns (`make own-clock-fdmt_top`); run 012: 4.221 to 5.992 ns, 1.771 ns | c3bb669, run 022 | open (skew) |
-| Top hold buffers | under 10% | 3.80% (`make own-hold-fdmt_top`) | c3bb669, run 022 | met |
-| Tile models against flat timing | within 3% of the period | 0.237 ns at `u_tile2/cfg_valid_o` against 0.255 ns; flat setup +0.014 ns and hold +0.060 ns at the tile pins (`make own-flat`) | c3bb669, run 022 | met |
-| Scan shift, both levels | every chain delivers the pattern | tile 4 chains of 826; top chains 0 to 3 of 3,305 through the tiles, 4 to 7 of 1,560 and 1,561 (`make own-scan-*`) | c3bb669, run 022 | met |
-| Floorplans and outline | tiles abutted, keep-outs, pin edges, chains; 58% at placement | pass; 58.22% (`make own-floorplan-*`, `make own-outline`) | c3bb669, run 022 | met |
-| Tile nets joined by abutment | every net without a wire is two touching tile pins | 360 nets (`make own-abutment`) | c3bb669, run 022 | met |
-| Four-state reset check | no unknown control output | 3 of 3 runs pass (`make own-four-state`) | c3bb669, run 022 | met |
+| Placed cells | about 69,000 in all (14,000 a tile, 13,000 top) | synthesized: 68,083 logic cells in all (`all_levels_cells`); placed: tile 19,410, top 37,942, 115,582 in all | 5e865f2, run 025 | synthesized count met |
+| Top bench, coverage, mutants | every run passes; 90% lines and branches; 85% of all, 70% of control | pass; 99.78%, 99.09%; 90% (27 of 30), 90% (18 of 20) | 5e865f2, run 025 | met |
+| Top setup, func, slow | no negative slack | +0.054 ns (run 022: -0.062 ns, run 012: -0.528 ns) | 5e865f2, run 025 | met |
+| Top setup, shift; recovery | no negative slack | +12.381 ns in shift; recovery passes (run 012: -0.223 ns) | 5e865f2, run 025 | met |
+| Top hold, every mode and corner | no negative slack | +0.049 ns at fast in both modes (run 012: shift -0.238 ns) | 5e865f2, run 025 | met |
+| Top electrical | Liberty's limits | 1 slew and 1 capacitance pin at slow, no fanout (run 022: 50, 19, 1; run 012: 14, 28, 9) | 5e865f2, run 025 | open |
+| Top routing, antenna | 0 violations | pass, no global routing overflow; 0 antenna nets | 5e865f2, run 025 | met |
+| Top DRC, LVS | clean | 0 violations on the kit's main rules (extra rules and density not run, sign-off's setting over 10,000 cells), LVS pass | 5e865f2, run 025 | met on the main rules |
+| Top static IR drop | 2.0% per rail | 0.081% VDD, 0.082% VSS | 5e865f2, run 025 | met |
+| Top power, workload at typical | - | 226.3 mW, of which 190.6 mW in the tiles and SRAMs | 5e865f2, run 025 | measured |
+| Top clock-pin slew at typical | at most 150 ps | 163.11 ps, 1 of 6,251 pins (run 022: 192.26 ps, 23; run 012: 258.5 ps, 20) | 5e865f2, run 025 | open |
+| Top port skew at slow, func | at most 0.5 ns | 0.231 ns on 138 clk port registers (run 012: 0.520 ns); shift 0.379 ns against 1.2 ns | 5e865f2, run 025 | met |
+| Insertion through the hierarchy | at most 5.1 ns, 0.8 ns skew | 4.168 to 4.905 ns, skew 0.738 ns (`make own-clock-fdmt_top`); run 022: 4.036 to 4.897 ns, 0.860 ns | 5e865f2, run 025 | met |
+| Top hold buffers | under 10% | 3.88% (`make own-hold-fdmt_top`) | 5e865f2, run 025 | met |
+| Tile models against flat timing | within 3% of the period | 0.237 ns at `u_tile2/cfg_valid_o` against 0.255 ns (`make own-flat`) | 5e865f2, run 025 | met |
+| Scan shift, both levels | every chain delivers the pattern | tile 4 chains of 826; top chains 0 to 3 of 3,305 through the tiles, 4 to 7 of 1,560 and 1,561 (`make own-scan-*`) | 5e865f2, run 025 | met |
+| Floorplans and outline | tiles abutted, keep-outs, pin edges, chains; 58% at placement | pass; 58.22% (`make own-floorplan-*`, `make own-outline`) | 5e865f2, run 025 | met |
+| Tile nets joined by abutment | every net without a wire is two touching tile pins | 360 nets (`make own-abutment`) | 5e865f2, run 025 | met |
+| Four-state reset check | no unknown control output | 3 of 3 runs pass (`make own-four-state`) | 5e865f2, run 025 | met |
 
 The placed cell counts are the sign-off command's, and include the
 antenna diodes. The locked limits give planned sizes of 28,000 cells for
@@ -122,6 +148,9 @@ the specification, section 8.6.
 
 - Close or accept the top's open items above. The top is delivered with
   SIGNOFF OPEN, not PASS.
+- Rebuild both levels from a clean checkout with `make -j2 signoff`: run
+  025 rebuilt only the top's ECO and later stages on release 1.0's routed
+  databases.
 - Run the kit's extra DRC rules and density on the chip, which this
   project did not run on either level.
 - Time the top in the chip with its own clock source. The insertion
