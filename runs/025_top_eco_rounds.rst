@@ -103,7 +103,11 @@ IR drop, VDD / VSS                          0.081% / 0.082%     0.081% / 0.082%
   on Metal2 and Metal3) is as long as before.
 - ``fdmt_top:parasitics``: the 360 nets that abutted tile pins join (360
   of 37,357 loaded nets), found by ``make own-abutment``.
-- The sign-off's lock check read N/A in the worktree (above).
+- The sign-off's lock check read N/A in the worktree (above). In the main
+  checkout at commit d09ca9e, ``signoff run signoff/fdmt_top.toml --only
+  lock,slack,clocks,electrical,parasitics`` on this run's build read lock
+  PASS, slack PASS (39 of 39 items) and the three open items, each under
+  its row of ``signoff/pending``.
 - The tile was not rebuilt, and no clean-checkout ``make -j2 signoff``
   ran in this session.
 
