@@ -38,7 +38,7 @@ top and the tiles within 4.168 to 4.905 ns at slow (skew 0.738 ns against
 
 | Item | Figure | Cause |
 |---|---|---|
-| `fdmt_top:electrical` | 1 slew pin (an SRAM data input, 0.607 ns against 0.595 ns) and 1 capacitance pin (a bank read gate enable flop, 338.1 fF against 300 fF) at slow | the ECO's routes of the nets whose cells it resizes come out longer than judged; each round mends what the previous one left (run 022: 50, 19 and 1 fanout; run 024: 8 and 11) |
+| `fdmt_top:electrical` | 1 slew pin (an SRAM data input, 0.607 ns against 0.595 ns) and 1 capacitance pin (a bank read gate enable flop, 338.1 fF against 300 fF) at slow | the ECO's routes of the nets whose cells it resizes come out longer than judged, and the final stage's antenna repair comes after the ECO: the flop gains four diodes there, so a third ECO round (run 026, trial) does not see it; run 022: 50, 19 and 1 fanout; run 024: 8 and 11 |
 | `fdmt_top:clocks` | 1 of 6,251 clock pins over 150 ps at typical, 163.11 ps | a column 2 read word flop whose own ECO leaf the legalizer placed 440 um away, in the next pin channel (run 022: 23 pins, 192.26 ps) |
 | `fdmt_top:parasitics` | 360 of 37,357 nets without parasitics | tool row: nets between abutted tile pins have no wire by design; `make own-abutment` stands in |
 
