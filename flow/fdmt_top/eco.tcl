@@ -84,7 +84,34 @@ foreach pin [eco_register_clock_pins] {
 # those leaves' read word flops lie in the next pin channel, and the wire
 # to them crosses an SRAM (955 um of wire for a span of 450 um). Sinks
 # still over clock_leaf_slew_ns at slow get a buf_8 of their own beside
-# them, which the long wire then drives alone.
+# them, which the long wire then drives alone. Such sinks of one leaf can
+# lie in different pin channels (run 025: two read word flops 446 um
+# apart shared one such buffer, legalized beside one of them, and the
+# other read 163 ps at typical), so they are grouped by place first: each
+# group holds the sinks within clock_leaf_group_um of its first sink, from
+# west to east.
+set clock_leaf_group_um 60
+proc eco_pin_groups {pins distance_um} {
+    set distance [ord::microns_to_dbu $distance_um]
+    set left [lsort -integer -index 1 [lmap pin $pins {list $pin {*}[eco_xy $pin]}]]
+    set groups {}
+    while {[llength $left]} {
+        lassign [lindex $left 0] -> x y
+        set group {}
+        set rest {}
+        foreach item $left {
+            lassign $item pin px py
+            if {abs($px - $x) + abs($py - $y) <= $distance} {
+                lappend group $pin
+            } else {
+                lappend rest $item
+            }
+        }
+        lappend groups $group
+        set left $rest
+    }
+    return $groups
+}
 set clock_leaves 0
 set far_sinks [dict create]
 foreach pin [eco_register_clock_pins] {
@@ -94,9 +121,11 @@ foreach pin [eco_register_clock_pins] {
     dict lappend far_sinks [get_full_name $driver] $pin
 }
 dict for {driver pins} $far_sinks {
-    eco_clock_buffer sg13g2_buf_8 $pins eco_clock_leaf_$clock_leaves
-    utl::info FLW 62 "[llength $pins] clock pins behind $driver over [format %.3f $clock_leaf_slew_ns] ns at slow get a leaf buffer of their own"
-    incr clock_leaves
+    foreach group [eco_pin_groups $pins $clock_leaf_group_um] {
+        eco_clock_buffer sg13g2_buf_8 $group eco_clock_leaf_$clock_leaves
+        utl::info FLW 62 "[llength $group] clock pins behind $driver over [format %.3f $clock_leaf_slew_ns] ns at slow get a leaf buffer of their own"
+        incr clock_leaves
+    }
 }
 
 # Clock buffers over the kit's fanout of 8. In run 022 a repeater that the

@@ -1,0 +1,249 @@
+# ---------------------------------------------------------------------------
+# closure.tcl
+# Procedures of the top's closure rounds on routed wires
+# ---------------------------------------------------------------------------
+
+# Each net's pins and their cells' places, so that the wires of every net
+# that a round touches can be removed before it is routed again
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Each cell's master, so that cells that a round leaves alone can be
+# locked while the changed ones are legalized
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# ---------------------------------------------------------------------------
+# Slew and capacitance
+# ---------------------------------------------------------------------------
+
+# The driving pins of every pin over its slew or capacitance limit at slow,
+# from report_check_types, whose report is kept
+proc electrical_drivers {report} {
+    report_check_types -max_slew -max_capacitance -violators -corner slow > $report
+    set drivers {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![string match *VIOLATED* $line]} continue
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {[llength $pin] != 1} continue
+        if {[get_property $pin direction] ne "output"} {
+            set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {[llength $pin] != 1} continue
+        }
+        set name [get_full_name $pin]
+        if {[lsearch -exact $drivers $name] < 0} { lappend drivers $name }
+    }
+    close $file
+    return $drivers
+}
+
+# Each driver's cell takes the next usable size of its family, in place.
+# Returns the number of cells sized.
+proc size_up_drivers {drivers} {
+    global dont_use_cells
+    set drive_sizes {1 2 4 8 16}
+    set cells {}
+    foreach driver $drivers {
+        set cell [get_full_name [get_cells -of_objects [get_pins $driver]]]
+        if {[lsearch -exact $cells $cell] < 0} { lappend cells $cell }
+    }
+    set resized 0
+    foreach cell $cells {
+        set master [get_property [get_cells $cell] ref_name]
+        if {![regexp {^(.*_)([0-9]+)$} $master -> family size]} continue
+        set at [lsearch -exact $drive_sizes $size]
+        if {$at < 0} continue
+        foreach bigger [lrange $drive_sizes [expr {$at + 1}] end] {
+            set usable [llength [get_lib_cells -quiet */$family$bigger]]
+            foreach pattern $dont_use_cells {
+                if {[string match $pattern $family$bigger]} { set usable 0 }
+            }
+            if {$usable} {
+                replace_cell $cell $family$bigger
+                incr resized
+                break
+            }
+        }
+    }
+    return $resized
+}
+
+# Drivers that sizing cannot mend, a tile output or a gate or delay cell
+# with no stronger size, get a buf_8 at their output pin (outside the tile
+# for a tile's pin). A driver of size 8 or 16 gains nothing from a buf_8
+# behind it and is left. Returns the number of buffers.
+proc buffer_drivers {drivers prefix} {
+    set count 0
+    foreach driver $drivers {
+        set driver [get_pins $driver]
+        set cell   [get_cells -of_objects $driver]
+        if {[regexp {_(8|16)$} [get_property $cell ref_name]]} continue
+        set net   [get_nets -of_objects $driver]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        if {![llength $loads]} continue
+        set box [[sta::sta_to_db_pin $driver] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock]} {
+            set outline [$inst getBBox]
+            set step [ord::microns_to_dbu 5.0]
+            set edges [list \
+                [list [expr {$x - [$outline xMin]}] [expr {[$outline xMin] - $step}] $y] \
+                [list [expr {[$outline xMax] - $x}] [expr {[$outline xMax] + $step}] $y] \
+                [list [expr {$y - [$outline yMin]}] $x [expr {[$outline yMin] - $step}]] \
+                [list [expr {[$outline yMax] - $y}] $x [expr {[$outline yMax] + $step}]]]
+            lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+        incr count
+    }
+    return $count
+}
+
+# ---------------------------------------------------------------------------
+# Routing of the changed nets
+# ---------------------------------------------------------------------------
+
+# Cells whose master is unchanged are locked while the new and resized
+# cells are legalized, and every net whose pins changed or moved loses its
+# wires and is routed again. Returns the number of nets routed again.
+proc route_changed_nets {masters_before pins_before drc_report} {
+    global route_detail_rounds
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {![dict exists $masters_before $name]} continue
+        if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set changed 0
+    dict for {name pins} [net_pins] {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+        set wire [[[ord::get_db_block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
+    }
+    global_route -end_incremental -allow_congestion
+    set route_args [list -output_drc $drc_report -verbose 1]
+    if {[info exists route_detail_rounds]} {
+        lappend route_args -droute_end_iter $route_detail_rounds
+    }
+    detailed_route {*}$route_args
+    return $changed
+}
+
+# ---------------------------------------------------------------------------
+# Final outputs
+# ---------------------------------------------------------------------------
+
+# The final database, its DEF, netlists and extracted wires, as the final
+# stage writes them, with a stage report under the given name
+proc save_final_stage {report} {
+    global build fill_cells
+    check_placement -verbose
+    check_supplies
+    check_macros
+    write_def $build/8_final.def
+    write_verilog $build/8_final.v
+    write_verilog -include_pwr_gnd -remove_cells $fill_cells $build/8_final_power.v
+    save_stage 8_final
+    write_corner_spefs $build/objects/8_final {slow fast}
+    read_corner_spefs $build/objects/8_final {slow fast}
+    report_stage $report
+}
+
+# ---------------------------------------------------------------------------
+# Abutment straps
+# ---------------------------------------------------------------------------
+
+# A net that two abutted tile pins join has no wire in the top, and so no
+# parasitics in the top's extraction (360 such nets in run 025). Each gets
+# a strap on the pins' layer from one pin's centre to the other's, at the
+# layer's width, which lies inside the two pin shapes: the metal is the
+# pins' own, and the join is a routed wire of the top. Every net of two
+# tile pins alone must take a strap: one whose pins do not touch, do not
+# line up or are narrower than the layer's width stops the stage. Returns
+# the number of straps.
+proc strap_abutted_nets {} {
+    set count  0
+    set faults {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL" || [llength [$net getBTerms]]} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 2} continue
+        set blocks 0
+        foreach iterm $iterms {
+            if {[[[$iterm getInst] getMaster] isBlock]} { incr blocks }
+        }
+        if {$blocks != 2} continue
+        set pins {}
+        foreach iterm $iterms {
+            set shapes {}
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                lappend shapes {*}[$mpin getGeometry]
+            }
+            if {[llength $shapes] != 1} break
+            set box [$iterm getBBox]
+            lappend pins [list $iterm [[lindex $shapes 0] getTechLayer] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        if {[llength $pins] != 2} {
+            lappend faults "[$net getName]: a tile pin of more than one shape"
+            continue
+        }
+        lassign [lindex $pins 0] first layer ax0 ay0 ax1 ay1
+        lassign [lindex $pins 1] second other bx0 by0 bx1 by1
+        set ax [expr {($ax0 + $ax1) / 2}]
+        set ay [expr {($ay0 + $ay1) / 2}]
+        set bx [expr {($bx0 + $bx1) / 2}]
+        set by [expr {($by0 + $by1) / 2}]
+        set narrowest [expr {min($ax1 - $ax0, $ay1 - $ay0, $bx1 - $bx0, $by1 - $by0)}]
+        if {$layer ne $other || $ax0 > $bx1 || $bx0 > $ax1 || $ay0 > $by1 || $by0 > $ay1 ||
+            ($ax != $bx && $ay != $by) || $narrowest < [$layer getWidth]} {
+            lappend faults "[$net getName]: tile pins that do not touch in line at the layer's width"
+            continue
+        }
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        $encoder newPath $layer ROUTED
+        $encoder addPoint $ax $ay
+        $encoder addITerm $first
+        $encoder addPoint $bx $by
+        $encoder addITerm $second
+        $encoder end
+        incr count
+    }
+    if {[llength $faults]} {
+        utl::error FLW 79 "[llength $faults] nets of two tile pins take no strap:\n[join [lrange $faults 0 9] \n]"
+    }
+    return $count
+}
