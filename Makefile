@@ -44,13 +44,19 @@ INPUTS_5_cts       = $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl $(BLOCK_DIR)/cloc
 INPUTS_6_route     = $(BUILD_DIR)/5_cts.odb flow/lib/route.tcl
 INPUTS_7_eco       = $(BUILD_DIR)/6_route.odb flow/lib/eco.tcl flow/lib/extract.tcl $(BLOCK_DIR)/eco.tcl \
                      flow/lib/parasitics.tcl $(STAGE_SCRIPTS_$(BLOCK)_7_eco)
-INPUTS_8_final     = $(BUILD_DIR)/7_eco.odb flow/lib/final.tcl flow/lib/parasitics.tcl flow/lib/antennas.tcl
+INPUTS_8_final     = $(BUILD_DIR)/7_eco.odb flow/lib/final.tcl flow/lib/parasitics.tcl flow/lib/antennas.tcl \
+                     $(STAGE_SCRIPTS_$(BLOCK)_8_final)
 
 STAGES := 1_synth 1_link 2_floorplan 3_pdn 4_place 5_cts 6_route 7_eco 8_final
 
 # A block may run a stage from scripts of its own, the first of which is
-# run. The top's ECO stage adds a round on the ECO's own routes.
-STAGE_SCRIPTS_fdmt_top_7_eco := flow/fdmt_top/eco_stage.tcl flow/fdmt_top/eco_routed.tcl
+# run. The top's ECO stage adds a round on the ECO's own routes, and its
+# final stage sizes on the final wires after the antenna repair.
+STAGE_SCRIPTS_fdmt_top_7_eco   := flow/fdmt_top/eco_stage.tcl flow/fdmt_top/eco_routed.tcl \
+                                  flow/fdmt_top/closure.tcl
+STAGE_SCRIPTS_fdmt_top_8_final := flow/fdmt_top/final_stage.tcl flow/fdmt_top/final_electrical.tcl \
+                                  flow/fdmt_top/final_antennas.tcl flow/fdmt_top/final_straps.tcl \
+                                  flow/fdmt_top/closure.tcl
 stage_script = $(or $(firstword $(STAGE_SCRIPTS_$(BLOCK)_$(1))),flow/lib/$(word 2,$(subst _, ,$(1))).tcl)
 
 # ---------------------------------------------------------------------------

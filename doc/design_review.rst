@@ -548,3 +548,90 @@ Run 025 built the second ECO round. Setup (+0.054 ns) and hold
 (skew 0.738 ns; EC1, EC8) with no warning from the ECO (EC2, EC6), and
 one clock pin stays over 150 ps at typical behind an own leaf that the
 legalizer placed 440 um from its sinks.
+
+4 Final-stage sizing, clock leaf groups and abutment straps
+===========================================================
+
+Three changes followed run 025: the own clock leaves of the top's ECO are
+given to groups of sinks by place, the top's final stage judges slew and
+capacitance once more after its antenna repair, and each net between
+abutted tiles gets a strap inside its two pins (specification, sections
+6.3 and 7). A reviewer who had no part in them read the statement of work,
+the changed sections and the changed scripts while a trial built them on a
+copy of run 025's top, and before the clean-checkout run. Table 4.1 lists
+the findings (GR).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR1
+     - Every net of a resized cell is routed again, and the antenna repair
+       after it can add diodes, with nothing judging slew and capacitance
+       afterwards, as in runs 025 and 026.
+     - high
+     - Sizing runs in passes, each followed by antenna repair of the nets
+       it routed again, for at most two passes, until a pass finds no
+       driver over a limit. The stage then reports what is left
+       (FLW-0082).
+     - Sign-off electrical check of the clean-checkout run.
+   * - GR2
+     - The sizing pass changed cells without timing repair after it, and
+       could buffer drivers from a stale list when all its rounds resized.
+     - high
+     - Setup is repaired by sizing and hold by buffers before the changed
+       nets are routed, the violators are read again before buffering (in
+       the ECO's second round too), and each session writes a report of
+       its own.
+     - Sign-off slack check of the clean-checkout run.
+   * - GR3
+     - A failed session left the first session's DEF, netlists and SPEFs,
+       which later targets read.
+     - medium
+     - A failed session removes every output of the stage. The ECO stage
+       now removes its first round's database when its second round
+       fails (a trial's second round failed after its script was edited
+       while it ran, and make would have taken the first round's database
+       for the stage's).
+     - Flow structure.
+   * - GR4
+     - A strap that is not made went unnoticed, since abutted nets without
+       a wire passed the project's check.
+     - medium
+     - The stage stops (FLW-0079) if any net of two tile pins takes no
+       strap, and ``make own-abutment`` requires a strap on every abutted
+       net.
+     - Bad input: one strap removed fails the check.
+   * - GR5
+     - A buffer inserted on an abutted net makes it a routed net of three
+       pins, which the check skipped.
+     - medium
+     - The check requires every east pin facing another tile to be on a
+       strapped net of two touching tile pins, and as many such nets as
+       east pins.
+     - Bad input: a buffer ahead of a tile 1 pin fails the check.
+   * - GR6
+     - The strap lies over the tile's obstruction on Metal3, and the flat
+       and clock checks had not read a top SPEF with abutted nets in it.
+     - medium
+     - None needed: on a strapped copy of run 026's top, sign-off's
+       routing, antenna and parasitics checks pass, and so do
+       ``make own-clock-fdmt_top`` and ``make own-flat``.
+     - Those runs (section 4 of run 027's record).
+   * - GR7
+     - The interface specification, a helper's comment and a check's
+       message still said that abutted nets have no wire, and the plan
+       did not describe the final stage's sizing.
+     - low
+     - Text corrected.
+     - Documents.
+
+The reviewer found no failing case in the grouping itself: the pin
+channels are 140 um tall and 2 x 191.34 um of SRAM apart, so sinks within
+60 um of one another share a channel and their buffer's centroid lies
+among them.

@@ -362,5 +362,6 @@ cfg_hit_o               cfg_hit_i                 1
 scan_out[k]             scan_in[k]                4
 ======================  ========================  ====
 
-The 120 pairs of one boundary make 360 nets between the four tiles, and
-none of them has a wire of its own.
+The 120 pairs of one boundary make 360 nets between the four tiles. The
+top joins each pair with a strap on the pins' layer that lies inside the
+two pins, and routes nothing else to them.

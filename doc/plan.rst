@@ -641,9 +641,13 @@ routed top, before its timing repair, in three steps:
 
 - Leaves. A leaf of sg13g2_buf_4 or sg13g2_buf_8 whose sinks exceed 0.15 ns
   of slew at slow takes the next size up. Sinks still over 0.15 ns after
-  that get an sg13g2_buf_8 of their own at their centroid, which the leaf's
-  long wire then drives alone. In run 022 these were bank read word flops
-  in the next pin channel from their leaf, whose wire crossed an SRAM.
+  that are grouped by place, each group holding the sinks within 60 um
+  (Manhattan) of its westernmost sink, and each group gets an
+  sg13g2_buf_8 of its own at its centroid, which the leaf's long wire then
+  drives alone. In run 022 these were bank read word flops in the next pin
+  channel from their leaf, whose wire crossed an SRAM. In run 025 one such
+  buffer served two flops 446 um apart in different pin channels and was
+  legalized beside one of them, so the other read 163 ps at typical.
 - Fanout. Every clock net with more than 8 loads, the clock net repair's
   repeaters among them, drives its loads through sg13g2_buf_16 of 8 or
   fewer, grouped from west to east.
@@ -664,6 +668,15 @@ Routed in run 025, the clock reaches the registers and SRAMs of the top
 and the tiles from 4.168 to 4.905 ns at slow (skew 0.738 ns), and one
 clock pin stays over 150 ps at typical (163.11 ps), a read word flop whose
 own leaf the legalizer placed in the next pin channel.
+
+The final stage's antenna repair adds diodes and routes after the ECO, so
+the top's final stage judges slew and capacitance once more on its own
+extracted wires, with 3% more wire capacitance. Drivers over a limit take
+the next size up, or a buf_8 at their output where no size is left, setup
+is repaired by sizing and hold by buffers, the changed nets are routed
+again and their antennas repaired, for at most two passes. The stage then
+straps the abutted nets (section 7) and reports what is still over a
+limit.
 
 7 Floorplan and power
 =====================
@@ -690,6 +703,16 @@ input enter on the west edge and the output leaves on the east edge. The
 top's grid uses TopMetal1 and TopMetal2, with Metal5 stripes across the
 SRAMs' Metal4 supply pins and a macro grid joining the tiles' TopMetal1
 pins.
+
+Each east pin of a tile touches the west pin of the same bit on its
+neighbour (interface specification, Table 5.3), so the 360 nets between
+the tiles need no routing. The top's final stage gives each of them a
+strap on Metal3 from one pin's centre to the other's, at the layer's
+width, which lies inside the two pins' shapes: it adds no metal outside
+the pins, and it makes the join a routed wire of the top, so that the
+top's extraction gives those nets parasitics. ``make own-abutment``
+checks that every net of two tile pins has touching pins and no wire
+outside them.
 
 The static IR drop limit of 3% per rail is shared as 1.0% in the tile and
 2.0% at the top.

@@ -110,7 +110,7 @@ set failed [catch {
         check::fail "parasitics incomplete: $missing driven nets without parasitics (e.g. $examples), $partial partly annotated"
     }
     if {$joined} {
-        check::say "$joined drivers reach abutted tile pins, whose top nets have no wire"
+        check::say "$joined drivers reach abutted tile pins, whose top nets have no parasitics"
     }
 
     # Propagated clock

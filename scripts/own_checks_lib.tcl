@@ -173,8 +173,8 @@ proc check::read_spef_checked {file {path ""}} {
     }
 }
 
-# Tile port pins that abutment joins, as written by abutment.tcl. The top
-# has no wire, and so no parasitics, on such a net.
+# Tile port pins that abutment joins, as written by abutment.tcl. A top
+# without its abutment straps has no parasitics on such a net.
 proc check::abutment_pins {} {
     set file [check::env ABUTMENT_PINS]
     set pins [dict create]

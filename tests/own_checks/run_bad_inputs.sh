@@ -18,7 +18,7 @@ THREADS=${THREADS:-3}
 
 # clock_tile is left out, because the pin it moves on a routed database
 # has no wire and the check fails on the parasitics instead.
-CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib abutment floorplan_gap floorplan_keepout scan_lockup}
+CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib abutment abutment_nostrap abutment_buffer floorplan_gap floorplan_keepout scan_lockup}
 
 OPENROAD="openroad -no_init -no_splash -exit -threads $THREADS"
 STA="sta -no_init -no_splash -exit -threads $THREADS"
@@ -58,10 +58,12 @@ made() {
 for check in $CHECKS; do
     echo "=== $check"
     case $check in
-    abutment)
-        SRC_DB=$TOP_DB OUT_DB=$BAD/abutment_gap.odb $OPENROAD tests/own_checks/bad_abutment.tcl
+    abutment | abutment_nostrap | abutment_buffer)
+        kind=${check#abutment_}
+        [[ $kind == abutment ]] && kind=gap
+        SRC_DB=$TOP_DB OUT_DB=$BAD/abutment_$kind.odb KIND=$kind $OPENROAD tests/own_checks/bad_abutment.tcl
         made $? $check &&
-        expect_fail abutment env ABUTMENT_DB=$BAD/abutment_gap.odb $OPENROAD scripts/abutment.tcl
+        expect_fail $check env ABUTMENT_DB=$BAD/abutment_$kind.odb $OPENROAD scripts/abutment.tcl
         ;;
     floorplan_gap | floorplan_keepout)
         SRC_DB=$TOP_PLACE_DB OUT_DB=$BAD/$check.odb KIND=${check#floorplan_} $OPENROAD tests/own_checks/bad_floorplan.tcl

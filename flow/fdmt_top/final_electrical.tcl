@@ -1,0 +1,65 @@
+# ---------------------------------------------------------------------------
+# final_electrical.tcl
+# Slew and capacitance of the final top on its extracted wires
+# ---------------------------------------------------------------------------
+
+source flow/lib/common.tcl
+source flow/lib/parasitics.tcl
+source flow/fdmt_top/closure.tcl
+
+set ::clock_tree_built 1
+open_stage 8_final
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
+
+# Drivers are judged at slow with 3% more wire capacitance, as in the ECO's
+# second round, since the nets of every cell that this pass changes are
+# routed again.
+set pass $::env(FINAL_PASS)
+set electrical_wire_margin 1.03
+scale_spef $build/objects/8_final_slow.spef $build/objects/8_final_margin_slow.spef $electrical_wire_margin
+read_corner_spefs $build/objects/8_final_margin {slow}
+read_corner_spefs $build/objects/8_final {fast}
+
+set drivers [electrical_drivers $build/reports/8_final_electrical_${pass}_before.rpt]
+if {![llength $drivers]} {
+    utl::info FLW 75 "pass $pass: no driver over a slew or capacitance limit on the final wires"
+    exit
+}
+utl::info FLW 78 "pass $pass: [llength $drivers] drivers over a slew or capacitance limit on the final wires"
+
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+set pins_before [net_pins]
+global_route -start_incremental
+set masters_before [cell_masters]
+
+# Sizing, then a buf_8 where no size is left
+for {set round 0} {$round < $electrical_size_rounds} {incr round} {
+    set resized [size_up_drivers $drivers]
+    utl::info FLW 65 "final electrical sizing pass $pass round $round: $resized drivers sized up"
+    set drivers [electrical_drivers $build/reports/8_final_electrical_${pass}_$round.rpt]
+    if {$resized == 0 || ![llength $drivers]} break
+}
+set drive_buffers [buffer_drivers $drivers final_drive_${pass}]
+utl::info FLW 69 "$drive_buffers drivers still over a limit buffered at their outputs"
+read_corner_spefs $build/objects/8_final {slow}
+
+# Timing after the edits, setup by sizing alone and hold by buffers, as in
+# the ECO's second round
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin_ns
+
+set changed [route_changed_nets $masters_before $pins_before $build/reports/8_final_electrical_${pass}_drc.rpt]
+utl::info FLW 60 "$changed nets changed by final sizing pass $pass routed again"
+
+filler_placement $fill_cells
+global_connect
+save_final_stage 8_final_sized_$pass
+
+set handle [open $build/objects/8_final_sized.txt w]
+puts $handle $changed
+close $handle
