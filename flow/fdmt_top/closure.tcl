@@ -33,10 +33,14 @@ proc cell_masters {} {
 # Slew and capacitance
 # ---------------------------------------------------------------------------
 
-# The driving pins of every pin over its slew or capacitance limit at slow,
-# from report_check_types, whose report is kept
+# The driving pins of every pin over its slew or capacitance limit, from
+# report_check_types, whose report is kept. Both corners are read, since
+# the SRAMs' input slew limit is tighter at fast (0.38 ns) than at slow
+# (0.595 ns): a trial on run 025's top left two SRAM address inputs at
+# 0.383 ns at fast, with nothing over a limit at slow.
 proc electrical_drivers {report} {
     report_check_types -max_slew -max_capacitance -violators -corner slow > $report
+    report_check_types -max_slew -max_capacitance -violators -corner fast >> $report
     set drivers {}
     set file [open $report]
     foreach line [split [read $file] \n] {

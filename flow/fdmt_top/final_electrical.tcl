@@ -13,9 +13,9 @@ open_stage 8_final
 set_dont_use $dont_use_cells
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
 
-# Drivers are judged at slow with 3% more wire capacitance, as in the ECO's
-# second round, since the nets of every cell that this pass changes are
-# routed again.
+# Drivers are judged with 3% more wire capacitance at slow, as in the
+# ECO's second round, since the nets of every cell that this pass changes
+# are routed again.
 set pass $::env(FINAL_PASS)
 set electrical_wire_margin 1.03
 scale_spef $build/objects/8_final_slow.spef $build/objects/8_final_margin_slow.spef $electrical_wire_margin

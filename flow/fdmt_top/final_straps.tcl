@@ -16,7 +16,7 @@ save_final_stage 8_final
 
 set drivers [electrical_drivers $build/reports/8_final_electrical.rpt]
 if {[llength $drivers]} {
-    utl::warn FLW 82 "[llength $drivers] drivers over a slew or capacitance limit at slow in the final top"
+    utl::warn FLW 82 "[llength $drivers] drivers over a slew or capacitance limit in the final top"
 } else {
-    utl::info FLW 83 "no driver over a slew or capacitance limit at slow in the final top"
+    utl::info FLW 83 "no driver over a slew or capacitance limit in the final top"
 }
