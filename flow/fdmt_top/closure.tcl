@@ -92,29 +92,59 @@ proc size_up_drivers {drivers} {
 # Drivers that sizing cannot mend, a tile output or a gate or delay cell
 # with no stronger size, get a buf_8 at their output pin (outside the tile
 # for a tile's pin). A driver of size 8 or 16 gains nothing from a buf_8
-# behind it and is left. Returns the number of buffers.
-proc buffer_drivers {drivers prefix} {
+# behind it. Where its far loads are still over a limit, the wire itself
+# is too slow (a trial on run 025's top: a buf_16 with 0.028 ns at its
+# output and 0.383 ns at two SRAM address inputs 560 um away), so those
+# loads get a buf_8 at their centroid and the long wire drives only its
+# input. The report is the one that gave the drivers. Returns the number
+# of buffers.
+proc buffer_drivers {drivers prefix report} {
+    set far_loads [dict create]
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![string match *VIOLATED* $line]} continue
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        dict set far_loads [get_full_name $driver] [get_full_name $pin] 1
+    }
+    close $file
+
     set count 0
     foreach driver $drivers {
         set driver [get_pins $driver]
         set cell   [get_cells -of_objects $driver]
-        if {[regexp {_(8|16)$} [get_property $cell ref_name]]} continue
-        set net   [get_nets -of_objects $driver]
-        set loads [get_pins -of_objects $net -filter "direction == input"]
-        if {![llength $loads]} continue
-        set box [[sta::sta_to_db_pin $driver] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set inst [sta::sta_to_db_inst $cell]
-        if {[[$inst getMaster] isBlock]} {
-            set outline [$inst getBBox]
-            set step [ord::microns_to_dbu 5.0]
-            set edges [list \
-                [list [expr {$x - [$outline xMin]}] [expr {[$outline xMin] - $step}] $y] \
-                [list [expr {[$outline xMax] - $x}] [expr {[$outline xMax] + $step}] $y] \
-                [list [expr {$y - [$outline yMin]}] $x [expr {[$outline yMin] - $step}]] \
-                [list [expr {[$outline yMax] - $y}] $x [expr {[$outline yMax] + $step}]]]
-            lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
+        set net    [get_nets -of_objects $driver]
+        if {[regexp {_(8|16)$} [get_property $cell ref_name]]} {
+            if {![dict exists $far_loads [get_full_name $driver]]} continue
+            set loads [get_pins [dict keys [dict get $far_loads [get_full_name $driver]]]]
+            set x 0
+            set y 0
+            foreach load $loads {
+                set box [[sta::sta_to_db_pin $load] getBBox]
+                incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            set x [expr {$x / [llength $loads]}]
+            set y [expr {$y / [llength $loads]}]
+        } else {
+            set loads [get_pins -of_objects $net -filter "direction == input"]
+            if {![llength $loads]} continue
+            set box [[sta::sta_to_db_pin $driver] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set inst [sta::sta_to_db_inst $cell]
+            if {[[$inst getMaster] isBlock]} {
+                set outline [$inst getBBox]
+                set step [ord::microns_to_dbu 5.0]
+                set edges [list \
+                    [list [expr {$x - [$outline xMin]}] [expr {[$outline xMin] - $step}] $y] \
+                    [list [expr {[$outline xMax] - $x}] [expr {[$outline xMax] + $step}] $y] \
+                    [list [expr {$y - [$outline yMin]}] $x [expr {[$outline yMin] - $step}]] \
+                    [list [expr {[$outline yMax] - $y}] $x [expr {[$outline yMax] + $step}]]]
+                lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
+            }
         }
         insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $loads \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \

@@ -66,11 +66,10 @@ for {set round 0} {$round < $electrical_size_rounds} {incr round} {
     if {$resized == 0} break
 }
 
-# What sizing cannot mend, a tile output or a gate or delay cell with no
-# stronger size, gets a buf_8 at its output pin (outside the tile for a
-# tile's pin), as in the first round.
+# What sizing cannot mend gets a buf_8, at a weak driver's output or
+# beside a strong driver's far loads.
 set drivers [electrical_drivers $build/reports/7_eco_routed_electrical_left.rpt]
-set drive_buffers [buffer_drivers $drivers eco_routed_drive]
+set drive_buffers [buffer_drivers $drivers eco_routed_drive $build/reports/7_eco_routed_electrical_left.rpt]
 utl::info FLW 69 "$drive_buffers drivers still over a limit buffered at their outputs"
 read_corner_spefs $build/objects/7_eco {slow}
 

@@ -44,7 +44,8 @@ for {set round 0} {$round < $electrical_size_rounds} {incr round} {
     set drivers [electrical_drivers $build/reports/8_final_electrical_${pass}_$round.rpt]
     if {$resized == 0 || ![llength $drivers]} break
 }
-set drive_buffers [buffer_drivers $drivers final_drive_${pass}]
+set drivers [electrical_drivers $build/reports/8_final_electrical_${pass}_left.rpt]
+set drive_buffers [buffer_drivers $drivers final_drive_${pass} $build/reports/8_final_electrical_${pass}_left.rpt]
 utl::info FLW 69 "$drive_buffers drivers still over a limit buffered at their outputs"
 read_corner_spefs $build/objects/8_final {slow}
 
