@@ -671,11 +671,15 @@ own leaf the legalizer placed in the next pin channel.
 
 The final stage's antenna repair adds diodes and routes after the ECO, so
 the top's final stage judges slew and capacitance once more on its own
-extracted wires, with 3% more wire capacitance. Drivers over a limit take
-the next size up, or a buf_8 at their output where no size is left, setup
-is repaired by sizing and hold by buffers, the changed nets are routed
-again and their antennas repaired, for at most two passes. The stage then
-straps the abutted nets (section 7) and reports what is still over a
+extracted wires, at slow with 3% more wire capacitance and at fast, where
+the SRAMs' input slew limit is 0.38 ns against 0.595 ns at slow. Drivers
+over a limit take the next size up. Where no size is left, a weak driver
+gets a buf_8 at its output, and a strong one whose far loads are still
+over a limit gets a buf_8 beside those loads, since its wire is then the
+slow part. Setup is repaired by sizing and hold by buffers, and the
+changed nets are routed again and their antennas repaired, for at most
+two passes. The ECO's second round buffers in the same way. The stage
+then straps the abutted nets (section 7) and reports what is still over a
 limit.
 
 7 Floorplan and power
