@@ -75,6 +75,15 @@ and the flow had judged slew at slow alone. Commit 28f1862 judges both
 corners, and commit 4b32436 gives such far loads a buf_8 at their
 centroid.
 
+One more sizing pass of commit 4b32436 then ran by hand on the trial's
+final database, with its antenna and strap sessions. It found that driver
+over the limit at fast, put a buf_8 beside the two address inputs and
+routed 2 nets again, and the stage then found no driver over a limit at
+either corner. ``signoff run signoff/fdmt_top.toml --only
+electrical,clocks,slack,parasitics -j 3`` passed all four: electrical 19
+of 19 items, clocks 16 of 16, slack 39 of 39 (setup +0.052 ns, hold
++0.050 ns) and parasitics 3 of 3.
+
 4 Straps on their own
 =====================
 
