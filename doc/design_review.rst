@@ -579,7 +579,8 @@ the findings (GR).
        it routed again, for at most two passes, until a pass finds no
        driver over a limit. The stage then reports what is left
        (FLW-0082).
-     - Sign-off electrical check of the clean-checkout run.
+     - Run 028: the second pass sized 1 driver, and sign-off's electrical
+       check passes at every corner.
    * - GR2
      - The sizing pass changed cells without timing repair after it, and
        could buffer drivers from a stale list when all its rounds resized.
@@ -588,7 +589,8 @@ the findings (GR).
        nets are routed, the violators are read again before buffering (in
        the ECO's second round too), and each session writes a report of
        its own.
-     - Sign-off slack check of the clean-checkout run.
+     - Run 028: slack passes in both modes, +0.052 ns of setup and
+       +0.050 ns of hold.
    * - GR3
      - A failed session left the first session's DEF, netlists and SPEFs,
        which later targets read.
@@ -634,4 +636,6 @@ the findings (GR).
 The reviewer found no failing case in the grouping itself: the pin
 channels are 140 um tall and 2 x 191.34 um of SRAM apart, so sinks within
 60 um of one another share a channel and their buffer's centroid lies
-among them.
+among them. Run 028 built the three changes from a clean checkout, and
+both levels ended in SIGNOFF PASS, with no clock pin over 150 ps at
+typical (103.65 ps at worst).

@@ -17,11 +17,9 @@ ports, protocols and registers are given in the FDMT interface
 specification, and its function, clocks and resets in the FDMT
 specification.
 
-The tile's figures come from run 022, the release run of release 1.0,
-in which its sign-off ended in SIGNOFF PASS. The top's come from run 025
-at commit 5e865f2, which rebuilt the top's ECO and final stages on run
-022's routed databases and ended in SIGNOFF OPEN. Section 11 lists what
-was run and what is open.
+The figures of both levels come from run 028 at commit 4b32436, a
+``make -j2 signoff`` from an empty build folder, in which both levels'
+sign-off ended in SIGNOFF PASS. Section 11 lists what was run.
 
 2 Views
 =======
@@ -34,8 +32,8 @@ each level. It runs a level's flow only when one of that level's flow
 outputs is missing, so on a clean checkout it builds both levels, and with
 the final databases in place it reruns no stage. After a change to the
 design the flow must therefore be run first (``make -j2 signoff-build``).
-On run 025's databases it wrote every file of Tables 2.1 and 2.2 in
-90 seconds with ``NUM_THREADS=2``, and rebuilt no stage.
+On run 028's databases it wrote every file of Tables 2.1 and 2.2 in
+123 seconds with ``NUM_THREADS=2``, and rebuilt no stage.
 
 Table 2.1 lists the views of the top, in ``build/views/fdmt_top``.
 
@@ -96,10 +94,11 @@ model keeps the fast clock-to-output times. The model is written from the
 functional constraints without the port environment (driving cell and
 load), because the top drives and loads the tile's ports itself. Shift
 mode is not modelled. The models are written derated and with tables over
-the input slew. In run 022 they agreed with flat extracted timing of the
-whole top within 0.237 ns at every tile pin (``u_tile2/cfg_valid_o`` the
-worst), against 0.255 ns, and flat timing read +0.014 ns of setup at slow
-and +0.060 ns of hold at fast at the tile pins.
+the input slew. In run 028 they agreed with flat extracted timing of the
+whole top within 0.057 ns at every tile pin (hold at ``u_tile0/scan_in[3]``
+the worst), against 0.255 ns. Before the abutted nets had their straps
+(run 025), the flat session could not annotate those nets, and the worst
+disagreement was 0.237 ns at ``u_tile2/cfg_valid_o``.
 
 2.4 Constraints
 ---------------
@@ -192,7 +191,7 @@ The resets are timed as in section 4, with a maximum delay of 8.51 ns
 from ``rst_n`` and 20 ns from ``cfg_rst_n`` in func, and 40 ns from
 either in shift.
 
-In run 025 every port meets its budget in both modes.
+In run 028 every port meets its budget in both modes.
 
 6 Scan chains
 =============
@@ -301,7 +300,7 @@ ideal supplies at each level's own pins. Tile and top together take
 ------------------
 
 On the sustained workload at 8.51 ns and the typical corner the top draws
-226.3 mW (run 025). Of that, 190.6 mW is in its macros, the four tiles at
+226.3 mW (run 028). Of that, 190.6 mW is in its macros, the four tiles at
 15.13 mW each (60.5 mW) and about 130.1 mW in the 36 SRAMs. The SRAM share
 rests on the kit's typical SRAM library and is an estimate.
 
@@ -319,7 +318,7 @@ the Metal3 signal pins at the west and east edges.
 10 Outline
 ==========
 
-Table 10.1 gives the top's outline, read from run 025's final database.
+Table 10.1 gives the top's outline, read from run 028's final database.
 
 ==========================  =======================
 Figure                      Value
@@ -328,7 +327,7 @@ Die                         5060.16 x 3171.42 um
 Die area                    16.05 mm2
 Core                        5019.84 x 3126.06 um
 Macros                      4 tiles, 36 SRAMs
-Standard cells              37,942 (737,450 um2)
+Standard cells              37,943 (737,621 um2)
 Utilization                 54.0%
 ==========================  =======================
 
@@ -337,33 +336,20 @@ Utilization counts standard cells and macros over the core area.
 11 Verification status
 ======================
 
-Sign-off ran every check of the tile in run 022, where it ended in
-SIGNOFF PASS, and ``signoff run --release`` on it passed as well. It ran
-every check of the top in run 025, where it ended in SIGNOFF OPEN with
-26 checks passing. Both levels' DRC
-ran the kit's main rules; the extra rules and the density check were not
-run, which is sign-off's release setting for a layout of over 10,000
-cells. The top's DRC and LVS treat the tiles and SRAMs as black boxes, and
-the tile's DRC and LVS pass in its own run.
+Sign-off ran every check of both levels in run 028, and both ended in
+SIGNOFF PASS with nothing pending. ``signoff run --release`` passed on the
+tile in run 022 and was not run on the top. Both levels' DRC ran the
+kit's main rules; the extra rules and the density check were not run,
+which is sign-off's release setting for a layout of over 10,000 cells.
+The top's DRC and LVS treat the tiles and SRAMs as black boxes, and the
+tile's DRC and LVS pass in its own run.
 
-Sign-off counts the 360 nets between abutted tiles as nets without
-parasitics, because they have no wire by design. The project's abutment
-check stands in for that item and finds every one of them two touching
-tile pins.
-
-Table 11.1 lists the items still open after run 025.
-
-================================  ==================================================
-Item                              Figure (slow unless named)
-================================  ==================================================
-Top slew, capacitance             1 SRAM data input at 0.607 ns against 0.595 ns;
-                                  1 flop at 338.1 fF against 300 fF
-Top clocks                        1 of 6,251 clock pins over 150 ps at typical,
-                                  163.11 ps
-Top parasitics                    360 abutted nets without a wire (tool row)
-================================  ==================================================
+The 360 nets between abutted tiles have no routing of their own. Each
+carries a strap on Metal3 inside its two touching pins, so the top's
+extraction gives it parasitics, and the project's abutment check finds
+every one of them strapped between two touching tile pins.
 
 Figures that rest on the kit's typical SRAM library are estimates: the
 SRAMs' share of the power and the IR drop at that power. The top's slack
 is timed with the tile models, which agree with flat timing within
-0.237 ns at every tile pin.
+0.057 ns at every tile pin.

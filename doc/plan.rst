@@ -680,7 +680,11 @@ slow part. Setup is repaired by sizing and hold by buffers, and the
 changed nets are routed again and their antennas repaired, for at most
 two passes. The ECO's second round buffers in the same way. The stage
 then straps the abutted nets (section 7) and reports what is still over a
-limit.
+limit. Built from a clean checkout in run 028, the clock reaches the
+registers and SRAMs of the top and the tiles from 4.168 to 4.907 ns at
+slow (skew 0.739 ns), no clock pin is over 150 ps at typical (103.65 ps
+at worst), and no pin is over its slew or capacitance limit at any
+corner.
 
 7 Floorplan and power
 =====================

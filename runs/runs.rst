@@ -54,4 +54,6 @@ Run  Level      Commit      Stage reached  WNS (ns)   TNS (ns)  Hold (ns)  Overf
 025  fdmt_top   5e865f2     8_final, GDS   +0.054     0.000     +0.049     0         0     737,450         make signoff-fdmt_top; OPEN, 26 pass; two ECO rounds
 026  fdmt_top   44f3abb     8_final trial  +0.055     0.000     +0.049     0         -     -               third ECO round; 1 slew, 1 capacitance pin left
 027  fdmt_top   e2d775d     8_final trial  +0.052     0.000     +0.050     0         -     -               leaf groups, final sizing, straps; 2 fast slew pins
+028  fdmt_tile  4b32436     8_final, GDS   +0.118     0.000     +0.049     0         0     380,262         make -j2 signoff, clean clone; PASS, 27 checks
+028  fdmt_top   4b32436     8_final, GDS   +0.052     0.000     +0.050     0         0     737,621         make -j2 signoff, clean clone; PASS, 29 checks
 ===  =========  ==========  =============  =========  ========  =========  ========  ====  ==============  ===============================================

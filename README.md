@@ -7,9 +7,9 @@ built as two hardened levels: the tile `fdmt_tile` (two streams) is placed
 four times, abutted, under the top `fdmt_top`, which holds 36 SRAMs, the
 input and output ports, the register port and the block control.
 
-![Routed top, cells coloured by unit](runs/025_top_units.png)
+![Routed top, cells coloured by unit](runs/028_top_units.png)
 
-The routed top of run 025 (5060.16 x 3171.42 um) with its four abutted
+The routed top of run 028 (5060.16 x 3171.42 um) with its four abutted
 tiles in pale blue along the north edge and its SRAMs hatched. The bank
 feeders of columns 0 to 3 are orange, green, red and purple, the
 corner-turn writers brown, the collector blue, the input port cyan, the
@@ -20,27 +20,33 @@ The picture is drawn by `make BLOCK=fdmt_top unit-picture`
 
 ## Current state
 
-Run 025 (`runs/025_top_eco_rounds.rst`) rebuilt the top from release
-1.0's routed database with the ECO stage of commit 5e865f2, which closes
-the clock tree, the electrical limits and the last timing misses on the
-routed wires in two rounds. The tile is release 1.0's and was not rebuilt.
+Run 028 (`runs/028_clean_signoff.rst`) ran `make -j2 signoff` from an
+empty build folder on a clean clone of commit 4b32436, and both levels are
+signed off. The tile's stages were built in the same folder at commit
+ca07143, whose tile inputs are those of 4b32436, so make found them up to
+date; the tile came out identical to release 1.0's. `signoff/pending` is
+empty.
 
 | Level | Sign-off verdict | Commit, run |
 |---|---|---|
-| `fdmt_tile` | SIGNOFF PASS, 28 checks passed; `signoff run --release` PASS, 29 passed | 864900c, run 022 |
-| `fdmt_top` | SIGNOFF OPEN, 26 checks passed; open: parasitics, clocks, electrical | 5e865f2, run 025 |
-| Project's own checks | 12 of 12 pass | 5e865f2, run 025 |
+| `fdmt_tile` | SIGNOFF PASS, 27 checks passed | 4b32436, run 028 |
+| `fdmt_top` | SIGNOFF PASS, 29 checks passed | 4b32436, run 028 |
+| Project's own checks | 12 of 12 pass | 4b32436, run 028 |
 
-Setup and hold of the top now pass in every mode and corner (+0.054 ns
-and +0.049 ns), and the clock reaches every register and SRAM of the
-top and the tiles within 4.168 to 4.905 ns at slow (skew 0.738 ns against
-0.8 ns). Three items stay open:
+The clone sat outside the main checkout, where sign-off finds no locked
+limits, so its lock check read N/A. `signoff lock` and `signoff run
+--only lock` on both levels pass in the main checkout at commit 8169db2,
+whose limits files are those of 4b32436. DRC ran the kit's main rules on
+both levels; the extra rules and density are not run at over 10,000
+cells, which is sign-off's release setting.
 
-| Item | Figure | Cause |
-|---|---|---|
-| `fdmt_top:electrical` | 1 slew pin (an SRAM data input, 0.607 ns against 0.595 ns) and 1 capacitance pin (a bank read gate enable flop, 338.1 fF against 300 fF) at slow | the ECO's routes of the nets whose cells it resizes come out longer than judged, and the final stage's antenna repair comes after the ECO: the flop gains four diodes there, so a third ECO round (run 026, trial) does not see it; run 022: 50, 19 and 1 fanout; run 024: 8 and 11 |
-| `fdmt_top:clocks` | 1 of 6,251 clock pins over 150 ps at typical, 163.11 ps | a column 2 read word flop whose own ECO leaf the legalizer placed 440 um away, in the next pin channel (run 022: 23 pins, 192.26 ps) |
-| `fdmt_top:parasitics` | 360 of 37,357 nets without parasitics | tool row: nets between abutted tile pins have no wire by design; `make own-abutment` stands in |
+Three items that run 025 left open closed in run 028:
+
+| Item | Run 025 | Run 028 | Fix |
+|---|---|---|---|
+| `fdmt_top:clocks` | 1 of 6,251 clock pins over 150 ps at typical, 163.11 ps | 0, worst 103.65 ps | the ECO's own clock leaves serve groups of sinks within 60 um, so that no leaf lands in another pin channel |
+| `fdmt_top:electrical` | 1 slew pin (0.607 ns against 0.595 ns) and 1 capacitance pin (338.1 fF) at slow | 0 at every corner; worst slew 0.573 ns against 0.595 ns at slow, 0.359 ns against 0.38 ns at fast | the final stage sizes once more after its antenna repair, at slow and fast, and buffers the far loads of strong drivers |
+| `fdmt_top:parasitics` | 360 of 37,357 nets without parasitics (tool row) | 0 of 37,370 | a Metal3 strap inside the two pins of each abutted net, so the top's extraction covers it |
 
 ## Release 1.0
 
@@ -94,44 +100,45 @@ closed or narrowed as above):
 
 ## Status
 
-Table 1 compares the targets with the measured results. The top's rows
-come from run 025, the tile's from run 022.
+Table 1 compares the targets with the measured results, all from run
+028. The tile's figures are the same as in release 1.0 (run 022).
 
 | Target | Value | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Throughput | at most 1,850 cycles per block | 1,788 (`bench_block_cycles`, both levels) | 864900c, run 022 | met |
-| Tile bench, coverage | every run passes, 90% lines and branches | pass; 100%, 100% | 864900c, run 022 | met |
-| Tile mutants | 85% of all, 70% of control | 90% (27 of 30), 80% (16 of 20) | 864900c, run 022 | met |
-| Tile setup, func, slow | no negative slack | +0.118 ns (`bank_rdata_a_i[94]` to `aligned[94]`) | 864900c, run 022 | met |
-| Tile setup, shift | no negative slack | +1.008 ns at the east lockup latches | 864900c, run 022 | met |
-| Tile hold, every mode and corner | no negative slack | +0.049 ns at fast | 864900c, run 022 | met |
-| Tile DRC, LVS, antenna | clean | 0 violations (main rules), LVS match, 0 antenna nets | 864900c, run 022 | met |
-| Tile electrical | Liberty's limits | pass | 864900c, run 022 | met |
-| Tile clock-pin slew at typical | at most 150 ps | 126.85 ps | 864900c, run 022 | met |
-| Tile static IR drop | 1.0% per rail | 0.066% VDD, 0.067% VSS | 864900c, run 022 | met |
-| Tile power, workload at typical | - | 15.129 mW | 864900c, run 022 | measured |
-| Tile outline | 577,000 to 590,000 um2 | 583,676 um2 (1215.84 x 480.06 um) | 864900c, run 022 | met |
-| Tile clock insertion at slow | 1.8 to 2.4 ns, 0.5 ns skew | 1.956 to 2.275 ns, skew 0.319 ns (`make own-clock-fdmt_tile`) | c3bb669, run 022 | met |
-| Tile hold buffers | under 8% of cell area | 2.91% (`make cell-classes`) | d561d37, run 022 | met |
-| Placed cells | about 69,000 in all (14,000 a tile, 13,000 top) | synthesized: 68,083 logic cells in all (`all_levels_cells`); placed: tile 19,410, top 37,942, 115,582 in all | 5e865f2, run 025 | synthesized count met |
-| Top bench, coverage, mutants | every run passes; 90% lines and branches; 85% of all, 70% of control | pass; 99.78%, 99.09%; 90% (27 of 30), 90% (18 of 20) | 5e865f2, run 025 | met |
-| Top setup, func, slow | no negative slack | +0.054 ns (run 022: -0.062 ns, run 012: -0.528 ns) | 5e865f2, run 025 | met |
-| Top setup, shift; recovery | no negative slack | +12.381 ns in shift; recovery passes (run 012: -0.223 ns) | 5e865f2, run 025 | met |
-| Top hold, every mode and corner | no negative slack | +0.049 ns at fast in both modes (run 012: shift -0.238 ns) | 5e865f2, run 025 | met |
-| Top electrical | Liberty's limits | 1 slew and 1 capacitance pin at slow, no fanout (run 022: 50, 19, 1; run 012: 14, 28, 9) | 5e865f2, run 025 | open |
-| Top routing, antenna | 0 violations | pass, no global routing overflow; 0 antenna nets | 5e865f2, run 025 | met |
-| Top DRC, LVS | clean | 0 violations on the kit's main rules (extra rules and density not run, sign-off's setting over 10,000 cells), LVS pass | 5e865f2, run 025 | met on the main rules |
-| Top static IR drop | 2.0% per rail | 0.081% VDD, 0.082% VSS | 5e865f2, run 025 | met |
-| Top power, workload at typical | - | 226.3 mW, of which 190.6 mW in the tiles and SRAMs | 5e865f2, run 025 | measured |
-| Top clock-pin slew at typical | at most 150 ps | 163.11 ps, 1 of 6,251 pins (run 022: 192.26 ps, 23; run 012: 258.5 ps, 20) | 5e865f2, run 025 | open |
-| Top port skew at slow, func | at most 0.5 ns | 0.231 ns on 138 clk port registers (run 012: 0.520 ns); shift 0.379 ns against 1.2 ns | 5e865f2, run 025 | met |
-| Insertion through the hierarchy | at most 5.1 ns, 0.8 ns skew | 4.168 to 4.905 ns, skew 0.738 ns (`make own-clock-fdmt_top`); run 022: 4.036 to 4.897 ns, 0.860 ns | 5e865f2, run 025 | met |
-| Top hold buffers | under 10% | 3.88% (`make own-hold-fdmt_top`) | 5e865f2, run 025 | met |
-| Tile models against flat timing | within 3% of the period | 0.237 ns at `u_tile2/cfg_valid_o` against 0.255 ns (`make own-flat`) | 5e865f2, run 025 | met |
-| Scan shift, both levels | every chain delivers the pattern | tile 4 chains of 826; top chains 0 to 3 of 3,305 through the tiles, 4 to 7 of 1,560 and 1,561 (`make own-scan-*`) | 5e865f2, run 025 | met |
-| Floorplans and outline | tiles abutted, keep-outs, pin edges, chains; 58% at placement | pass; 58.22% (`make own-floorplan-*`, `make own-outline`) | 5e865f2, run 025 | met |
-| Tile nets joined by abutment | every net without a wire is two touching tile pins | 360 nets (`make own-abutment`) | 5e865f2, run 025 | met |
-| Four-state reset check | no unknown control output | 3 of 3 runs pass (`make own-four-state`) | 5e865f2, run 025 | met |
+| Throughput | at most 1,850 cycles per block | 1,788 (`bench_block_cycles`, both levels) | 4b32436, run 028 | met |
+| Tile bench, coverage | every run passes, 90% lines and branches | pass; 100%, 100% | 4b32436, run 028 | met |
+| Tile mutants | 85% of all, 70% of control | 90% (27 of 30), 80% (16 of 20) | 4b32436, run 028 | met |
+| Tile setup, func, slow | no negative slack | +0.118 ns (`bank_rdata_a_i[94]` to `aligned[94]`) | 4b32436, run 028 | met |
+| Tile setup, shift | no negative slack | +1.008 ns at the east lockup latches | 4b32436, run 028 | met |
+| Tile hold, every mode and corner | no negative slack | +0.049 ns at fast | 4b32436, run 028 | met |
+| Tile DRC, LVS, antenna | clean | 0 violations (main rules), LVS match, 0 antenna nets | 4b32436, run 028 | met |
+| Tile electrical | Liberty's limits | pass | 4b32436, run 028 | met |
+| Tile clock-pin slew at typical | at most 150 ps | 126.85 ps | 4b32436, run 028 | met |
+| Tile static IR drop | 1.0% per rail | 0.066% VDD, 0.067% VSS | 4b32436, run 028 | met |
+| Tile power, workload at typical | - | 15.129 mW | 4b32436, run 028 | measured |
+| Tile outline | 577,000 to 590,000 um2 | 583,676 um2 (1215.84 x 480.06 um) | 4b32436, run 028 | met |
+| Tile clock insertion at slow | 1.8 to 2.4 ns, 0.5 ns skew | 1.956 to 2.275 ns, skew 0.319 ns (`make own-clock-fdmt_tile`) | 4b32436, run 028 | met |
+| Tile hold buffers | under 8% of cell area | 2.90% (`make own-hold-fdmt_tile`) | 4b32436, run 028 | met |
+| Placed cells | about 69,000 in all (14,000 a tile, 13,000 top) | synthesized: 68,083 logic cells in all (`all_levels_cells`); placed: tile 19,410, top 37,943, 115,583 in all | 4b32436, run 028 | synthesized count met |
+| Top bench, coverage, mutants | every run passes; 90% lines and branches; 85% of all, 70% of control | pass; 99.78%, 99.09%; 90% (27 of 30), 90% (18 of 20) | 4b32436, run 028 | met |
+| Top setup, func, slow | no negative slack | +0.052 ns (`u_collector.read_ptr[0]` to `out_data[57]`; run 022: -0.062 ns, run 012: -0.528 ns) | 4b32436, run 028 | met |
+| Top setup, shift; recovery | no negative slack | +12.379 ns in shift; recovery +0.429 ns at slow (run 012: -0.223 ns) | 4b32436, run 028 | met |
+| Top hold, every mode and corner | no negative slack | +0.050 ns at fast in both modes (run 012: shift -0.238 ns) | 4b32436, run 028 | met |
+| Top electrical | Liberty's limits | 0 pins over at every corner; worst slew 0.573 ns against 0.595 ns at slow, 0.359 ns against 0.38 ns at fast; worst capacitance 292.2 fF against 300 fF (run 025: 1 slew, 1 capacitance pin; run 022: 50, 19, 1 fanout) | 4b32436, run 028 | met |
+| Top parasitics | every loaded net extracted | 0 of 37,370 nets without parasitics (run 025: 360 abutted nets) | 4b32436, run 028 | met |
+| Top routing, antenna | 0 violations | pass, no global routing overflow; 0 antenna nets | 4b32436, run 028 | met |
+| Top DRC, LVS | clean | 0 violations on the kit's main rules (extra rules and density not run, sign-off's setting over 10,000 cells), LVS pass | 4b32436, run 028 | met on the main rules |
+| Top static IR drop | 2.0% per rail | 0.081% VDD, 0.082% VSS | 4b32436, run 028 | met |
+| Top power, workload at typical | - | 226.3 mW, of which 190.6 mW in the tiles and SRAMs | 4b32436, run 028 | measured |
+| Top clock-pin slew at typical | at most 150 ps | 103.65 ps, 0 of 6,251 pins over (run 025: 163.11 ps, 1; run 012: 258.5 ps, 20) | 4b32436, run 028 | met |
+| Top port skew at slow, func | at most 0.5 ns | 0.231 ns on 138 clk port registers (run 012: 0.520 ns); shift 0.379 ns against 1.2 ns | 4b32436, run 028 | met |
+| Insertion through the hierarchy | at most 5.1 ns, 0.8 ns skew | 4.168 to 4.907 ns, skew 0.739 ns (`make own-clock-fdmt_top`); run 022: 4.036 to 4.897 ns, 0.860 ns | 4b32436, run 028 | met |
+| Top hold buffers | under 10% | 3.90% (`make own-hold-fdmt_top`) | 4b32436, run 028 | met |
+| Tile models against flat timing | within 3% of the period | 0.057 ns at `u_tile0/scan_in[3]` against 0.255 ns (`make own-flat`; run 025: 0.237 ns, with the abutted nets unextracted) | 4b32436, run 028 | met |
+| Scan shift, both levels | every chain delivers the pattern | tile 4 chains of 826; top chains 0 to 3 of 3,305 through the tiles, 4 to 7 of 1,560 and 1,561 (`make own-scan-*`) | 4b32436, run 028 | met |
+| Floorplans and outline | tiles abutted, keep-outs, pin edges, chains; 58% at placement | pass; 58.22% (`make own-floorplan-*`, `make own-outline`) | 4b32436, run 028 | met |
+| Tile nets joined by abutment | every net of two tile pins is two touching pins with a strap inside them | 360 nets, one for each east pin facing a tile (`make own-abutment`) | 4b32436, run 028 | met |
+| Four-state reset check | no unknown control output | 3 of 3 runs pass (`make own-four-state`) | 4b32436, run 028 | met |
 
 The placed cell counts are the sign-off command's, and include the
 antenna diodes. The locked limits give planned sizes of 28,000 cells for
@@ -146,13 +153,17 @@ the specification, section 8.6.
 
 ### What a chip team still has to do
 
-- Close or accept the top's open items above. The top is delivered with
-  SIGNOFF OPEN, not PASS.
-- Rebuild both levels from a clean checkout with `make -j2 signoff`: run
-  025 rebuilt only the top's ECO and later stages on release 1.0's routed
-  databases.
+- Run `signoff run --release` on the top. It passed on the tile in run
+  022 and was not run on the top of run 028.
 - Run the kit's extra DRC rules and density on the chip, which this
   project did not run on either level.
+- Note the weaknesses that the design review lists as not covered: a
+  `test_mode` fall with `rst_n` high can reset one column alone for a
+  cycle (RS2, ruled out by the specification, not by the bench); the
+  bench does not check the cycles after `rst_n` rises (RS3); the ECO's
+  clock pads delay every load of a padded leaf, clock gates included
+  (EC5); and a clock net of over 64 loads would stay over the fanout
+  limit after one split (EC9, none in the design).
 - Time the top in the chip with its own clock source. The insertion
   figures count from the `clk` port driven by an sg13g2_buf_4.
 
