@@ -337,8 +337,8 @@ Utilization counts standard cells and macros over the core area.
 ======================
 
 Sign-off ran every check of both levels in run 028, and both ended in
-SIGNOFF PASS with nothing pending. ``signoff run --release`` passed on the
-tile in run 022 and was not run on the top. Both levels' DRC ran the
+SIGNOFF PASS with nothing pending, and ``signoff run --release`` then
+passed on both levels on the same databases. Both levels' DRC ran the
 kit's main rules; the extra rules and the density check were not run,
 which is sign-off's release setting for a layout of over 10,000 cells.
 The top's DRC and LVS treat the tiles and SRAMs as black boxes, and the

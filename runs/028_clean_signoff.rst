@@ -142,11 +142,21 @@ After the run, ``make views NUM_THREADS=2`` wrote the hand-off views of
 both levels from this run's databases in 123 s and rebuilt no stage, and
 ``make BLOCK=fdmt_top unit-picture`` drew ``runs/028_top_units.png``.
 
-5 Not checked
+6 Release runs
+==============
+
+In the main checkout at commit 01e76bf, whose flow and limits files are
+those of 4b32436, ``signoff run signoff/NAME.toml --release`` ran on this
+run's build for each level, into folders of their own::
+
+    SIGNOFF PASS fdmt_tile: 29 passed; not applicable: frozen, macros,
+    rebuilt, levels, faults
+    SIGNOFF PASS fdmt_top: 31 passed; not applicable: frozen, rebuilt,
+    faults
+
+7 Not checked
 =============
 
-- ``signoff run --release`` did not run on either level in this run; it
-  passed on the tile in run 022.
 - The kit's extra DRC rules and density did not run on either level.
 - ``make cell-classes`` did not run; the hold buffer shares above are
   those of ``make own-hold-*``.

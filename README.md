@@ -36,9 +36,12 @@ empty.
 The clone sat outside the main checkout, where sign-off finds no locked
 limits, so its lock check read N/A. `signoff lock` and `signoff run
 --only lock` on both levels pass in the main checkout at commit 8169db2,
-whose limits files are those of 4b32436. DRC ran the kit's main rules on
-both levels; the extra rules and density are not run at over 10,000
-cells, which is sign-off's release setting.
+whose limits files are those of 4b32436. In the main checkout at commit
+01e76bf, `signoff run --release` on run 028's build passed on both
+levels, lock included: `fdmt_tile` with 29 checks and `fdmt_top` with
+31. DRC ran the kit's main rules on both levels; the extra rules and
+density are not run at over 10,000 cells, which is sign-off's release
+setting.
 
 Three items that run 025 left open closed in run 028:
 
@@ -153,8 +156,6 @@ the specification, section 8.6.
 
 ### What a chip team still has to do
 
-- Run `signoff run --release` on the top. It passed on the tile in run
-  022 and was not run on the top of run 028.
 - Run the kit's extra DRC rules and density on the chip, which this
   project did not run on either level.
 - Note the weaknesses that the design review lists as not covered: a
