@@ -5,6 +5,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/parasitics.tcl
+source flow/lib/pin_antennas.tcl
 
 # With several corners loaded, every timing model would get the slow
 # corner's clock-to-output and hide hold misses at the top, so each corner
@@ -57,6 +58,11 @@ write_timing_model -library_name ${design_name}_$corner $build/${design_name}_$c
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/$design_name.lef.tmp
+    set lef_files [list $cell_lef]
+    foreach macro $macro_names {
+        lappend lef_files [macro_file $macro lef]
+    }
+    add_pin_antennas $build/$design_name.lef.tmp $lef_files
     file rename -force $build/$design_name.lef.tmp $build/$design_name.lef
 
     write_sdc $build/$design_name.sdc
