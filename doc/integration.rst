@@ -338,9 +338,13 @@ Utilization counts standard cells and macros over the core area.
 
 Sign-off ran every check of both levels in run 028, and both ended in
 SIGNOFF PASS with nothing pending, and ``signoff run --release`` then
-passed on both levels on the same databases. Both levels' DRC ran the
-kit's main rules; the extra rules and the density check were not run,
-which is sign-off's release setting for a layout of over 10,000 cells.
+passed on both levels on the same databases. The tile's DRC in its
+sign-off run ran 862 rules, the kit's main rules and its extra decks, with
+no marker; its release run ran the 590 main rules only, which is
+sign-off's release setting for a layout of over 10,000 cells. The top's
+DRC ran the 590 main rules in both runs, since its sign-off configuration
+leaves the extra rules out. Density was checked on neither level, so the
+chip's density check must cover both.
 The top's DRC and LVS treat the tiles and SRAMs as black boxes, and the
 tile's DRC and LVS pass in its own run.
 

@@ -77,9 +77,15 @@ The lock check read N/A, since the clone lay outside the main checkout
 and sign-off found no locked limits beside it. In the main checkout at
 commit 8169db2, whose limits files are those of 4b32436, ``signoff lock``
 read LOCK PASS, and ``signoff run --only lock`` passed on both levels.
-DRC ran the kit's main rules (862 rules on the tile, 590 on the top with
-the tiles and SRAMs as black boxes); the extra rules and density were not
-run, which is sign-off's setting over 10,000 cells.
+The tile's DRC ran 862 KLayout rules, the kit's main rules and its six
+extra decks (``extra0`` to ``extra5`` in the DRC folder), with no marker.
+The top's ran the 590 main rules, with the tiles and SRAMs as black boxes,
+since its sign-off configuration sets ``extra_rules = false``. The tile's
+``signoff run --release`` below ran the 590 main rules only, because a
+release of over 10,000 cells leaves the extra rules out. Density was
+checked on neither level. (An earlier version of this record said that
+the extra rules ran on neither level; the DRC logs of both runs show the
+above.)
 
 ==========================================  ==================  ==================
 Top figure (slow unless named)              Run 025             Run 028
@@ -157,6 +163,8 @@ run's build for each level, into folders of their own::
 7 Not checked
 =============
 
-- The kit's extra DRC rules and density did not run on either level.
+- Density did not run on either level, and the kit's extra DRC rules did
+  not run on the top (they ran on the tile in its sign-off run, not in its
+  release run).
 - ``make cell-classes`` did not run; the hold buffer shares above are
   those of ``make own-hold-*``.

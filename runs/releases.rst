@@ -1,0 +1,93 @@
+.. ---------------------------------------------------------------------------
+.. releases.rst
+.. Releases of the FDMT subsystem and their open items
+.. ---------------------------------------------------------------------------
+
+=============
+FDMT Releases
+=============
+
+1 Releases
+==========
+
+A release is one commit, built by ``make -j2 signoff`` from an empty build
+folder and judged by the sign-off command, with its run record in this
+folder. Table 1 lists the releases.
+
+=======  =======  ===  =====================================================
+Release  Commit   Run  Verdicts
+=======  =======  ===  =====================================================
+1.0      c3bb669  022  ``fdmt_tile`` SIGNOFF PASS (28 passed), ``--release``
+                       PASS (29); ``fdmt_top`` SIGNOFF OPEN (26 passed; open:
+                       parasitics, slack, clocks, electrical); own checks 11
+                       of 12 (``own-clock-fdmt_top`` fails on skew)
+=======  =======  ===  =====================================================
+
+2 Release 1.0
+=============
+
+Release 1.0 is commit c3bb669, judged in run 022 from an empty build
+folder. ``.ci/run`` passes on a clean clone of it with an empty HOME. The
+tile's stages were built at commit c2fdab8 and the top's at 9f0e623
+(placement to routing) and d561d37 (ECO and final stage). None of the
+later commits up to c3bb669 changes an input of those stages, only
+``signoff/pending`` and documents, so ``make`` finds every stage of
+c3bb669 up to date.
+
+The tile is signed off. It passes every check of the sign-off command at
+its locked limits, with +0.118 ns of func setup at slow and +0.049 ns of
+hold at fast. Its DRC in the release run ran the kit's main rules; the
+extra rules and density are not run at a release of over 10,000 cells.
+
+The top is not signed off. Every check of the top that is not in
+``signoff/pending`` passes, DRC on the kit's main rules (with the tiles
+and SRAMs as black boxes), LVS over its 1,029,894 instances, antennas,
+routing, static IR drop, equivalence, gate simulation, crossings, mutants,
+the levels check on the tile's PASS and hold at fast in both modes among
+them. Of the project's own checks, the insertion through the hierarchy
+misses its skew target (0.860 ns against 0.8 ns).
+
+2.1 Open items at release 1.0
+-----------------------------
+
+Table 2 gives the items of ``signoff/pending`` after run 022 with their
+causes. All of them closed in run 028.
+
+========================  ==========================================  ==========================================
+Item                      Figure                                      Cause
+========================  ==========================================  ==========================================
+``fdmt_top:slack``        func setup -0.062 ns at slow, 1 of 16,923   the port's 4.25 ns input budget, then six
+                          endpoints (``out_ready`` to                 levels of placement buffers to the 64
+                          ``out_data[52]``)                           output register load enables; the ECO met
+                                                                      it on the flow's extraction only
+``fdmt_top:electrical``   50 slew pins (worst 3.761 ns against 2.507  the bank read pick gates (``nand4_1``, no
+                          ns), 19 capacitance (worst 323.8 fF), 1     stronger size) and read word flops
+                          fanout (16 against 8) at slow               driving the bus to the tiles
+``fdmt_top:clocks``       23 of 6,251 clock pins over 150 ps at       leaf buffers of the bank read word flops
+                          typical, worst 192.26 ps                    of column 2 with long wires
+``fdmt_top:parasitics``   360 of 37,234 nets without parasitics       tool row: nets between abutted tile pins
+                                                                      had no wire; ``make own-abutment`` stood
+                                                                      in
+``own-clock-fdmt_top``    4.036 to 4.897 ns, skew 0.860 ns against    column 3's corner-turn writer flops
+                          0.8 ns                                      earliest, the collector's entry flops
+                                                                      behind their clock gates latest
+========================  ==========================================  ==========================================
+
+2.2 Closed after release 1.0
+----------------------------
+
+Run 028 (commit 4b32436) signed both levels off with ``signoff/pending``
+empty. Table 3 gives the three items that run 025 had left open and the
+fix that closed each.
+
+========================  ===============================  ===========================  ==========================================
+Item                      Run 025                          Run 028                      Fix
+========================  ===============================  ===========================  ==========================================
+``fdmt_top:clocks``       1 of 6,251 clock pins over 150   0, worst 103.65 ps           the ECO's own clock leaves serve groups of
+                          ps at typical, 163.11 ps                                      sinks within 60 um
+``fdmt_top:electrical``   1 slew pin (0.607 ns against     0 at every corner            the final stage sizes again after its
+                          0.595 ns), 1 capacitance pin                                  antenna repair, at slow and fast, and
+                          (338.1 fF) at slow                                            buffers the far loads of strong drivers
+``fdmt_top:parasitics``   360 of 37,357 nets without       0 of 37,370                  a Metal3 strap inside the two pins of
+                          parasitics (tool row)                                         each abutted net
+========================  ===============================  ===========================  ==========================================

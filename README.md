@@ -18,92 +18,43 @@ unit of the cells they connect to, and the few left over are light grey.
 The picture is drawn by `make BLOCK=fdmt_top unit-picture`
 (`flow/lib/layout_image.py`).
 
-## Current state
+## Sign-off state
 
-Run 028 (`runs/028_clean_signoff.rst`) ran `make -j2 signoff` from an
-empty build folder on a clean clone of commit 4b32436, and both levels are
-signed off. The tile's stages were built in the same folder at commit
-ca07143, whose tile inputs are those of 4b32436, so make found them up to
-date; the tile came out identical to release 1.0's. `signoff/pending` is
-empty.
+Both levels are signed off in run 028 (`runs/028_clean_signoff.rst`),
+`make -j2 signoff` from an empty build folder on a clean clone of commit
+4b32436, with `signoff/pending` empty.
 
 | Level | Sign-off verdict | Commit, run |
 |---|---|---|
-| `fdmt_tile` | SIGNOFF PASS, 27 checks passed | 4b32436, run 028 |
-| `fdmt_top` | SIGNOFF PASS, 29 checks passed | 4b32436, run 028 |
+| `fdmt_tile` | SIGNOFF PASS, 27 checks passed; `--release` PASS, 29 passed | 4b32436, run 028 |
+| `fdmt_top` | SIGNOFF PASS, 29 checks passed; `--release` PASS, 31 passed | 4b32436, run 028 |
 | Project's own checks | 12 of 12 pass | 4b32436, run 028 |
 
 The clone sat outside the main checkout, where sign-off finds no locked
-limits, so its lock check read N/A. `signoff lock` and `signoff run
---only lock` on both levels pass in the main checkout at commit 8169db2,
-whose limits files are those of 4b32436. In the main checkout at commit
-01e76bf, `signoff run --release` on run 028's build passed on both
-levels, lock included: `fdmt_tile` with 29 checks and `fdmt_top` with
-31. DRC ran the kit's main rules on both levels; the extra rules and
-density are not run at over 10,000 cells, which is sign-off's release
-setting.
+limits, so the lock check of the sign-off runs read N/A; `signoff lock`
+and the two `--release` runs, made in the main checkout on run 028's
+build, compared the lock and passed. The tile's DRC ran 862 rules, the
+kit's main rules and its extra decks, and the top's the 590 main rules
+only; density was checked on neither level.
 
-Three items that run 025 left open closed in run 028:
+Release 1.1 is to be this state, built and judged on one commit from an
+empty build folder. Since run 028 the tile's abstract carries its pins'
+antenna areas (commit c4289ab), so the top's stages rebuild on it. That
+release run has not run yet, and the README's figures stay those of run
+028 until it has.
 
-| Item | Run 025 | Run 028 | Fix |
+## Releases
+
+Table 1 lists the releases. Their records and open items are in
+`runs/releases.rst`.
+
+| Release | Commit | Run | Verdicts |
 |---|---|---|---|
-| `fdmt_top:clocks` | 1 of 6,251 clock pins over 150 ps at typical, 163.11 ps | 0, worst 103.65 ps | the ECO's own clock leaves serve groups of sinks within 60 um, so that no leaf lands in another pin channel |
-| `fdmt_top:electrical` | 1 slew pin (0.607 ns against 0.595 ns) and 1 capacitance pin (338.1 fF) at slow | 0 at every corner; worst slew 0.573 ns against 0.595 ns at slow, 0.359 ns against 0.38 ns at fast | the final stage sizes once more after its antenna repair, at slow and fast, and buffers the far loads of strong drivers |
-| `fdmt_top:parasitics` | 360 of 37,357 nets without parasitics (tool row) | 0 of 37,370 | a Metal3 strap inside the two pins of each abutted net, so the top's extraction covers it |
+| 1.0 | c3bb669 | 022 | `fdmt_tile` SIGNOFF PASS; `fdmt_top` SIGNOFF OPEN (parasitics, slack, clocks, electrical); own checks 11 of 12 |
 
-## Release 1.0
+## Targets
 
-Release 1.0 is commit c3bb669, judged in run 022 (`runs/022_release.rst`)
-from an empty build folder. `.ci/run` passes on a clean clone of it with
-an empty HOME.
-
-| Level | Sign-off verdict | Commit |
-|---|---|---|
-| `fdmt_tile` | SIGNOFF PASS, 28 checks passed; `signoff run --release` PASS, 29 passed | 864900c |
-| `fdmt_top` | SIGNOFF OPEN, 26 checks passed; open: parasitics, slack, clocks, electrical | c3bb669 |
-| Project's own checks | 11 of 12 pass; `own-clock-fdmt_top` fails on skew (listed) | c3bb669 |
-
-The tile is signed off. It passes every check of the sign-off command at
-its locked limits, DRC on the kit's main rules (its extra rules and
-density are not run at a release of over 10,000 cells, as the command
-states), LVS, antennas, static IR drop, equivalence, gate simulation,
-crossings, mutants and coverage among them, with +0.118 ns of func setup
-at slow and +0.049 ns of hold at fast.
-
-The top is not signed off. Every check of the top that is not in
-`signoff/pending` passes, DRC on the kit's main rules (with the tiles and
-SRAMs as black boxes), LVS over its 1,029,894 instances, antennas, routing,
-static IR drop, equivalence, gate simulation, crossings, mutants, the
-levels check on the tile's PASS and hold at fast in both modes among them.
-Four items stay open, listed below: one func setup endpoint at -0.062 ns,
-electrical limits on the bank read pick logic, 23 clock pins over 150 ps
-at typical, and the tool row for the abutted nets. Of the project's own
-checks, the insertion through the hierarchy misses its skew target
-(0.860 ns against 0.8 ns).
-
-The tile's stages were built at commit c2fdab8 and the top's at 9f0e623
-(placement to routing) and d561d37 (ECO and final stage). None of the
-later commits up to c3bb669 changes an input of those stages, only
-`signoff/pending` and documents, so `make` finds every stage of c3bb669
-up to date. Every figure below comes from run 022 unless the table names
-another run.
-
-### Open items at release 1.0
-
-The items of `signoff/pending` after run 022, with their causes (since
-closed or narrowed as above):
-
-| Item | Figure | Cause |
-|---|---|---|
-| `fdmt_top:slack` | func setup -0.062 ns at slow, 1 of 16,923 endpoints (`out_ready` to `out_data[52]`) | the port's 4.25 ns input budget, then six levels of placement buffers to the 64 output register load enables; the ECO met it on the flow's extraction only |
-| `fdmt_top:electrical` | 50 slew pins (worst 3.761 ns against 2.507 ns), 19 capacitance (worst 323.8 fF against 300 fF), 1 fanout (16 against 8) at slow | the bank read pick gates (`sg13g2_nand4_1`, no stronger size) and read word flops driving the bus to the tiles; the ECO sizes and buffers on estimated wires; run 023's trial of driver buffers, after the release, left 28 slew pins |
-| `fdmt_top:clocks` | 23 of 6,251 clock pins over 150 ps at typical, worst 192.26 ps | leaf buffers of the bank read word flops of column 2 with long wires |
-| `fdmt_top:parasitics` | 360 of 37,234 nets without parasitics | tool row: nets between abutted tile pins have no wire by design; `make own-abutment` stands in |
-| `own-clock-fdmt_top` | 4.036 to 4.897 ns, skew 0.860 ns against 0.8 ns | column 3's corner-turn writer flops are earliest and the collector's entry flops, behind their clock gates, latest |
-
-## Status
-
-Table 1 compares the targets with the measured results, all from run
+Table 2 compares the targets with the measured results, all from run
 028. The tile's figures are the same as in release 1.0 (run 022).
 
 | Target | Value | Measured | Commit, run | Status |
@@ -114,7 +65,7 @@ Table 1 compares the targets with the measured results, all from run
 | Tile setup, func, slow | no negative slack | +0.118 ns (`bank_rdata_a_i[94]` to `aligned[94]`) | 4b32436, run 028 | met |
 | Tile setup, shift | no negative slack | +1.008 ns at the east lockup latches | 4b32436, run 028 | met |
 | Tile hold, every mode and corner | no negative slack | +0.049 ns at fast | 4b32436, run 028 | met |
-| Tile DRC, LVS, antenna | clean | 0 violations (main rules), LVS match, 0 antenna nets | 4b32436, run 028 | met |
+| Tile DRC, LVS, antenna | clean | 0 violations on 862 rules (main and extra), LVS match, 0 antenna nets | 4b32436, run 028 | met |
 | Tile electrical | Liberty's limits | pass | 4b32436, run 028 | met |
 | Tile clock-pin slew at typical | at most 150 ps | 126.85 ps | 4b32436, run 028 | met |
 | Tile static IR drop | 1.0% per rail | 0.066% VDD, 0.067% VSS | 4b32436, run 028 | met |
@@ -130,7 +81,7 @@ Table 1 compares the targets with the measured results, all from run
 | Top electrical | Liberty's limits | 0 pins over at every corner; worst slew 0.573 ns against 0.595 ns at slow, 0.359 ns against 0.38 ns at fast; worst capacitance 292.2 fF against 300 fF (run 025: 1 slew, 1 capacitance pin; run 022: 50, 19, 1 fanout) | 4b32436, run 028 | met |
 | Top parasitics | every loaded net extracted | 0 of 37,370 nets without parasitics (run 025: 360 abutted nets) | 4b32436, run 028 | met |
 | Top routing, antenna | 0 violations | pass, no global routing overflow; 0 antenna nets | 4b32436, run 028 | met |
-| Top DRC, LVS | clean | 0 violations on the kit's main rules (extra rules and density not run, sign-off's setting over 10,000 cells), LVS pass | 4b32436, run 028 | met on the main rules |
+| Top DRC, LVS | clean | 0 violations on the kit's 590 main rules (extra rules not run, the top's sign-off setting), LVS pass | 4b32436, run 028 | met on the main rules |
 | Top static IR drop | 2.0% per rail | 0.081% VDD, 0.082% VSS | 4b32436, run 028 | met |
 | Top power, workload at typical | - | 226.3 mW, of which 190.6 mW in the tiles and SRAMs | 4b32436, run 028 | measured |
 | Top clock-pin slew at typical | at most 150 ps | 103.65 ps, 0 of 6,251 pins over (run 025: 163.11 ps, 1; run 012: 258.5 ps, 20) | 4b32436, run 028 | met |
@@ -154,19 +105,17 @@ through a lockup latch that opens at half the period, so the abutted scan
 edge has budgets of its own (45% of the period out, 55% in), derived in
 the specification, section 8.6.
 
-### What a chip team still has to do
+## Open and not run
 
-- Run the kit's extra DRC rules and density on the chip, which this
-  project did not run on either level.
-- Note the weaknesses that the design review lists as not covered: a
-  `test_mode` fall with `rst_n` high can reset one column alone for a
-  cycle (RS2, ruled out by the specification, not by the bench); the
-  bench does not check the cycles after `rst_n` rises (RS3); the ECO's
-  clock pads delay every load of a padded leaf, clock gates included
-  (EC5); and a clock net of over 64 loads would stay over the fanout
-  limit after one split (EC9, none in the design).
-- Time the top in the chip with its own clock source. The insertion
-  figures count from the `clk` port driven by an sg13g2_buf_4.
+- Density was checked on neither level, and the kit's extra DRC rules did
+  not run on the top. The chip's own DRC must cover both.
+- The design review lists weaknesses that no test covers: the ECO's clock
+  pads delay every load of a padded leaf, clock gates included (EC5), and
+  a clock net of over 64 loads would stay over the fanout limit after one
+  split (EC9, none in the design). RS2 and RS3 (reset bench) are listed
+  there with their state.
+- The insertion figures count from the `clk` port driven by an
+  sg13g2_buf_4, so the chip must time the top with its own clock source.
 
 ## Documents
 
