@@ -139,7 +139,9 @@ views:
 else
 views: $(BUILD_DIR)/$(BLOCK).lef $(BUILD_DIR)/$(BLOCK)_typical.lib $(BUILD_DIR)/$(BLOCK)_fast.lib
 endif
-$(BUILD_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/8_final.odb flow/lib/views.tcl flow/lib/pin_antennas.tcl flow/lib/parasitics.tcl constraints/$(BLOCK)_func.sdc
+$(BUILD_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/8_final.odb flow/lib/views.tcl flow/lib/pin_antennas.tcl flow/lib/parasitics.tcl \
+                             flow/lib/abstract_supply.tcl $(wildcard $(BLOCK_DIR)/views.tcl) constraints/$(BLOCK)_func.sdc \
+                             $(MACRO_VIEWS)
 	VIEW_CORNER=$* $(TIMED) $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_$*.log
 $(BUILD_DIR)/$(BLOCK).lef: $(BUILD_DIR)/$(BLOCK)_slow.lib
 

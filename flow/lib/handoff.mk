@@ -21,7 +21,8 @@ TIMED    := /usr/bin/time -f "%C: %e s, %M kB"
 
 TILE_VIEWS := $(addprefix $(TILE_OUT)/fdmt_tile,.gds .lef .v _pins.txt \
                   $(CORNERS:%=_%.lib) $(CORNERS:%=_%.spef) $(MODES:%=_%.sdc))
-TOP_VIEWS  := $(addprefix $(TOP_OUT)/fdmt_top,.gds .v _synth.v $(CORNERS:%=_%.spef) $(MODES:%=_%.sdc))
+TOP_VIEWS  := $(addprefix $(TOP_OUT)/fdmt_top,.gds .lef .v _synth.v _pins.txt \
+                  $(CORNERS:%=_%.lib) $(CORNERS:%=_%.spef) $(MODES:%=_%.sdc))
 
 .PHONY: all
 all: $(TILE_VIEWS) $(TOP_VIEWS)
@@ -55,7 +56,8 @@ $(TILE_OUT)/fdmt_tile.v:   $(TILE)/8_final.v
 $(TOP_OUT)/fdmt_top.gds:   $(TOP)/8_final.gds
 $(TOP_OUT)/fdmt_top.v:     $(TOP)/8_final.v
 $(TOP_OUT)/fdmt_top_synth.v: $(TOP)/1_synth.v
-$(filter-out %.gds %.v,$(COPIES)): $(TILE_OUT)/%: $(TILE)/%
+$(filter-out %.gds %.v,$(filter $(TILE_OUT)/%,$(COPIES))): $(TILE_OUT)/%: $(TILE)/%
+$(filter-out %.gds %.v,$(filter $(TOP_OUT)/%,$(COPIES))): $(TOP_OUT)/%: $(TOP)/%
 
 $(COPIES):
 	@mkdir -p $(@D)
@@ -85,3 +87,26 @@ $(MODES:%=$(TOP_OUT)/fdmt_top_%.sdc): $(TOP_OUT)/fdmt_top_%.sdc: \
 	@mkdir -p $(@D) $(VIEWS_DIR)/logs
 	HANDOFF_JOB=sdc HANDOFF_MODE=$* HANDOFF_SPEF=$(TOP_OUT)/fdmt_top \
 	    TILE_VIEW_STAGE=8_final $(call handoff_session,fdmt_top,$(TOP_OUT),$*)
+
+# ---------------------------------------------------------------------------
+# Abstract, timing models and pin order of the top
+# ---------------------------------------------------------------------------
+
+# The tile's views come from its own flow. The top's are written here from
+# its final database by the same script, one corner a session, with no
+# stage of the top's flow in between.
+TOP_VIEW_INPUTS := $(TOP)/8_final.odb $(TILE)/fdmt_tile.lef constraints/fdmt_top_func.sdc \
+                   flow/lib/views.tcl flow/lib/pin_antennas.tcl flow/lib/abstract_supply.tcl \
+                   flow/lib/parasitics.tcl flow/fdmt_top/views.tcl
+
+top_view_session = VIEW_CORNER=$(1) BLOCK=fdmt_top BLOCK_DIR=flow/fdmt_top BUILD_DIR=$(TOP) \
+                   NUM_THREADS=$(NUM_THREADS) TILE_VIEW_STAGE=8_final \
+                   $(TIMED) $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(TOP)/logs/views_$(1).log
+
+$(TOP)/fdmt_top_slow.lib $(TOP)/fdmt_top.lef $(TOP)/fdmt_top_pins.txt &: $(TILE)/fdmt_tile_slow.lib $(TOP_VIEW_INPUTS)
+	@mkdir -p $(TOP)/logs $(TOP)/objects
+	$(call top_view_session,slow)
+
+$(TOP)/fdmt_top_typical.lib $(TOP)/fdmt_top_fast.lib: $(TOP)/fdmt_top_%.lib: $(TILE)/fdmt_tile_%.lib $(TOP_VIEW_INPUTS)
+	@mkdir -p $(TOP)/logs $(TOP)/objects
+	$(call top_view_session,$*)

@@ -6,6 +6,12 @@
 source flow/lib/common.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/pin_antennas.tcl
+source flow/lib/abstract_supply.tcl
+
+# Block settings of the abstract, where a block has them
+if {[file exists $block_dir/views.tcl]} {
+    source $block_dir/views.tcl
+}
 
 # With several corners loaded, every timing model would get the slow
 # corner's clock-to-output and hide hold misses at the top, so each corner
@@ -63,6 +69,12 @@ if {$corner eq "slow"} {
         lappend lef_files [macro_file $macro lef]
     }
     add_pin_antennas $build/$design_name.lef.tmp $lef_files
+    if {[info exists abstract_supply_layers]} {
+        add_supply_shapes $build/$design_name.lef.tmp $abstract_supply_layers
+    }
+    if {[info exists abstract_outline_blocked] && $abstract_outline_blocked} {
+        obstruct_outline $build/$design_name.lef.tmp
+    }
     file rename -force $build/$design_name.lef.tmp $build/$design_name.lef
 
     write_sdc $build/$design_name.sdc
@@ -110,40 +122,62 @@ if {$corner eq "slow"} {
 # variation, and the top derates only cell and net delays, never a check.
 # Each input's checks are timed again here with the derates on, at every
 # slew of the table, and replace the scalar ones. The paths start from a
-# virtual clock of the core clock's waveform, added to the port budgets,
-# since an input delay with a reference pin cannot be removed.
+# virtual clock of each clock's period, added to the port budgets, since an
+# input delay with a reference pin cannot be removed. A check counts only
+# against the clock of its probe, because probe and clock of different
+# periods share no edges.
 set check_slews {0.02 0.2 0.6 1.2 2.4}
-create_clock -name model_probe -period [get_property [get_clocks clk] period]
+set probes {}
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set clock_port [get_full_name [lindex [get_property $clock sources] 0]]
+    lappend probes [list $clock_name $clock_port model_probe_$clock_name]
+}
+set probes [lsort -index 0 $probes]
+foreach probe $probes {
+    lassign $probe clock_name clock_port probe_name
+    create_clock -name $probe_name -period [get_property [get_clocks $clock_name] period]
+}
 
+# A bound on a raw reset (set_max_delay) ends on the synchronizer's
+# recovery check, which write_timing_model keeps as a setup check, so such
+# ends are measured like the others. Probes and clocks of different periods
+# warn on every search, so the warning is suppressed.
+suppress_message STA 1010
 set checks [dict create]
 foreach port [all_inputs -no_clocks] {
     if {[sta::port_direction $port] ne "input"} continue
     set name [get_full_name $port]
-    foreach transition {rise fall} {
-        set_input_delay 0.0 -clock model_probe -add_delay -$transition $port
-        foreach slew $check_slews {
-            set_input_transition $slew $port
-            set ends [find_timing_paths -from [get_clocks model_probe] \
-                -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1]
-            foreach end $ends {
-                if {[$end is_output_delay] || [$end is_path_delay] || [$end is_unconstrained]} continue
-                set arrival [$end data_arrival_time]
-                set latency [$end target_clk_delay]
-                if {[regexp {hold|removal} [$end check_role]]} {
-                    set kind hold
-                    set margin [expr {($latency - $arrival + [$end margin]) * 1e9}]
-                } else {
-                    set kind setup
-                    set margin [expr {($arrival - $latency + [$end margin]) * 1e9}]
-                }
-                set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
-                set key [list $name ${kind}_$edge $transition $slew]
-                if {![dict exists $checks $key] || $margin > [dict get $checks $key]} {
-                    dict set checks $key $margin
+    foreach probe $probes {
+        lassign $probe clock_name clock_port probe_name
+        foreach transition {rise fall} {
+            set_input_delay 0.0 -clock $probe_name -add_delay -$transition $port
+            foreach slew $check_slews {
+                set_input_transition $slew $port
+                set ends [find_timing_paths -from [get_clocks $probe_name] \
+                    -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1]
+                foreach end $ends {
+                    if {[$end is_output_delay] || [$end is_unconstrained]} continue
+                    if {[$end target_clk] eq "NULL" || [get_name [$end target_clk]] ne $clock_name} continue
+                    if {[$end is_path_delay] && ![regexp {^(setup|hold|recovery|removal)$} [$end check_role]]} continue
+                    set arrival [$end data_arrival_time]
+                    set latency [$end target_clk_delay]
+                    if {[regexp {hold|removal} [$end check_role]]} {
+                        set kind hold
+                        set margin [expr {($latency - $arrival + [$end margin]) * 1e9}]
+                    } else {
+                        set kind setup
+                        set margin [expr {($arrival - $latency + [$end margin]) * 1e9}]
+                    }
+                    set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
+                    set key [list $name [list ${kind}_$edge $clock_port] $transition $slew]
+                    if {![dict exists $checks $key] || $margin > [dict get $checks $key]} {
+                        dict set checks $key $margin
+                    }
                 }
             }
+            unset_input_delay -clock $probe_name $port
         }
-        unset_input_delay -clock model_probe $port
     }
 }
 
@@ -154,23 +188,26 @@ dict for {key margin} $checks {
     dict lappend groups $name $type
 }
 set timing_text [dict create]
+set related_pins [dict create]
 foreach name [dict keys $groups] {
     set text ""
-    foreach type [lsort -unique [dict get $groups $name]] {
+    foreach group [lsort -unique [dict get $groups $name]] {
+        lassign $group type related
+        dict lappend related_pins $name $related
         append text "      timing() {\n"
-        append text "        related_pin : \"clk\";\n"
+        append text "        related_pin : \"$related\";\n"
         append text "        timing_type : $type;\n"
         foreach transition {rise fall} {
             set values {}
             foreach slew $check_slews {
-                set key [list $name $type $transition $slew]
+                set key [list $name $group $transition $slew]
                 if {[dict exists $checks $key]} {
                     lappend values [format %.5f [dict get $checks $key]]
                 }
             }
             if {![llength $values]} continue
             if {[llength $values] != [llength $check_slews]} {
-                utl::error FLW 53 "$name has a $transition $type check at only some input slews"
+                utl::error FLW 53 "$name has a $transition $type check against $related at only some input slews"
             }
             append text "        ${transition}_constraint(input_check_template) {\n"
             append text "          index_1(\"[join $check_slews {, }]\");\n"
@@ -214,6 +251,10 @@ foreach line $lines {
             if {[regexp {timing_type : (setup|hold)_} [join $group \n]]} {
                 if {![dict exists $timing_text $pin]} {
                     utl::error FLW 54 "$pin had a check in the model and none was found again"
+                }
+                if {[regexp {related_pin : "([^"]+)"} [join $group \n] -> related] &&
+                    $related ni [dict get $related_pins $pin]} {
+                    utl::error FLW 84 "$pin had a check against $related in the model and none was found again"
                 }
             } else {
                 lappend out {*}$group
