@@ -306,7 +306,8 @@ OWN_FLAT  := TOP_NETLIST=build/fdmt_top/8_final.v TILE_NETLIST=$(OWN_TILE)/8_fin
              TOP_SPEF_SLOW=$(OWN_TOP)_slow.spef TOP_SPEF_FAST=$(OWN_TOP)_fast.spef \
              TILE_SPEF_SLOW=$(OWN_TILE)/fdmt_tile_slow.spef TILE_SPEF_FAST=$(OWN_TILE)/fdmt_tile_fast.spef
 OWN_CHECKS := own-outline own-floorplan-fdmt_tile own-floorplan-fdmt_top own-hold-fdmt_tile own-hold-fdmt_top \
-              own-clock-fdmt_tile own-abutment own-clock-fdmt_top own-flat own-scan-fdmt_tile own-scan-fdmt_top own-four-state
+              own-clock-fdmt_tile own-abutment own-clock-fdmt_top own-flat own-top-model own-scan-fdmt_tile \
+              own-scan-fdmt_top own-four-state
 
 .PHONY: own-checks own-top-spef $(OWN_CHECKS)
 
@@ -352,6 +353,11 @@ own-clock-fdmt_top: own-top-spef own-abutment
 own-flat: own-top-spef own-abutment
 	$(OWN_FLAT) TILE_LIB_SLOW=$(OWN_TILE)/fdmt_tile_slow.lib TILE_LIB_FAST=$(OWN_TILE)/fdmt_tile_fast.lib \
 	    FLAT_WORK=$(OWN_DIR)/flat_timing $(OWN_STA) scripts/flat_timing.tcl 2>&1 | tee $(OWN_DIR)/flat_timing.log
+
+# The top's own timing models against its extracted timing at its ports
+own-top-model:
+	@mkdir -p $(OWN_DIR)
+	TOP_MODEL_WORK=$(OWN_DIR)/top_model $(OWN_STA) scripts/top_model_timing.tcl 2>&1 | tee $(OWN_DIR)/top_model.log
 
 own-abutment:
 	@mkdir -p $(OWN_DIR)

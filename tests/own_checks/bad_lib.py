@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
 # bad_lib.py
-# Tile model with one slower output arc for flat_timing.tcl
+# Timing model with one slower output arc for the model checks
 # ---------------------------------------------------------------------------
 
 import re

@@ -18,7 +18,7 @@ THREADS=${THREADS:-3}
 
 # clock_tile is left out, because the pin it moves on a routed database
 # has no wire and the check fails on the parasitics instead.
-CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib abutment abutment_nostrap abutment_buffer floorplan_gap floorplan_keepout scan_lockup}
+CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib top_model_lib abutment abutment_nostrap abutment_buffer floorplan_gap floorplan_keepout scan_lockup}
 
 OPENROAD="openroad -no_init -no_splash -exit -threads $THREADS"
 STA="sta -no_init -no_splash -exit -threads $THREADS"
@@ -115,6 +115,15 @@ for check in $CHECKS; do
         made $? $check &&
         expect_fail flat_lib env TILE_LIB_SLOW=$BAD/tile_arc_slow.lib FLAT_WORK=$BAD/flat_lib \
             $STA scripts/flat_timing.tcl
+        ;;
+    top_model_lib)
+        # One output arc of the top's slow model is 0.3 ns slower, a little
+        # over the limit of 0.255 ns.
+        python3 tests/own_checks/bad_lib.py "${TOP_MODEL_LIB_SLOW:-build/fdmt_top/fdmt_top_slow.lib}" \
+            $BAD/top_arc_slow.lib 'out_data[0]' 0.3
+        made $? $check &&
+        expect_fail top_model_lib env TOP_MODEL_LIB_SLOW=$BAD/top_arc_slow.lib TOP_MODEL_WORK=$BAD/top_model \
+            $STA scripts/top_model_timing.tcl
         ;;
     scan_lockup)
         # The scan check makes its own copy, with one clock change of the
