@@ -32,8 +32,11 @@ each level. It runs a level's flow only when one of that level's flow
 outputs is missing, so on a clean checkout it builds both levels, and with
 the final databases in place it reruns no stage. After a change to the
 design the flow must therefore be run first (``make -j2 signoff-build``).
-On run 028's databases it wrote every file of Tables 2.1 and 2.2 in
-123 seconds with ``NUM_THREADS=2``, and rebuilt no stage.
+The top's abstract, timing models and pin order are then written from its
+final database by the views script that writes the tile's, one corner in
+each session. On copies of run 028's databases, ``make views
+NUM_THREADS=3`` at commit f3806b7 wrote every file of Tables 2.1 and 2.2
+into an empty ``build/views`` in 418 seconds and rebuilt no stage.
 
 Table 2.1 lists the views of the top, in ``build/views/fdmt_top``.
 
@@ -41,6 +44,9 @@ Table 2.1 lists the views of the top, in ``build/views/fdmt_top``.
 File                      Content
 ========================  ====================================================
 fdmt_top.gds              Layout, with the tiles' and SRAMs' layouts merged
+fdmt_top.lef              Abstract (section 2.5)
+fdmt_top_<corner>.lib     Timing models at slow, typical and fast (section 2.6)
+fdmt_top_pins.txt         Pin order, by edge and position
 fdmt_top_synth.v          Synthesized netlist, tiles as instances
 fdmt_top.v                Final netlist, tiles as instances
 fdmt_top_<corner>.spef    SPEF of the top's own nets at slow, typical and fast
@@ -61,8 +67,6 @@ fdmt_tile.v               Final netlist
 fdmt_tile_<corner>.spef   SPEF at slow, typical and fast
 fdmt_tile_<mode>.sdc      Constraints of func and shift
 ========================  ====================================================
-
-The hand-off holds no abstract and no timing model of the top.
 
 2.2 Corners
 -----------
@@ -109,6 +113,123 @@ input and output delays refer to the clock pin of the register nearest the
 mean clock arrival (``-reference_pin``), because every port budget counts
 from that arrival. The port environment is an sg13g2_buf_4 driving each
 input and 20 fF on each output.
+
+2.5 Top abstract
+----------------
+
+The abstract is written by ``write_abstract_lef`` from the final database
+in the slow session, with each signal pin's antenna gate and diffusion
+areas summed over the cells on its net inside the top. Its 205 signal pins
+lie on Metal3 at the west and east edges (section 7), 98 inputs with gate
+area and 107 outputs with diffusion area. ``write_abstract_lef`` gives
+``VDD`` and ``VSS`` only their TopMetal2 pin straps and stops the
+obstructions at the outermost shapes, which left a margin of about 22 um
+open on the south and north edges. The views script therefore adds the
+grid's TopMetal1 stripes (66 of ``VDD``, 67 of ``VSS``) to the supply
+pins and widens the obstruction on every layer to the die.
+
+Table 2.4 gives the content of ``fdmt_top.lef``.
+
+=================  ===================================================================
+Layer              Content
+=================  ===================================================================
+Metal1 to Metal5   Obstruction over the whole die (tiles, SRAMs, cells and routing)
+Metal3             Signal pins at the west and east edges, with antenna areas
+TopMetal1          Obstruction over the die, supply stripes in ``VDD`` and ``VSS``
+TopMetal2          Obstruction over the die, supply straps as the ``VDD`` and ``VSS`` pins
+=================  ===================================================================
+
+The chip joins the supplies on TopMetal2 (section 8.1). The TopMetal1
+stripes lie under the obstruction of TopMetal2 and can be reached only
+through the top's own straps, so they describe the grid and give no
+further place to connect. In the pin order file, as in the tile's, each
+supply pin is listed once under the east edge at the centre of its first
+strap, which is not a position on an edge.
+
+2.6 Top timing models
+---------------------
+
+The top's models are written as the tile's (section 2.3), by
+``write_timing_model`` from the final database with its own extraction,
+one corner in each session and from the functional constraints without
+the port environment. The tiles are read as their own models of the same
+corner. The input checks are timed again with the derates on at five input
+slews (0.02 to 2.4 ns), each against the clock that captures it, so the
+register port's inputs check against ``cfg_clk`` and every other input
+against ``clk``. The outputs carry clock-to-output tables over the load,
+from ``clk`` or from ``cfg_clk`` for ``reg_ack`` and ``reg_rdata``. Every
+output is launched by a register (section 5), and no input reaches an
+output without one.
+
+Table 2.5 gives what each model holds.
+
+==========================================  =============================================
+Pins                                        Arcs
+==========================================  =============================================
+in_valid, in_data, out_ready                setup and hold on the rising edge of clk
+reg_req, reg_write, reg_addr, reg_wdata     setup and hold on the rising edge of cfg_clk
+scan_in                                     hold on the rising edge of clk
+rst_n, cfg_rst_n                            setup (release) on the rising edge of clk, cfg_clk
+in_ready, out_valid, out_data, scan_out     clock-to-output from the rising edge of clk
+reg_ack, reg_rdata                          clock-to-output from the rising edge of cfg_clk
+clk, cfg_clk                                minimum and maximum insertion
+scan_en, test_mode                          none
+==========================================  =============================================
+
+Each model holds 86 setup checks, 92 hold checks and 107 clock-to-output
+arcs. At the slow corner the insertion is 4.101 to 4.840 ns on ``clk`` and
+4.393 to 4.622 ns on ``cfg_clk``, counted from an ideal edge at the pin.
+
+The models leave out the following:
+
+- The crossings between ``cfg_clk`` and ``clk`` inside the register port.
+  They are bounded by one core period in the functional constraints and
+  reach no port, so they are timed only in the top's own sign-off.
+- The bound on the raw resets. ``rst_n`` and ``cfg_rst_n`` are bounded by
+  one period of their domain without clock latency (section 4), which a
+  Liberty check cannot express. The models give each a setup check on the
+  recovery of its synchronizer's first stages, with the clock latency
+  inside, and no hold check. The chip must constrain both resets itself.
+- Shift mode. ``scan_en`` and ``test_mode`` are held at 0 in func mode and
+  have no arcs, ``scan_in`` carries only its functional hold check and
+  ``scan_out`` its functional clock-to-output arc. Shift mode is timed on
+  the netlist and SPEF with the shift constraints.
+- The slew at the clock pins. The arcs assume an ideal edge at ``clk`` and
+  ``cfg_clk``, while a driven pin makes the top's clock about 0.035 ns
+  later at slow (see below).
+- Slew and capacitance limits at the pins, and power.
+
+``make own-top-model`` compares the models with the top's own timing. The
+top's final database is extracted in each session and timed with the
+functional constraints, and a wrapper around the model is timed with the
+same constraints, every port budget counted from the clock at its port
+and the port environment kept. The resets' bounds are left out on both
+sides, so that each reset is timed against its recovery check. The setup
+and hold slack of every port must agree within 3% of the core period
+(0.255 ns) at every corner, and a slack that only one side constrains
+fails the check. ``clk``, ``cfg_clk``, ``scan_en`` and ``test_mode`` are
+untimed on both sides.
+
+Table 2.6 gives the agreement on run 028's databases, with the models of
+commit f3806b7 and the check of commit 6706f90. The session time is that
+of the views session in ``make views`` with 3 threads.
+
+=======  ============  ======  ================  ======================
+Corner   Session time  Slacks  Worst difference  At
+=======  ============  ======  ================  ======================
+slow     125 s         392     0.040 ns          setup of out_data[42]
+typical  95 s          392     0.022 ns          setup of out_data[42]
+fast     101 s         392     0.012 ns          setup of out_data[37]
+=======  ============  ======  ================  ======================
+
+At every port the model's clock is early, by about 0.035 ns at the ports
+of ``clk`` and 0.022 ns at those of ``cfg_clk`` at slow. The difference
+comes from the sg13g2_buf_4 that the constraints put on the clock ports,
+whose slew the model does not see. With the clock ports left undriven
+(``TOP_MODEL_SDC`` set to a copy of the functional constraints that drives
+only the other inputs), the worst difference was 0.003 ns at every corner.
+A wrapper whose model has one output arc 0.3 ns slower fails the check at
+0.277 ns (``tests/own_checks/run_bad_inputs.sh``, case ``top_model_lib``).
 
 3 Clocks and modes
 ==================
@@ -193,6 +314,40 @@ either in shift.
 
 In run 028 every port meets its budget in both modes.
 
+Every output is launched by a register and leaves through a port buffer,
+so the output budgets carry no logic of the top. The worst func setup path
+of run 028 (+0.052 ns at slow, from ``u_collector.read_ptr[0]`` through
+the collector's read mux) ends at the data pin of the output register of
+``out_data[57]``, inside the top. The port ``out_data[57]`` itself has
+2.398 ns of setup slack against its 3.8 ns budget.
+
+Table 5.2 gives the driver of each output group and its worst func slack
+at slow and fast. The slacks come from run 028's sign-off timing of the
+final database with its own extraction, and the drivers from the worst
+setup path of each port at slow in ``make own-top-model`` (commit
+6706f90). Every register is an sg13g2_sdfrbpq_1.
+
+==========  ==========================  ====================  =========  =========  =========  =========
+Outputs     Launched by                 Then                  Setup,     Setup,     Hold,      Hold,
+                                                              slow       fast       slow       fast
+==========  ==========================  ====================  =========  =========  =========  =========
+in_ready    in_ready register           sg13g2_buf_1          3.298 ns   4.060 ns   0.886 ns   0.270 ns
+out_valid   out_valid register          sg13g2_buf_1          3.325 ns   3.985 ns   0.922 ns   0.358 ns
+out_data    one register for each bit   sg13g2_buf_1 (1)      2.323 ns   3.655 ns   0.633 ns   0.276 ns
+scan_out    last flop of the chain (2)  sg13g2_buf_2 and      2.997 ns   3.878 ns   0.583 ns   0.199 ns
+                                        sg13g2_buf_1
+reg_ack     reg_ack register, cfg_clk   sg13g2_buf_1          9.143 ns   9.495 ns   0.476 ns   0.170 ns
+reg_rdata   one register for each bit,  sg13g2_buf_1          8.999 ns   9.459 ns   0.439 ns   0.150 ns
+            cfg_clk
+==========  ==========================  ====================  =========  =========  =========  =========
+
+(1) 12 of the 64 bits have one more buffer (sg13g2_buf_1 or sg13g2_buf_2)
+between the register and the port buffer. The worst setup is at
+``out_data[20]`` and the worst hold at ``out_data[60]``.
+
+(2) A collector entry for seven chains and a bank read word register of
+column 3 for chain 4, through the chain's end buffer and the port buffer.
+
 6 Scan chains
 =============
 
@@ -255,7 +410,8 @@ east   scan_out[0] to scan_out[7]                                  Table 6.1
 
 ``VDD`` and ``VSS`` are the top's TopMetal2 straps. TopMetal2 is the
 kit's highest routing layer, so the chip's grid must join the straps on
-TopMetal2 itself.
+TopMetal2 itself. The abstract also lists the TopMetal1 stripes as supply
+shapes (section 2.5).
 
 Table 8.1 gives the grid layers.
 
@@ -312,8 +468,9 @@ The tiles use Metal1 to Metal4 for signals and Metal5 and TopMetal1 for
 their grid, and the SRAMs block Metal1 to Metal4. TopMetal1 and TopMetal2
 carry the top's power across the whole die. The top was checked with
 nothing routed above it, so the chip must treat its outline as blocked on
-every layer. The chip connects only to the TopMetal2 supply straps and to
-the Metal3 signal pins at the west and east edges.
+every layer, and the abstract's obstructions cover the whole die on
+Metal1 to TopMetal2. The chip connects only to the TopMetal2 supply
+straps and to the Metal3 signal pins at the west and east edges.
 
 10 Outline
 ==========
@@ -348,6 +505,10 @@ The 360 nets between abutted tiles have no routing of their own. Each
 carries a strap on Metal3 inside its two touching pins, so the top's
 extraction gives it parasitics, and the project's abutment check finds
 every one of them strapped between two touching tile pins.
+
+The top's timing models agree with the top's own extracted timing within
+0.040 ns at every port and corner (``make own-top-model``, section 2.6),
+and they do not model shift mode.
 
 Figures that rest on the kit's typical SRAM library are estimates: the
 SRAMs' share of the power and the IR drop at that power. The top's slack

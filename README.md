@@ -209,3 +209,5 @@ Build output goes to `build/`, which is not part of the repository. The
 hand-off views of the tile are `build/fdmt_tile/fdmt_tile.lef`,
 `fdmt_tile_{slow,typical,fast}.lib`, `fdmt_tile_{slow,typical,fast}.spef`,
 `fdmt_tile.sdc`, `fdmt_tile_pins.txt`, `8_final.gds` and `8_final.v`.
+In `build/views/fdmt_top`, `make views` puts the top's `fdmt_top.lef`,
+`fdmt_top_{slow,typical,fast}.lib` and `fdmt_top_pins.txt` beside its SPEF, SDC, netlists and GDS.
