@@ -60,13 +60,22 @@ the top's netlists instantiate.
 File                      Content
 ========================  ====================================================
 fdmt_tile.gds             Layout
-fdmt_tile.lef             Abstract
+fdmt_tile.lef             Abstract, with antenna areas on its signal pins
 fdmt_tile_<corner>.lib    Timing models at slow, typical and fast (section 2.3)
 fdmt_tile_pins.txt        Pin order (interface specification, section 5.6)
 fdmt_tile.v               Final netlist
 fdmt_tile_<corner>.spef   SPEF at slow, typical and fast
 fdmt_tile_<mode>.sdc      Constraints of func and shift
 ========================  ====================================================
+
+Both abstracts give each signal pin the antenna gate and diffusion areas
+of its net inside the level, summed over the cell pins on that net (the
+gates of inputs, the diffusion of drivers and diodes) and stated on the
+pin's own layer, where the parent's wires join it. The parent's antenna
+check therefore covers every net into the level. The metal of those nets
+inside the level is not given, since the level's own antenna check covers
+it. The tile's abstract of run 028's database has gate area on all 414
+inputs and diffusion area on 304 pins.
 
 2.2 Corners
 -----------
@@ -500,10 +509,10 @@ sign-off run ran 862 rules, the kit's main rules and its extra decks, with
 no marker; its release run ran the 590 main rules only, which is
 sign-off's release setting for a layout of over 10,000 cells. The top's
 DRC ran the 590 main rules in both runs, since its sign-off configuration
-leaves the extra rules out. Density was checked on neither level, so the
-chip's density check must cover both.
-The top's DRC and LVS treat the tiles and SRAMs as black boxes, and the
-tile's DRC and LVS pass in its own run.
+leaves the extra rules out. The top's DRC and LVS treat the tiles and
+SRAMs as black boxes, and the tile's DRC and LVS pass in its own run.
+Density was checked on neither level, so the chip's density check must
+cover both.
 
 The 360 nets between abutted tiles have no routing of their own. Each
 carries a strap on Metal3 inside its two touching pins, so the top's

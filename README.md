@@ -75,7 +75,7 @@ Table 2 compares the targets with the measured results, all from run
 | Tile hold buffers | under 8% of cell area | 2.90% (`make own-hold-fdmt_tile`) | 4b32436, run 028 | met |
 | Placed cells | about 69,000 in all (14,000 a tile, 13,000 top) | synthesized: 68,083 logic cells in all (`all_levels_cells`); placed: tile 19,410, top 37,943, 115,583 in all | 4b32436, run 028 | synthesized count met |
 | Top bench, coverage, mutants | every run passes; 90% lines and branches; 85% of all, 70% of control | pass; 99.78%, 99.09%; 90% (27 of 30), 90% (18 of 20) | 4b32436, run 028 | met |
-| Top setup, func, slow | no negative slack | +0.052 ns (`u_collector.read_ptr[0]` to `out_data[57]`; run 022: -0.062 ns, run 012: -0.528 ns) | 4b32436, run 028 | met |
+| Top setup, func, slow | no negative slack | +0.052 ns (`u_collector.read_ptr[0]` to the data pin of the `out_data[57]` output register; run 022: -0.062 ns, run 012: -0.528 ns) | 4b32436, run 028 | met |
 | Top setup, shift; recovery | no negative slack | +12.379 ns in shift; recovery +0.429 ns at slow (run 012: -0.223 ns) | 4b32436, run 028 | met |
 | Top hold, every mode and corner | no negative slack | +0.050 ns at fast in both modes (run 012: shift -0.238 ns) | 4b32436, run 028 | met |
 | Top electrical | Liberty's limits | 0 pins over at every corner; worst slew 0.573 ns against 0.595 ns at slow, 0.359 ns against 0.38 ns at fast; worst capacitance 292.2 fF against 300 fF (run 025: 1 slew, 1 capacitance pin; run 022: 50, 19, 1 fanout) | 4b32436, run 028 | met |
