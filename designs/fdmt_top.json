@@ -63,9 +63,9 @@
       "+test=workload",
       "+test=backpressure +seed=1",
       "+test=registers",
-      "+test=reset_core",
-      "+test=reset_cfg",
-      "+test=reset_both +seed=2",
+      "+test=reset_core +verilator+rand+reset+2",
+      "+test=reset_cfg +verilator+rand+reset+2",
+      "+test=reset_both +seed=2 +verilator+rand+reset+2",
       "+test=ratio_running",
       "+test=extreme",
       "+test=drain",

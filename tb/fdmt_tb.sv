@@ -42,6 +42,10 @@ module fdmt_tb;
 
   localparam int          CORE_RESET_MIN  = 4;
   localparam int          CFG_RESET_MIN   = 16;
+  localparam int          CORE_RELEASE    = 3;
+  localparam int          READY_RELEASE   = 517;
+  localparam int          CFG_RELEASE     = 2;
+  localparam int          FIRST_ACK       = 6;
   localparam real         CFG_PERIOD_NS   = 20.0;
   localparam real         SETTLE_NS       = 0.1;
   localparam int          REG_TIMEOUT     = 400;
@@ -161,11 +165,32 @@ module fdmt_tb;
   int          core_reset_cfg_edges = 0;
   bit          core_released        = 1'b0;
 
+  // reset release and scan exit
+  bit          ratio_write_seen     = 1'b0;
+  bit          release_open         = 1'b0;
+  int          release_cycle        = 0;
+  int          release_checks       = 0;
+  int          release_offers       = 0;
+  bit          offer_at_release     = 1'b0;
+  bit          scan_phase           = 1'b0;
+  bit          scan_exit            = 1'b0;
+  bit          scan_exit_late       = 1'b0;
+  bit          keep_reset_ratios    = 1'b0;
+
+  // Left without an initial value on purpose: the simulator's start state
+  // fills it like every register of the design, so the log shows which
+  // start a run had.
+  logic [31:0] start_probe;
+
   // ---------------------------------------------------------------------------
   // Reporting
   // ---------------------------------------------------------------------------
 
   task automatic finish_run();
+    $display("release: %0d core releases timed, %0d first words taken in the first cycle of in_ready",
+             release_checks, release_offers);
+    if (release_checks == 0)
+      fail("no core release was timed");
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -180,10 +205,16 @@ module fdmt_tb;
 
   // Functional mode
   // The functional constraints drop the setup check of the scan paths,
-  // which holds only while both test inputs stay low.
+  // which holds only while both test inputs stay low. The scan exit at the
+  // start of a run is the one exception.
   always @(posedge clk)
-    if (scan_en !== 1'b0 || test_mode !== 1'b0)
+    if (scan_phase ? (scan_en === 1'b1 && test_mode !== 1'b1) : (scan_en !== 1'b0 || test_mode !== 1'b0))
       fail("scan_en or test_mode left 0 in a functional run");
+
+  // test_mode may change only while both resets are low
+  always @(test_mode)
+    if ($time > 0 && (rst_n !== 1'b0 || cfg_rst_n !== 1'b0))
+      fail($sformatf("test_mode changed to %b with rst_n %b and cfg_rst_n %b", test_mode, rst_n, cfg_rst_n));
 
   task automatic stop_on_errors();
     wait (errors >= MAX_ERRORS);
@@ -249,12 +280,18 @@ module fdmt_tb;
   // Resets
   // ---------------------------------------------------------------------------
 
+  function automatic bit is_ratio_write(logic write, logic [15:0] address);
+    return write && address[15:9] == 7'h08;
+  endfunction
+
+  // A ratio write held across the reset is performed again after it
   task automatic assert_core_reset();
-    rst_n       = 1'b0;
-    input_next  = 0;
-    input_limit = 0;
-    out_index   = 0;
-    burst_cycle = -1;
+    rst_n            = 1'b0;
+    input_next       = 0;
+    input_limit      = 0;
+    out_index        = 0;
+    burst_cycle      = -1;
+    ratio_write_seen = reg_req && is_ratio_write(reg_write, reg_addr);
   endtask
 
   task automatic core_reset(int cycles);
@@ -264,16 +301,100 @@ module fdmt_tb;
     rst_n = 1'b1;
   endtask
 
+  // The first word of the case waits at the input through the release
+  task automatic core_reset_offering(int cycles);
+    @(negedge clk);
+    assert_core_reset();
+    input_limit = input_total;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Scan exit as the specification allows it: test_mode rises and falls
+  // while both resets are low, with a few shift cycles between. With
+  // scan_exit_late, test_mode falls after both resets have risen instead,
+  // which the test_mode check must report.
+  task automatic enter_scan_mode();
+    $display("scan exit: test_mode rises at %0.1f ns with both resets low", $realtime);
+    scan_phase = 1'b1;
+    test_mode  = 1'b1;
+    repeat (2) @(negedge clk);
+    scan_en = 1'b1;
+    repeat (24) @(negedge clk);
+    scan_en = 1'b0;
+    repeat (2) @(negedge clk);
+    if (!scan_exit_late) begin
+      test_mode  = 1'b0;
+      scan_phase = 1'b0;
+      $display("scan exit: test_mode falls at %0.1f ns with both resets low", $realtime);
+    end
+  endtask
+
+  task automatic leave_scan_mode_late();
+    repeat (4) @(negedge clk);
+    test_mode  = 1'b0;
+    scan_phase = 1'b0;
+  endtask
+
   // Both resets start on a real falling edge, so that asynchronous clears act
   // from the first cycle.
   task automatic reset_all();
     #1;
     cfg_rst_n = 1'b0;
     assert_core_reset();
+    if (scan_exit)
+      enter_scan_mode();
     repeat (CFG_RESET_MIN + 2) @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
+    if (scan_exit && scan_exit_late)
+      leave_scan_mode_late();
+  endtask
+
+  // Release of the core reset at the ports. in_ready and out_valid stay low
+  // until in_ready rises READY_RELEASE clk edges after rst_n, or later when
+  // a ratio write schedules one more history clear.
+  task automatic watch_core_release();
+    int edges;
+    bit ready;
+
+    forever begin
+      @(posedge rst_n);
+      release_open  = 1'b1;
+      release_cycle = cycle;
+      edges         = 0;
+      ready         = 1'b0;
+      while (rst_n && !ready && (ratio_write_seen || edges <= READY_RELEASE)) begin
+        @(posedge clk or negedge rst_n);
+        if (rst_n) begin
+          edges++;
+          #(SETTLE_NS);
+          if (out_valid)
+            fail($sformatf("out_valid high %0d cycles after rst_n rose", edges));
+          ready = in_ready;
+        end
+      end
+      if (rst_n && !ready) begin
+        fail($sformatf("in_ready still low %0d cycles after rst_n rose", edges));
+      end else if (rst_n) begin
+        release_checks++;
+        if (ratio_write_seen && edges < READY_RELEASE)
+          fail($sformatf("in_ready rose %0d clk edges after rst_n, expected at least %0d", edges, READY_RELEASE));
+        else if (!ratio_write_seen && edges != READY_RELEASE)
+          fail($sformatf("in_ready rose %0d clk edges after rst_n, expected %0d", edges, READY_RELEASE));
+        if (ratio_write_seen)
+          $display("release: rst_n rose in cycle %0d, in_ready %0d edges later, after a ratio write",
+                   release_cycle, edges);
+        else
+          $display("release: rst_n rose in cycle %0d, in_ready %0d edges later", release_cycle, edges);
+        offer_at_release = 1'b1;
+        @(negedge clk);
+        #(2.0 * SETTLE_NS);
+        offer_at_release = 1'b0;
+      end
+      release_open = 1'b0;
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -396,6 +517,10 @@ module fdmt_tb;
       // accepted at the coming edge
       #(SETTLE_NS);
       if (presenting && in_ready) begin
+        if (offer_at_release) begin
+          release_offers++;
+          $display("release: word %0d offered and taken in the first cycle of in_ready", input_next);
+        end
         input_next++;
         presenting = 1'b0;
       end
@@ -417,6 +542,8 @@ module fdmt_tb;
                    word_place(out_index), case_expected[out_index][63:0], out_data);
         if (mismatches == 1)
           fail($sformatf("case %s: first output mismatch at %s", case_name, word_place(out_index)));
+        if (mismatches == 1 && out_index < OUT_BLOCK)
+          fail($sformatf("the first block after rst_n rose in cycle %0d is not bit-exact", release_cycle));
         if (mismatches == MAX_MISMATCHES)
           fail($sformatf("%0d output mismatches", mismatches));
       end
@@ -562,6 +689,8 @@ module fdmt_tb;
       reg_addr  = master_address;
       reg_wdata = master_data;
       reg_req   = 1'b1;
+      if (is_ratio_write(master_write, master_address))
+        ratio_write_seen = 1'b1;
 
       // acknowledge
       waited = 0;
@@ -620,6 +749,29 @@ module fdmt_tb;
           fail("reg_ack rose while the core was in reset");
       end
       ack_before = reg_ack;
+    end
+  endtask
+
+  // Release of the configuration reset. A transfer begins no earlier than the
+  // first edge after the synchronizer's release, and its acknowledge needs
+  // three more edges to come back, so reg_ack stays low for FIRST_ACK edges.
+  task automatic watch_cfg_release();
+    int edges;
+    forever begin
+      @(posedge cfg_rst_n);
+      edges = 0;
+      while (cfg_rst_n && !reg_ack && edges < REG_TIMEOUT) begin
+        @(posedge cfg_clk or negedge cfg_rst_n);
+        if (cfg_rst_n) begin
+          edges++;
+          #(SETTLE_NS);
+        end
+      end
+      if (cfg_rst_n && reg_ack) begin
+        $display("cfg release: reg_ack %0d cfg_clk edges after cfg_rst_n rose", edges);
+        if (edges < FIRST_ACK)
+          fail($sformatf("reg_ack rose %0d cfg_clk edges after cfg_rst_n, expected at least %0d", edges, FIRST_ACK));
+      end
     end
   endtask
 
@@ -696,14 +848,30 @@ module fdmt_tb;
   endtask
 
   task automatic start_segment(int segment);
-    int          first_block = (segment == 0) ? 0 : segment_blocks_end[segment - 1];
-    logic [31:0] value [TILES];
+    int first_block = (segment == 0) ? 0 : segment_blocks_end[segment - 1];
 
+    // the corner turn fills while the ratios are written, from the first
+    // cycle of in_ready after a core reset
+    input_limit = segment_input_end[segment];
     reg_write_word(ADDR_CTRL, 32'h0);
     wait_status(STATUS_IDLE, 1'b1, 20000, "engine idle before the ratios");
 
-    // the corner turn fills while the ratios are written
-    input_limit = segment_input_end[segment];
+    // no ratio write before in_ready rises, so that the release is timed exactly
+    wait (!release_open);
+    if (keep_reset_ratios && ratios_at_reset(segment)) begin
+      $display("segment %0d: every ratio at its reset value, none written", segment);
+      fill_both_halves(segment);
+    end else begin
+      write_ratios(segment);
+    end
+    reg_write_word(ADDR_CTRL, 32'h1);
+    $display("segment %0d: blocks %0d to %0d, RUN set at cycle %0d",
+             segment, first_block, segment_blocks_end[segment] - 1, cycle);
+  endtask
+
+  task automatic write_ratios(int segment);
+    logic [31:0] value [TILES];
+
     for (int entry = 0; entry < RATIO_ENTRIES; entry++) begin
       for (int tile = 0; tile < TILES; tile++)
         value[tile] = {16'h0, case_ratios[segment * CASE_RATIOS + tile * RATIO_ENTRIES + entry][15:0]};
@@ -716,9 +884,31 @@ module fdmt_tb;
           reg_write_word(ratio_address(tile, entry), value[tile]);
     end
     check_status(1'b0, $sformatf("ratios of segment %0d", segment));
-    reg_write_word(ADDR_CTRL, 32'h1);
-    $display("segment %0d: blocks %0d to %0d, RUN set at cycle %0d",
-             segment, first_block, segment_blocks_end[segment] - 1, cycle);
+  endtask
+
+  function automatic bit ratios_at_reset(int segment);
+    for (int i = 0; i < CASE_RATIOS; i++)
+      if (clamp_ratio({16'h0, case_ratios[segment * CASE_RATIOS + i][15:0]}) != RATIO_RESET)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Both corner-turn halves full before RUN, so that the first start from
+  // idle finds the next half ready as well
+  task automatic fill_both_halves(int segment);
+    int first_word = (segment == 0) ? 0 : segment_input_end[segment - 1];
+    int start      = cycle;
+
+    if (segment_input_end[segment] - first_word <= 2 * IN_BLOCK)
+      return;
+    while (input_next < first_word + 2 * IN_BLOCK && cycle - start < 8000)
+      @(negedge clk);
+    repeat (16) @(negedge clk);
+    #(SETTLE_NS);
+    if (input_next != first_word + 2 * IN_BLOCK || in_ready)
+      fail($sformatf("both halves full with RUN clear: %0d words taken, in_ready %b",
+                     input_next - first_word, in_ready));
+    $display("segment %0d: both corner-turn halves full at cycle %0d", segment, cycle);
   endtask
 
   task automatic end_segment(int segment);
@@ -856,6 +1046,15 @@ module fdmt_tb;
     reg_write_word(ADDR_RATIO_ALL + 16'd6, 32'hE000);
     for (int tile = 0; tile < TILES; tile++)
       reg_expect(ratio_address(tile, 6), 32'hC000, "clamped RATIO_ALL write of 0xE000");
+
+    // a written value is 32 bits wide, so any of bits 31:16 puts it above
+    // the bound, and each of them must reach every tile's clamp
+    for (int b = 16; b < 32; b++)
+      reg_write_word(ADDR_RATIO_ALL + 16'(b + 8), (32'h1 << b) | 32'h9000 | 32'(b));
+    for (int tile = 0; tile < TILES; tile++)
+      for (int b = 16; b < 32; b++)
+        reg_expect(ratio_address(tile, b + 8), 32'hC000,
+                   $sformatf("RATIO_ALL write of 0x%08x, tile %0d", (32'h1 << b) | 32'h9000 | 32'(b), tile));
 
     // unmapped entry 63 and unlisted addresses
     for (int tile = 0; tile < TILES; tile++)
@@ -1006,13 +1205,15 @@ module fdmt_tb;
       end
     join
 
-    // mid-traffic, then the whole case again; the case's ratios equal the
-    // reset values, so the first part runs without writing them
+    // mid-traffic, then the whole case again. The case's ratios equal the
+    // reset values, so neither part writes them, and the restart fills both
+    // corner-turn halves before it sets RUN.
     load_case("basic");
     start_traffic();
     wait_outputs(3 * OUT_SLOT, 12000);
     check_status(1'b0, "before the core reset in mid-traffic");
-    core_reset(CORE_RESET_MIN);
+    core_reset_offering(CORE_RESET_MIN);
+    keep_reset_ratios = 1'b1;
     $display("reset_core: core reset at cycle %0d, the case restarts", cycle);
     reg_expect(ADDR_CTRL,   32'h0, "CTRL after a core reset");
     reg_expect(ADDR_BLOCKS, 32'h0, "BLOCKS after a core reset");
@@ -1021,6 +1222,10 @@ module fdmt_tb;
   // ---------------------------------------------------------------------------
   // Run: reset_cfg
   // ---------------------------------------------------------------------------
+
+  function automatic logic [31:0] check_value(int k);
+    return 32'h8000 + 32'((k * 3001 + 777) % 16384);
+  endfunction
 
   task automatic prepare_reset_cfg();
     logic [15:0] address = ratio_address(2, 33);
@@ -1043,8 +1248,13 @@ module fdmt_tb;
         cfg_reset_after_request(k);
       join
 
-      // request in the first cycle after the reset
-      reg_transfer(1'b0, address, 32'h0, 1'b1, follow_value, done);
+      // write in the first cycle after the reset, then its read-back
+      reg_transfer(1'b1, ratio_address(1, 44), check_value(k), 1'b1, rdata, done);
+      if (!done)
+        fail($sformatf("write in the first cycle after a configuration reset at cycle %0d did not complete", k));
+      reg_expect(ratio_address(1, 44), check_value(k), "write in the first cycle after a configuration reset");
+
+      reg_transfer(1'b0, address, 32'h0, 1'b0, follow_value, done);
       if (!done)
         fail($sformatf("read after a configuration reset at cycle %0d did not complete", k));
       else if (follow_value !== old_value && follow_value !== new_value)
@@ -1276,6 +1486,13 @@ module fdmt_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
+    scan_exit      = test_name == "reset_both";
+    scan_exit_late = $test$plusargs("scan_exit_late");
+    $display("start state: probe word 0x%08x (zeros, ones, or random from the seed)", start_probe);
+    if ($value$plusargs("verilator+rand+reset+%d", phase_ps))
+      $display("start state: first +verilator+rand+reset+%0d", phase_ps);
+    if ($value$plusargs("verilator+seed+%d", phase_ps))
+      $display("start state: first +verilator+seed+%0d", phase_ps);
     random_state[DRAW_INPUT]    = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
     random_state[DRAW_OUTPUT]   = 32'h0BAD_F00D ^ (32'(seed) * 32'h85EB_CA6B);
     random_state[DRAW_SCENARIO] = 32'h5EED_0001 ^ (32'(seed) * 32'hC2B2_AE35);
@@ -1302,6 +1519,8 @@ module fdmt_tb;
       drive_output();
       run_register_master();
       watch_register_port();
+      watch_core_release();
+      watch_cfg_release();
       stop_on_errors();
     join_none
 

@@ -7,8 +7,8 @@ set -u
 
 cd "$(dirname "$0")/.."
 
-CORES=4
-BUILD=build/bench
+CORES=${BENCH_CORES:-4}
+BUILD=${BENCH_BUILD:-build/bench}
 PERIOD_NS=8.51
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -17,9 +17,9 @@ RUNS=(
     "+test=workload"
     "+test=backpressure +seed=1"
     "+test=registers"
-    "+test=reset_core"
-    "+test=reset_cfg"
-    "+test=reset_both +seed=2"
+    "+test=reset_core +verilator+rand+reset+2"
+    "+test=reset_cfg +verilator+rand+reset+2"
+    "+test=reset_both +seed=2 +verilator+rand+reset+2"
     "+test=ratio_running"
     "+test=extreme"
     "+test=drain"
@@ -27,6 +27,23 @@ RUNS=(
     "+test=restart"
     "+test=maxsum"
 )
+
+# Random start states of every register, from several seeds. The sign-off
+# runs above give the reset runs one random start at seed 1.
+SEED_RUNS=(
+    "+verilator+rand+reset+2 +verilator+seed+2 +test=reset_core"
+    "+verilator+rand+reset+2 +verilator+seed+3 +test=reset_core"
+    "+verilator+rand+reset+2 +verilator+seed+4 +test=reset_core"
+    "+verilator+rand+reset+2 +verilator+seed+2 +test=reset_both +seed=3"
+    "+verilator+rand+reset+2 +verilator+seed+3 +test=reset_both +seed=4"
+    "+verilator+rand+reset+2 +verilator+seed+5 +test=workload"
+)
+RUNS+=("${SEED_RUNS[@]}")
+
+# A list of runs separated by semicolons replaces the one above
+if [ -n "${BENCH_RUNS:-}" ]; then
+    IFS=';' read -r -a RUNS <<< "$BENCH_RUNS"
+fi
 
 # ---------------------------------------------------------------------------
 # Sources
@@ -40,6 +57,11 @@ else
     echo "run_bench: designs/fdmt_top.json not found, reading every file under rtl/"
     RTL=(rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv)
     INC=()
+fi
+
+# A patched copy of the RTL, for the bad inputs of the own checks
+if [ -n "${BENCH_RTL:-}" ]; then
+    RTL=("${RTL[@]/#rtl\//$BENCH_RTL/}")
 fi
 
 MODELS=(
@@ -80,12 +102,14 @@ fi
 
 run_one() {
     local plusargs=$1
-    local name log start code
+    local name log start code seed=+verilator+seed+1
     name=$(echo "${plusargs//+/}" | tr ' ' ',')
     log=$BUILD/run.$name.log
     start=$(date +%s.%N)
+    [[ $plusargs == *+verilator+seed+* ]] && seed=
+    echo "bench $seed $plusargs +period_ns=$PERIOD_NS" > "$log"
     # shellcheck disable=SC2086
-    "$BUILD/obj/bench" +verilator+seed+1 $plusargs +period_ns=$PERIOD_NS > "$log" 2>&1
+    "$BUILD/obj/bench" $seed $plusargs +period_ns=$PERIOD_NS >> "$log" 2>&1
     code=$?
     echo "$code $(echo "$(date +%s.%N) - $start" | bc)" > "$log.status"
 }

@@ -18,7 +18,7 @@ THREADS=${THREADS:-3}
 
 # clock_tile is left out, because the pin it moves on a routed database
 # has no wire and the check fails on the parasitics instead.
-CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib abutment abutment_nostrap abutment_buffer floorplan_gap floorplan_keepout scan_lockup}
+CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib abutment abutment_nostrap abutment_buffer floorplan_gap floorplan_keepout scan_lockup bench_release_bypass bench_ready_early bench_test_mode}
 
 OPENROAD="openroad -no_init -no_splash -exit -threads $THREADS"
 STA="sta -no_init -no_splash -exit -threads $THREADS"
@@ -122,6 +122,21 @@ for check in $CHECKS; do
         expect_fail scan_lockup python3 scripts/scan_shift.py --top fdmt_top "$TOP_NETLIST" \
             "${TILE_NETLIST:-build/fdmt_tile/8_final.v}" --no-report --break lockup --trace-only \
             --work $BAD/scan_lockup
+        ;;
+    bench_release_bypass)
+        # column 2 leaves reset one edge before the others
+        expect_fail $check tests/own_checks/bad_bench.sh release_bypass "+test=workload" \
+            "the first block after rst_n rose" tests/cases/bad_rtl/release_bypass.patch
+        ;;
+    bench_ready_early)
+        # in_ready rises in the last cycle of the history clear
+        expect_fail $check tests/own_checks/bad_bench.sh ready_early "+test=workload" \
+            "in_ready rose .* clk edges after rst_n, expected" tests/cases/bad_rtl/ready_early.patch
+        ;;
+    bench_test_mode)
+        # test_mode falls after both resets have risen
+        expect_fail $check tests/own_checks/bad_bench.sh test_mode \
+            "+test=reset_both +seed=2 +verilator+rand+reset+2 +scan_exit_late" "test_mode changed to"
         ;;
     *)
         echo "run_bad_inputs: unknown check $check"
