@@ -231,20 +231,29 @@ distribution (RS).
        column is reset alone for one cycle.
      - low
      - The specification requires that ``test_mode`` changes only while
-       both resets are low.
-     - None in the bench, which holds ``test_mode`` at 0; the scan shift
-       simulation does not leave test mode.
+       both resets are low, and the bench fails any run in which it
+       changes with either reset high.
+     - ``test=reset_both,seed=2,verilator+rand+reset+2`` enters scan mode
+       with both resets low, shifts for 24 cycles, leaves it, releases the
+       resets and runs case ``basic`` bit-exact. The bad input
+       ``bench_test_mode`` (``+scan_exit_late``) fails the check (run 029).
    * - RS3
      - The bench checks the ports only while ``rst_n`` is low, so nothing
        checks the release edge or the no-transfer rule in the cycles after
        ``rst_n`` rises, and a mutant that bypasses a release stage would
        likely survive.
      - low
-     - None yet. An assertion on the release stages' outputs would name
-       internal nets, which the gate-level runs of the same bench do not
-       keep. The weakness is listed.
-     - Not covered. The weakness is listed in the run record of run
-       020.
+     - The bench times the release at the ports alone, so that the RTL
+       and netlist runs hold the same check: ``in_ready`` and
+       ``out_valid`` stay low until ``in_ready`` rises exactly 517 clk
+       edges after ``rst_n``, and the word offered in that cycle is
+       accepted and its block comes out bit-exact (interface
+       specification, section 2.3).
+     - Every run's first release, and the mid-traffic resets of
+       ``test=reset_core`` and ``test=reset_both``. The bad inputs
+       ``bench_release_bypass`` (column 2 without its release stage) and
+       ``bench_ready_early`` (``in_ready`` one cycle early) fail the new
+       checks (run 029).
 
 Table 2.2 lists the findings on the top's clock distribution (CK).
 
@@ -639,3 +648,68 @@ channels are 140 um tall and 2 x 191.34 um of SRAM apart, so sinks within
 among them. Run 028 built the three changes from a clean checkout, and
 both levels ended in SIGNOFF PASS, with no clock pin over 150 ps at
 typical (103.65 ps at worst).
+
+5 Reset tests
+=============
+
+The statement of work asks for a set of reset tests. Table 5.1 maps each
+to the bench run that covers it. Runs are named by their plusargs, and
+the checks are those of run 029. The sign-off gate simulation repeats
+every run on both levels' netlists from three random starts and from all
+ones.
+
+Table 5.1 lists the reset requirements and their cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Requirement
+     - Covered by
+     - Checks
+   * - Each reset alone
+     - ``test=reset_core,verilator+rand+reset+2`` (``rst_n``),
+       ``test=reset_cfg,verilator+rand+reset+2`` (``cfg_rst_n``)
+     - Register contents and completion of every transfer, reset values
+   * - Each reset in mid-traffic
+     - ``test=reset_core`` (a core reset after the third level 6 slot of
+       case ``basic``), ``test=reset_cfg`` (a read cut once a third of the
+       first block has left), ``test=reset_both`` (both resets at a random point of
+       a running case, in three orders)
+     - The case after the reset is bit-exact, the stream does not notice
+       a configuration reset
+   * - An access in the first cycle after each reset ends
+     - ``test=reset_core`` (a read in the first ``cfg_clk`` cycle after
+       each swept core reset, and the input word in the first cycle of
+       ``in_ready``), ``test=reset_cfg`` (a write and its read-back from
+       the first ``cfg_clk`` cycle), ``test=reset_both`` (an ID read), and
+       the first word of every case run
+     - Data and completion, release timing of section 2.3 of the
+       interface specification
+   * - Resets at their minimum length, alone and together
+     - ``test=reset_core`` and ``test=reset_cfg`` at 4 clk and 16
+       ``cfg_clk`` cycles, ``test=reset_both`` order 0 with both at their
+       minimum together
+     - As above
+   * - From a random start state
+     - ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_both`` with
+       ``+verilator+rand+reset+2`` at seed 1 in sign-off, six runs with
+       seeds 2 to 5 in ``make bench``, and the gate simulation's starts
+     - Every check of the run; the log prints a start probe word
+   * - In each cycle of a transfer between clocks
+     - ``test=reset_core`` (a core reset in every clk cycle of a read and
+       of a write), ``test=reset_cfg`` (a configuration reset in every
+       ``cfg_clk`` cycle of a write)
+     - Completion, old or new value, the next access
+   * - No port accepts a transfer while the logic behind it is in reset
+     - Every run
+     - ``in_ready`` and ``out_valid`` low during a core reset and until
+       the release edge, ``reg_ack`` low during a configuration reset, no
+       ``reg_ack`` rise for a request while the core is in reset
+   * - A port on a divided clock
+     - Not covered: the design has no divided clock
+     - None
+   * - A release inside a synchronizer's recovery window
+     - Not covered: the zero-delay simulation cannot show it, and the
+       bench releases every reset at a falling clock edge
+     - Routed recovery and removal in sign-off timing

@@ -101,6 +101,43 @@ behaviour of a transfer met by a reset is given in the FDMT specification,
 section 6.2: a core reset delays it and may perform it twice, and a
 configuration reset drops its response.
 
+2.3 Resets
+----------
+
+``rst_n`` and ``cfg_rst_n`` assert asynchronously, and each is released
+through a two-stage synchronizer on its own clock. Their minimum lengths,
+and what a reset of one domain alone does to a transfer, are given in the
+FDMT specification, section 6.2. This section gives what the ports show
+when a reset ends. Edges are rising edges of the reset's own clock,
+counted from the rise of the reset, for a rise that meets the first
+synchronizer stage's recovery and removal times. A rise inside that
+window may add one edge.
+
+Table 2.1 gives the release of each reset at the ports.
+
+==========  =====  ================================================================================
+Reset       Edge   Port behavior
+==========  =====  ================================================================================
+rst_n       3      The core leaves reset (two synchronizer stages and the release stages).
+                   ``in_ready`` and ``out_valid`` stay low.
+rst_n       4      The history clear begins. It lasts 512 cycles.
+rst_n       517    ``in_ready`` rises, if no ratio write was performed since ``rst_n`` fell. A word
+                   offered with ``in_valid`` in the cycle that follows is accepted, and it is word 0
+                   of a block. A ratio write performed before this edge schedules one more clear,
+                   and ``in_ready`` rises later.
+cfg_rst_n   2      The configuration side leaves reset. ``reg_ack`` stays low.
+cfg_rst_n   3      The earliest edge on which a transfer begins. A request raised while
+                   ``cfg_rst_n`` is low, or in the first ``cfg_clk`` cycle after its rise, is
+                   performed as usual, and ``reg_ack`` rises no earlier than edge 6.
+==========  =====  ================================================================================
+
+``in_ready`` and ``out_valid`` are low from the fall of ``rst_n`` to
+edge 517, and ``out_valid`` then stays low until the first output word.
+``reg_ack`` is low while ``cfg_rst_n`` is low, and it does not rise for a
+request while the core is in reset. ``test_mode`` changes only while both
+``rst_n`` and ``cfg_rst_n`` are low, so scan mode is entered and left with
+both resets asserted.
+
 3 Word formats
 ==============
 
