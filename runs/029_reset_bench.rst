@@ -118,17 +118,46 @@ the bench on it, runs one run with ``+verilator+noassert`` (the netlists
 have no RTL assertions, so the port checks must catch the fault alone)
 and fails the input when the named check fires::
 
-    CHECKS="bench_release_bypass bench_ready_early bench_test_mode" tests/own_checks/run_bad_inputs.sh
+    CHECKS="bench_release_bypass bench_ready_early bench_ready_halves bench_cfg_release \
+        bench_cfg_request bench_test_mode" tests/own_checks/run_bad_inputs.sh
     release_bypass: FAIL ERROR cycle 10579 (90027.4 ns): the first block after rst_n rose in cycle 44 is not bit-exact
     ready_early: FAIL ERROR cycle 560 (4761.4 ns): in_ready rose 516 clk edges after rst_n, expected 517
+    ready_halves: FAIL ERROR cycle 11555 (98333.1 ns): both halves full with RUN clear: 2064 words taken, in_ready 1
+    cfg_release: FAIL ERROR cycle 9007 (76652.8 ns): reg_ack rose 5 cfg_clk edges after cfg_rst_n, expected at least 6
+    cfg_request: FAIL ERROR cycle 2910 (24762.8 ns): write in the first cycle after a configuration reset at cycle 0 did not complete
     test_mode: FAIL ERROR cycle 73 (621.2 ns): test_mode changed to 0 with rst_n 1 and cfg_rst_n 1
+
+Table 3.1 lists the bad inputs.
+
+==================  ========================================================  =================================
+Input               Fault                                                     Check that fails
+==================  ========================================================  =================================
+release_bypass      Column 2 takes the synchronized reset without its         First block after the release
+                    release stage                                             bit-exact
+ready_early         ``in_ready`` rises in the last cycle of the history       Release count of 517 edges
+                    clear
+ready_halves        ``in_ready`` ignores the corner-turn halves in use        ``in_ready`` low with both
+                                                                              halves full
+cfg_release_bypass  The register port takes ``cfg_rst_n`` without its         ``reg_ack`` low for 6 edges
+                    synchronizer
+cfg_request_lost    A transfer begins only on a rise of ``reg_req``           Write in the first cycle after
+                                                                              a configuration reset
+scan_exit_late      ``test_mode`` falls after both resets have risen (bench   ``test_mode`` only with both
+                    plusarg, no patch)                                        resets low
+==================  ========================================================  =================================
 
 With column 2 released one edge early, its tile's rotation phase leads
 the others by one cycle, its words meet the chain in other cycles and
 word 2 of the first block is wrong. With ``in_ready`` one cycle early
 the data still comes out right, and only the release count fails. With
 the late scan exit the core leaves reset on the raw port, and the
-release count fails too (514 edges).
+release count fails too (514 edges). Without the configuration
+synchronizer only the top register read after the last reset of
+``test=reset_cfg`` is early enough to fail (5 edges), since the ratio
+accesses after the other resets still took 9 or 10 edges. The lost request also stops the first
+accesses of the run, which the master's time-out reports first. The
+32-bit clamp check was seen to fail on the copy of top mutant 8
+(section 5).
 
 4 Sign-off
 ==========

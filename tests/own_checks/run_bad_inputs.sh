@@ -18,7 +18,7 @@ THREADS=${THREADS:-3}
 
 # clock_tile is left out, because the pin it moves on a routed database
 # has no wire and the check fails on the parasitics instead.
-CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib abutment abutment_nostrap abutment_buffer floorplan_gap floorplan_keepout scan_lockup bench_release_bypass bench_ready_early bench_test_mode}
+CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib abutment abutment_nostrap abutment_buffer floorplan_gap floorplan_keepout scan_lockup bench_release_bypass bench_ready_early bench_ready_halves bench_cfg_release bench_cfg_request bench_test_mode}
 
 OPENROAD="openroad -no_init -no_splash -exit -threads $THREADS"
 STA="sta -no_init -no_splash -exit -threads $THREADS"
@@ -132,6 +132,21 @@ for check in $CHECKS; do
         # in_ready rises in the last cycle of the history clear
         expect_fail $check tests/own_checks/bad_bench.sh ready_early "+test=workload" \
             "in_ready rose .* clk edges after rst_n, expected" tests/cases/bad_rtl/ready_early.patch
+        ;;
+    bench_ready_halves)
+        # in_ready ignores the halves that are still in use
+        expect_fail $check tests/own_checks/bad_bench.sh ready_halves "+test=reset_core +verilator+rand+reset+2" \
+            "both halves full with RUN clear" tests/cases/bad_rtl/ready_halves.patch
+        ;;
+    bench_cfg_release)
+        # the register port takes cfg_rst_n without its synchronizer
+        expect_fail $check tests/own_checks/bad_bench.sh cfg_release "+test=reset_cfg +verilator+rand+reset+2" \
+            "reg_ack rose .* cfg_clk edges after cfg_rst_n" tests/cases/bad_rtl/cfg_release_bypass.patch
+        ;;
+    bench_cfg_request)
+        # a request already high when the port leaves reset is never begun
+        expect_fail $check tests/own_checks/bad_bench.sh cfg_request "+test=reset_cfg +verilator+rand+reset+2" \
+            "write in the first cycle after a configuration reset" tests/cases/bad_rtl/cfg_request_lost.patch
         ;;
     bench_test_mode)
         # test_mode falls after both resets have risen
