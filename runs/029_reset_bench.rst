@@ -47,7 +47,7 @@ simulation of both netlists hold the same checks. Table 2.1 lists them.
    * - Access after a configuration reset
      - A write issued in the first ``cfg_clk`` cycle after the reset, and
        its read-back, complete with the written data
-     - ``test=reset_cfg``, each of its 15 swept resets
+     - ``test=reset_cfg``, each of its 13 swept resets
    * - Scan exit
      - ``test_mode`` changes only while both resets are low
      - Every run; ``test=reset_both`` enters and leaves scan mode
@@ -74,10 +74,10 @@ entry.
 
 Random start states were taken from the simulator, which fills every
 register and memory model of both levels, and the bench's uninitialized
-variables, before the first reset. ``+verilator+rand+reset+2`` was added to the
-three reset runs of the sign-off list, which sign-off runs at
-``+verilator+seed+1``. Table 2.2 gives the seeds. Each log prints the
-simulator's fill of an uninitialized bench word as a check of the start.
+variables, before the first reset. ``+verilator+rand+reset+2`` was added
+to the three reset runs of the sign-off list, which sign-off runs at
+``+verilator+seed+1``. Each log prints the simulator's fill of an
+uninitialized bench word as a check of the start.
 
 Table 2.2 gives the random starts.
 
@@ -154,10 +154,12 @@ the late scan exit the core leaves reset on the raw port, and the
 release count fails too (514 edges). Without the configuration
 synchronizer only the top register read after the last reset of
 ``test=reset_cfg`` is early enough to fail (5 edges), since the ratio
-accesses after the other resets still took 9 or 10 edges. The lost request also stops the first
-accesses of the run, which the master's time-out reports first. The
-32-bit clamp check was seen to fail on the copy of top mutant 8
-(section 5).
+accesses after the other resets still took 9 or 10 edges. The lost
+request also stops the first accesses of the run, which the master's
+time-out reports first. The 32-bit clamp check was seen to fail on a
+copy of the RTL with top mutant 8 typed in, and in the mutant run
+(section 5). The bad inputs ran at commit 313fd7d, whose bench is that
+of commit 7986a9b.
 
 4 Sign-off
 ==========
@@ -191,8 +193,8 @@ each level's runs the bench timed 120 releases at 517 edges and 8 at
 3,595 edges, the latter in ``test=reset_cfg``, whose ratio writes add
 clears. The scan exit ran on both netlists. The workload still prints
 ``FIGURE block_cycles 1788``. The 12 listed runs took 13.0 s of CPU in
-``make bench`` (run 028's bench: 11.2 s), the longest 1.66 s
-(``test=registers``).
+``make bench`` (11.2 s at commit c4289ab, before these changes), the
+longest 1.66 s (``test=registers``).
 
 Table 4.1 gives the coverage before and after.
 
@@ -234,20 +236,22 @@ Top 8 drops bit 18 of the write data in tile 3, which only a value above
 writes of 0x00049012 and its neighbours read back 0x9012 instead of
 0xC000. Top 93 lets block control send starts from S_START as well, in
 the two cycles after a start from idle before the tiles' falling
-``ctl_free_o`` reaches it. With both halves full at RUN it sends a second start that the
-busy tiles drop, so the count of blocks and halves slips and the run
-hangs with 1,040 of 3,120 words out.
+``ctl_free_o`` reaches it. With both halves full at RUN it sends a
+second start that the busy tiles drop, so the count of blocks and halves
+slips and the run hangs with 1,040 of 3,120 words out.
 
-The other ten survivors change nothing at the top's ports under inputs
-that the specification allows. Each is worked through below from the
-RTL.
+The other ten survivors change nothing that the specification fixes at
+the top's ports, under inputs that it allows. Eight change nothing at the
+ports at all, and two (tile 90 and 105) move only the cycle in which
+STATUS.IDLE rises. Each is worked through below from the RTL.
 
 Tile 6 (``fdmt_merge``, bit 61 of ``copy_vector`` inverted). Bit 61 is
 bit 13 of lane 3, in the zero byte that the corner-turn reader puts above
 each 8-bit sample of a level 0 copy. The copy goes to the level 0 store,
 which only the A1 read of a level 1 merge reads. At level 1 the offset is
-0, 1 or 2, so the aligner's funnel takes lane 8 - off + i of the stored
-pair only for lanes i < off, that is lanes 6 and 7 of the previous block.
+0, 1 or 2, and the aligner's funnel gives output lane i the older
+vector's lane i + 8 - off only for i < off, which reaches lanes 6 and 7
+of the previous block.
 Lane 3 of a copy is written and never read into a merge.
 
 Tile 26 (``rotation_q[1]`` stuck at 0 in ``rotation_q < 325``). The
@@ -286,8 +290,9 @@ Tile 94 (``!pending_next`` stuck at 1 in ``ctl_free_o``). A block pass's
 last issue (cycle c) sets the pending flag and an in-flight count of 10,
 so ``ctl_free_o`` stays low until c + 10 without the flag. The tile's
 ``ctl_busy_o`` falls at c + 1, block control sees it at c + 2 and sends
-the drain at c + 3 when no block can start (or a start), and the taken
-request holds ``ctl_free_o`` low until the drain begins. During the drain
+a drain (or a start, when a block can start), which the tile takes at
+c + 3, and the taken request holds ``ctl_free_o`` low until the pass
+begins. During the drain
 the mode holds it low, and the drain's slot 64 clears the flag before the
 drain ends. No cycle has the flag set with every other condition of
 ``ctl_free_o`` met, so the mutant is equivalent in the top.
@@ -345,5 +350,3 @@ changes.
 - ``tests/cases/README.rst``, which the case generator writes, still says
   that every file in the folder is generated. The hand-written patches
   sit in ``tests/cases/bad_rtl`` with a README of their own.
-- The 40 s limit of the bench applies to each run; the longest bench run
-  now takes 1.7 s (``test=registers``), against 1.4 s before.
