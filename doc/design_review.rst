@@ -250,10 +250,11 @@ distribution (RS).
        accepted and its block comes out bit-exact (interface
        specification, section 2.3).
      - Every run's first release, and the mid-traffic resets of
-       ``test=reset_core`` and ``test=reset_both``. The bad inputs
-       ``bench_release_bypass`` (column 2 without its release stage) and
-       ``bench_ready_early`` (``in_ready`` one cycle early) fail the new
-       checks (run 029).
+       ``test=reset_core`` and ``test=reset_both``, on the RTL and both
+       netlists. The bad inputs ``bench_release_bypass`` (column 2
+       without its release stage) and ``bench_ready_early`` (``in_ready``
+       one cycle early) fail the new checks, and so do three bad copies
+       of the register port and the input port (run 029).
 
 Table 2.2 lists the findings on the top's clock distribution (CK).
 
