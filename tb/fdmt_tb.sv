@@ -42,9 +42,7 @@ module fdmt_tb;
 
   localparam int          CORE_RESET_MIN  = 4;
   localparam int          CFG_RESET_MIN   = 16;
-  localparam int          CORE_RELEASE    = 3;
   localparam int          READY_RELEASE   = 517;
-  localparam int          CFG_RELEASE     = 2;
   localparam int          FIRST_ACK       = 6;
   localparam real         CFG_PERIOD_NS   = 20.0;
   localparam real         SETTLE_NS       = 0.1;
