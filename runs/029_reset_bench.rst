@@ -187,6 +187,11 @@ Every check that was run passed::
     fdmt_top   PASS  mutants      2 of 2 items passed, 275 s
     make bench run_bench: all 18 runs pass
 
+Commit d88a93e then removed two unused constants from the bench. On it
+``signoff run ... --only design,bench -j 3`` passed again on both levels
+(16 and 15 items) and ``make bench`` passed its 18 runs. The other checks
+were not repeated there, since the bench's behavior is unchanged.
+
 The gate simulation ran every run on the synthesized and the final
 netlist of each level from sign-off's four starts, 96 runs a level. In
 each level's runs the bench timed 120 releases at 517 edges and 8 at
