@@ -675,6 +675,7 @@ module fdmt_tb;
 
   task automatic run_register_master();
     int      waited;
+    bit      in_reset;
     realtime last_end = -1.0;
 
     forever begin
@@ -690,12 +691,16 @@ module fdmt_tb;
       if (is_ratio_write(master_write, master_address))
         ratio_write_seen = 1'b1;
 
-      // acknowledge
-      waited = 0;
-      while (cfg_rst_n && !reg_ack && waited <= REG_TIMEOUT) begin
+      // acknowledge; a request raised during a configuration reset waits
+      // for its end, and one met by a reset is given up
+      waited   = 0;
+      in_reset = !cfg_rst_n;
+      while ((cfg_rst_n || in_reset) && !reg_ack && waited <= REG_TIMEOUT) begin
         @(negedge cfg_clk);
         #(SETTLE_NS);
         waited++;
+        if (cfg_rst_n)
+          in_reset = 1'b0;
       end
       if (cfg_rst_n && reg_ack) begin
         master_rdata = reg_rdata;
@@ -1232,6 +1237,7 @@ module fdmt_tb;
     logic [31:0] follow_value;
     logic [31:0] rdata;
     bit          done;
+    bit          early;
     int          span;
     int          cfg_span;
 
@@ -1241,15 +1247,29 @@ module fdmt_tb;
       old_value = 32'h8000 + 32'((k * 4111 + 165) % 16384);
       new_value = old_value ^ 32'h3FFF;
       reg_write_word(address, old_value);
+      early = 1'b0;
       fork
-        reg_transfer(1'b1, address, new_value, 1'b0, rdata, done);
+        begin
+          reg_transfer(1'b1, address, new_value, 1'b0, rdata, done);
+
+          // odd sweeps raise the next write while the reset is still low
+          if (k % 2 == 1 && !cfg_rst_n) begin
+            early = 1'b1;
+            $display("reset_cfg: write raised during the reset at cycle %0d of the transfer", k);
+            reg_transfer(1'b1, ratio_address(1, 44), check_value(k), 1'b1, rdata, done);
+            if (!done)
+              fail($sformatf("write raised during a configuration reset at cycle %0d did not complete", k));
+          end
+        end
         cfg_reset_after_request(k);
       join
 
-      // write in the first cycle after the reset, then its read-back
-      reg_transfer(1'b1, ratio_address(1, 44), check_value(k), 1'b1, rdata, done);
-      if (!done)
-        fail($sformatf("write in the first cycle after a configuration reset at cycle %0d did not complete", k));
+      // otherwise in the first cycle after the reset; then its read-back
+      if (!early) begin
+        reg_transfer(1'b1, ratio_address(1, 44), check_value(k), 1'b1, rdata, done);
+        if (!done)
+          fail($sformatf("write in the first cycle after a configuration reset at cycle %0d did not complete", k));
+      end
       reg_expect(ratio_address(1, 44), check_value(k), "write in the first cycle after a configuration reset");
 
       reg_transfer(1'b0, address, 32'h0, 1'b0, follow_value, done);
