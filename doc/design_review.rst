@@ -673,25 +673,26 @@ Table 5.1 lists the reset requirements and their cover.
        ``test=reset_cfg,verilator+rand+reset+2`` (``cfg_rst_n``)
      - Register contents and completion of every transfer, reset values
    * - Each reset in mid-traffic
-     - ``test=reset_core`` (a core reset after the third level 6 slot of
-       case ``basic``), ``test=reset_cfg`` (a read cut once a third of the
-       first block has left), ``test=reset_both`` (both resets at a random point of
-       a running case, in three orders)
+     - ``test=reset_core`` (a core reset after 48 output words of case
+       ``basic``), ``test=reset_cfg`` (a read cut once a third of the first
+       block has left), ``test=reset_both`` (both resets at a random point
+       of a running case, in three orders)
      - The case after the reset is bit-exact, the stream does not notice
        a configuration reset
    * - An access in the first cycle after each reset ends
      - ``test=reset_core`` (a read in the first ``cfg_clk`` cycle after
        each swept core reset, and the input word in the first cycle of
        ``in_ready``), ``test=reset_cfg`` (a write and its read-back from
-       the first ``cfg_clk`` cycle), ``test=reset_both`` (an ID read), and
-       the first word of every case run
+       the first ``cfg_clk`` cycle, or raised while ``cfg_rst_n`` is still
+       low), ``test=reset_both`` (an ID read), and the first word of every
+       case run
      - Data and completion, release timing of section 2.3 of the
        interface specification
    * - Resets at their minimum length, alone and together
      - ``test=reset_core`` and ``test=reset_cfg`` at 4 clk and 16
        ``cfg_clk`` cycles, ``test=reset_both`` order 0 with both at their
        minimum together
-     - As above
+     - Every check of those runs
    * - From a random start state
      - ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_both`` with
        ``+verilator+rand+reset+2`` at seed 1 in sign-off, six runs with

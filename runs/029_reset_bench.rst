@@ -45,8 +45,9 @@ simulation of both netlists hold the same checks. Table 2.1 lists them.
        ``cfg_rst_n`` rises
      - Every configuration release
    * - Access after a configuration reset
-     - A write issued in the first ``cfg_clk`` cycle after the reset, and
-       its read-back, complete with the written data
+     - A write issued in the first ``cfg_clk`` cycle after the reset, or
+       in the odd sweeps raised while ``cfg_rst_n`` is still low, and its
+       read-back complete with the written data
      - ``test=reset_cfg``, each of its 13 swept resets
    * - Scan exit
      - ``test_mode`` changes only while both resets are low
@@ -158,13 +159,12 @@ accesses after the other resets still took 9 or 10 edges. The lost
 request also stops the first accesses of the run, which the master's
 time-out reports first. The 32-bit clamp check was seen to fail on a
 copy of the RTL with top mutant 8 typed in, and in the mutant run
-(section 5). The bad inputs ran at commit 313fd7d, whose bench is that
-of commit 7986a9b.
+(section 5). The bad inputs ran at commit 680f76d.
 
 4 Sign-off
 ==========
 
-These ran on commit 7986a9b, 3 jobs each, with run 028's netlists of
+These ran on commit 680f76d, 3 jobs each, one after another, with run 028's netlists of
 both levels in the build folder::
 
     signoff run signoff/fdmt_top.toml --only design,bench,coverage,gatesim -j 3 --out /var/cache/fdmt-bench/so-top
@@ -186,11 +186,6 @@ Every check that was run passed::
     fdmt_tile  PASS  mutants      2 of 2 items passed, 235 s
     fdmt_top   PASS  mutants      2 of 2 items passed, 275 s
     make bench run_bench: all 18 runs pass
-
-Commit d88a93e then removed two unused constants from the bench. On it
-``signoff run ... --only design,bench -j 3`` passed again on both levels
-(16 and 15 items) and ``make bench`` passed its 18 runs. The other checks
-were not repeated there, since the bench's behavior is unchanged.
 
 The gate simulation ran every run on the synthesized and the final
 netlist of each level from sign-off's four starts, 96 runs a level. In
