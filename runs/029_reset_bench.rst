@@ -176,25 +176,27 @@ both levels in the build folder::
 Every check that was run passed::
 
     fdmt_top   PASS  design       14 of 14 items passed, 1 s
-               PASS  bench        16 of 16 items passed, 74 s
-               PASS  coverage     3 of 3 items passed, 75 s
-               PASS  gatesim      24 of 24 items passed, 310 s
+               PASS  bench        16 of 16 items passed, 33 s
+               PASS  coverage     3 of 3 items passed, 35 s
+               PASS  gatesim      24 of 24 items passed, 317 s
     fdmt_tile  PASS  design       14 of 14 items passed, 1 s
-               PASS  bench        15 of 15 items passed, 96 s
-               PASS  coverage     3 of 3 items passed, 97 s
-               PASS  gatesim      24 of 24 items passed, 187 s
-    fdmt_tile  PASS  mutants      2 of 2 items passed, 235 s
-    fdmt_top   PASS  mutants      2 of 2 items passed, 275 s
+               PASS  bench        15 of 15 items passed, 71 s
+               PASS  coverage     3 of 3 items passed, 81 s
+               PASS  gatesim      24 of 24 items passed, 194 s
+    fdmt_tile  PASS  mutants      2 of 2 items passed, 221 s
+    fdmt_top   PASS  mutants      2 of 2 items passed, 287 s
     make bench run_bench: all 18 runs pass
 
 The gate simulation ran every run on the synthesized and the final
 netlist of each level from sign-off's four starts, 96 runs a level. In
 each level's runs the bench timed 120 releases at 517 edges and 8 at
 3,595 edges, the latter in ``test=reset_cfg``, whose ratio writes add
-clears. The scan exit ran on both netlists. The workload still prints
-``FIGURE block_cycles 1788``. The 12 listed runs took 13.0 s of CPU in
+clears. The scan exit and the six writes raised during a configuration
+reset ran on both netlists. The workload still prints
+``FIGURE block_cycles 1788``. The 12 listed runs took 13.7 s of CPU in
 ``make bench`` (11.2 s at commit c4289ab, before these changes), the
-longest 1.66 s (``test=registers``).
+longest 1.71 s (``test=registers``), while another job loaded the
+machine.
 
 Table 4.1 gives the coverage before and after.
 
