@@ -338,8 +338,9 @@ changes.
 
 - Only the function checks were run (design, bench, coverage, gate
   simulation, mutants). Nothing of the layout changed, and the other
-  sign-off groups were not rerun. Of the own checks only the three new
-  bad inputs were run.
+  sign-off groups were not rerun. Of the own checks only the six new
+  bad inputs were run, and the four-state run of ``scripts/four_state.sh``
+  was not repeated, since the RTL did not change.
 - The exact release count holds only for a release that meets the
   synchronizer's recovery time. The bench releases every reset at a
   falling clock edge, so the case of one more edge is not simulated.
@@ -347,6 +348,15 @@ changes.
   ``in_ready`` rises. The bench knows this from its own requests and
   relaxes the count to a lower bound otherwise, which is the case in
   ``test=reset_cfg`` and in the swept resets of ``test=reset_core``.
+- The swept core resets of ``test=reset_core`` follow each other faster
+  than the 517 edges of a release, so each cuts the previous release, and
+  that run times only its first release after the sweep and the
+  mid-traffic reset.
+- ``out_valid`` is checked low only up to the rise of ``in_ready``. After
+  that it stays low until the first block's words, which the output
+  check holds only through their order and count.
+- The scan exit shifts zeros into the chains only in the netlists. The
+  RTL has no chains, and there ``scan_en`` only opens the clock gates.
 - Tile 90 and 105 move STATUS.IDLE by 8 or 9 cycles, which no port check
   can see while the specification gives no cycle for it.
 - ``tests/cases/README.rst``, which the case generator writes, still says
