@@ -350,8 +350,8 @@ changes.
   ``test=reset_cfg`` and in the swept resets of ``test=reset_core``.
 - The swept core resets of ``test=reset_core`` follow each other faster
   than the 517 edges of a release, so each cuts the previous release, and
-  that run times only its first release after the sweep and the
-  mid-traffic reset.
+  that run times only two releases: after the read raised during a core
+  reset, and after the mid-traffic reset.
 - ``out_valid`` is checked low only up to the rise of ``in_ready``. After
   that it stays low until the first block's words, which the output
   check holds only through their order and count.
