@@ -235,7 +235,7 @@ Two survivors of run 028 are now caught::
 
 Top 8 drops bit 18 of the write data in tile 3, which only a value above
 0xFFFF shows, since the clamp compares all 32 bits. The new RATIO_ALL
-writes of 0x00049012 and its neighbours read back 0x9012 instead of
+write of 0x00049012 then reads back 0x9012 from tile 3 instead of
 0xC000. Top 93 lets block control send starts from S_START as well, in
 the two cycles after a start from idle before the tiles' falling
 ``ctl_free_o`` reaches it. With both halves full at RUN it sends a
