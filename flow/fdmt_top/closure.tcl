@@ -200,6 +200,25 @@ proc route_changed_nets {masters_before pins_before drc_report} {
 
 # The final database, its DEF, netlists and extracted wires, as the final
 # stage writes them, with a stage report under the given name
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose as they are read. Read before any wire, they
+# chose on unloaded clock nets, and a trial of the final top then timed
+# out_ready against a register 0.16 ns earlier than sign-off's choice, so
+# its final setup repair passed a path that sign-off failed by 0.059 ns.
+# The stage's own extraction is read first, and the choice matches
+# sign-off's within a picosecond.
+proc open_extracted_stage {stage} {
+    global build rc_script clock_wire_layer
+    read_libraries
+    read_db $build/$stage.odb
+    read_corner_spefs $build/objects/$stage {slow fast}
+    read_constraints
+    source $rc_script
+    if {$clock_wire_layer ne ""} {
+        set_wire_rc -clock -layer $clock_wire_layer
+    }
+}
+
 proc save_final_stage {report} {
     global build fill_cells
     check_placement -verbose

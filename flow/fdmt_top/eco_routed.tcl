@@ -8,11 +8,10 @@ source flow/lib/parasitics.tcl
 source flow/fdmt_top/closure.tcl
 
 set ::clock_tree_built 1
-open_stage 7_eco
+open_extracted_stage 7_eco
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
-read_corner_spefs $build/objects/7_eco {slow fast}
 report_stage 7_eco_routed_before
 
 foreach {layer adjustment} $route_adjustments {

@@ -8,26 +8,30 @@ source flow/lib/parasitics.tcl
 source flow/fdmt_top/closure.tcl
 
 set ::clock_tree_built 1
-open_stage 8_final
+open_extracted_stage 8_final
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
 
+# A pass also runs for setup alone, since the antenna repair and the
+# reroutes of the pass before change wires after the last timing repair.
+set pass $::env(FINAL_PASS)
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+
 # Drivers are judged with 3% more wire capacitance at slow, as in the
 # ECO's second round, since the nets of every cell that this pass changes
 # are routed again.
-set pass $::env(FINAL_PASS)
 set electrical_wire_margin 1.03
 scale_spef $build/objects/8_final_slow.spef $build/objects/8_final_margin_slow.spef $electrical_wire_margin
 read_corner_spefs $build/objects/8_final_margin {slow}
-read_corner_spefs $build/objects/8_final {fast}
 
 set drivers [electrical_drivers $build/reports/8_final_electrical_${pass}_before.rpt]
-if {![llength $drivers]} {
-    utl::info FLW 75 "pass $pass: no driver over a slew or capacitance limit on the final wires"
+if {![llength $drivers] && $setup_slack >= 0.0} {
+    utl::info FLW 75 "pass $pass: no driver over a slew or capacitance limit and no setup miss on the final wires"
     exit
 }
-utl::info FLW 78 "pass $pass: [llength $drivers] drivers over a slew or capacitance limit on the final wires"
+utl::info FLW 78 [format "pass %d: %d drivers over a slew or capacitance limit, worst setup slack %.3f ns on the final wires" \
+    $pass [llength $drivers] $setup_slack]
 
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

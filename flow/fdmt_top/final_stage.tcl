@@ -9,9 +9,9 @@ source flow/lib/common.tcl
 # judged slew and capacitance (run 025: a read gate enable flop at 338.1 fF
 # against 300 fF, with four diodes on its net that the ECO's rounds never
 # saw). Each step runs in a session of its own on the saved stage: the
-# final stage, then passes of sizing on its extracted wires, each followed
-# by antenna repair of the nets that it routed again, and last a strap on
-# each abutted net. A failed step removes every output of the stage, so
+# final stage, then passes of sizing and setup repair on its extracted
+# wires, each followed by antenna repair of the nets that it routed again,
+# and last a strap on each abutted net. A failed step removes every output of the stage, so
 # that make starts it again from the ECO.
 proc final_session {script args} {
     global build

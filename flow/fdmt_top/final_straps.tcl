@@ -8,7 +8,7 @@ source flow/lib/parasitics.tcl
 source flow/fdmt_top/closure.tcl
 
 set ::clock_tree_built 1
-open_stage 8_final
+open_extracted_stage 8_final
 
 # The straps come after every detailed route.
 utl::info FLW 81 "[strap_abutted_nets] abutted nets strapped"
