@@ -359,6 +359,7 @@ changes.
   RTL has no chains, and there ``scan_en`` only opens the clock gates.
 - Tile 90 and 105 move STATUS.IDLE by 8 or 9 cycles, which no port check
   can see while the specification gives no cycle for it.
-- ``tests/cases/README.rst``, which the case generator writes, still says
-  that every file in the folder is generated. The hand-written patches
-  sit in ``tests/cases/bad_rtl`` with a README of their own.
+- The hand-written patches sit in ``tests/cases/bad_rtl`` with a README
+  of their own. ``tests/cases/README.rst``, which the case generator
+  writes, said that every file in the folder is generated until the
+  generator's text was changed after this run.
