@@ -112,8 +112,9 @@ the specification, section 8.6.
 - The design review lists weaknesses that no test covers: the ECO's clock
   pads delay every load of a padded leaf, clock gates included (EC5), and
   a clock net of over 64 loads would stay over the fanout limit after one
-  split (EC9, none in the design). RS2 and RS3 (reset bench) are listed
-  there with their state.
+  split (EC9, none in the design). Tile mutants 90 and 105 survive,
+  since they only move the rise of STATUS.IDLE, for which the
+  specification gives no cycle (`runs/029_reset_bench.rst`).
 - The insertion figures count from the `clk` port driven by an
   sg13g2_buf_4, so the chip must time the top with its own clock source.
 
