@@ -355,8 +355,12 @@ own-flat: own-top-spef own-abutment
 	    FLAT_WORK=$(OWN_DIR)/flat_timing $(OWN_STA) scripts/flat_timing.tcl 2>&1 | tee $(OWN_DIR)/flat_timing.log
 
 # The top's own timing models against its extracted timing at its ports
+# The top's models are written from its final database first, if missing or
+# older than their inputs; no stage of the flow runs.
 own-top-model:
 	@mkdir -p $(OWN_DIR)
+	$(MAKE) --no-print-directory -f flow/lib/handoff.mk NUM_THREADS=3 \
+	    $(addprefix build/fdmt_top/fdmt_top_,slow.lib typical.lib fast.lib)
 	TOP_MODEL_WORK=$(OWN_DIR)/top_model $(OWN_STA) scripts/top_model_timing.tcl 2>&1 | tee $(OWN_DIR)/top_model.log
 
 own-abutment:
