@@ -63,7 +63,7 @@ proc add_pin_antennas {lef_file lef_files} {
         dict set pins [$bterm getName] [list $gate $diff $layer]
     }
     if {[llength $missing]} {
-        utl::error FLW 84 "no LEF pin for [llength [lsort -unique $missing]] cell pins, among them [lindex $missing 0]"
+        utl::error FLW 93 "no LEF pin for [llength [lsort -unique $missing]] cell pins, among them [lindex $missing 0]"
     }
 
     # Each pin's areas go after its USE statement.
@@ -81,7 +81,7 @@ proc add_pin_antennas {lef_file lef_files} {
         }
         if {$pin eq "" || ![regexp {^(\s*)USE\s+(SIGNAL|CLOCK)\M} $line -> indent]} continue
         if {![dict exists $pins $pin]} {
-            utl::error FLW 85 "pin $pin of the abstract has no net in the database"
+            utl::error FLW 94 "pin $pin of the abstract has no net in the database"
         }
         lassign [dict get $pins $pin] gate diff layer
         if {$diff > 0.0} {
@@ -95,14 +95,14 @@ proc add_pin_antennas {lef_file lef_files} {
         set pin ""
     }
     if {$written != [dict size $pins]} {
-        utl::error FLW 86 "[dict size $pins] signal pins in the database, $written in the abstract"
+        utl::error FLW 95 "[dict size $pins] signal pins in the database, $written in the abstract"
     }
     set handle [open $lef_file w]
     puts -nonewline $handle [join $out \n]
     close $handle
 
-    utl::info FLW 87 "antenna areas written for $written pins; [llength $without_gate] inputs reach no gate"
+    utl::info FLW 96 "antenna areas written for $written pins; [llength $without_gate] inputs reach no gate"
     foreach name $without_gate {
-        utl::warn FLW 88 "input $name reaches no gate inside the block"
+        utl::warn FLW 97 "input $name reaches no gate inside the block"
     }
 }
