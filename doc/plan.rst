@@ -678,9 +678,19 @@ gets a buf_8 at its output, and a strong one whose far loads are still
 over a limit gets a buf_8 beside those loads, since its wire is then the
 slow part. Setup is repaired by sizing and hold by buffers, and the
 changed nets are routed again and their antennas repaired, for at most
-two passes. The ECO's second round buffers in the same way. The stage
-then straps the abutted nets (section 7) and reports what is still over a
-limit. Built from a clean checkout in run 028, the clock reaches the
+two passes, and a pass also runs for a setup miss alone. The ECO's
+second round buffers in the same way. The stage then straps the abutted
+nets (section 7) and reports what is still over a limit.
+
+The port budgets count from the register nearest the mean clock arrival,
+which the constraints choose as they are read. The ECO's second round,
+the final passes and the strap session therefore read the stage's
+extraction before the constraints, as sign-off does, so that both count
+from registers of the same arrival. Read before any wire, the choice fell
+on a register 0.16 ns earlier than sign-off's in run 030, and the flow
+passed an ``out_ready`` path that sign-off failed by 0.059 ns.
+
+Built from a clean checkout in run 028, the clock reaches the
 registers and SRAMs of the top and the tiles from 4.168 to 4.907 ns at
 slow (skew 0.739 ns), no clock pin is over 150 ps at typical (103.65 ps
 at worst), and no pin is over its slew or capacitance limit at any
