@@ -39,9 +39,15 @@ only; density was checked on neither level.
 
 Release 1.1 is to be this state, built and judged on one commit from an
 empty build folder. Since run 028 the tile's abstract carries its pins'
-antenna areas (commit c4289ab), so the top's stages rebuild on it. That
-release run has not run yet, and the README's figures stay those of run
-028 until it has.
+antenna areas (commit c4289ab), so the top's stages rebuild on it, and
+the top's late sessions read their extraction before the constraints
+(commit a3d24ca). Trial run 030 (`runs/030_top_antenna_trial.rst`)
+rebuilt the top on a copy of run 028's build with both: 29 of its 30
+sign-off checks passed, antennas among them with the tiles' inputs
+checked, and the record check failed only because the number of excepted
+endpoints differs from run 028's recorded 1,016 (1,022). All 13 own checks
+passed. The release run has not run yet, and the figures below stay those
+of run 028 until it has.
 
 ## Releases
 
