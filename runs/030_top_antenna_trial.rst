@@ -155,6 +155,10 @@ The tile's figures, its hold buffers (2.90%) and insertion (1.956 to
 6 Not run
 =========
 
+- At commit aeff10f, make found both levels of the trial's build up to
+  date: the tile's synthesis ran again on its changed design file and
+  gave a byte-identical netlist, its views were written again with a
+  byte-identical abstract, and no stage of either level ran.
 - The tile was not rebuilt, and its sign-off here ran at commit cada05d
   (28 passed, the same figures as run 028). The release run rebuilds both
   levels on one commit.
