@@ -307,7 +307,7 @@ OWN_FLAT  := TOP_NETLIST=build/fdmt_top/8_final.v TILE_NETLIST=$(OWN_TILE)/8_fin
              TILE_SPEF_SLOW=$(OWN_TILE)/fdmt_tile_slow.spef TILE_SPEF_FAST=$(OWN_TILE)/fdmt_tile_fast.spef
 OWN_CHECKS := own-outline own-floorplan-fdmt_tile own-floorplan-fdmt_top own-hold-fdmt_tile own-hold-fdmt_top \
               own-clock-fdmt_tile own-abutment own-clock-fdmt_top own-flat own-top-model own-scan-fdmt_tile \
-              own-scan-fdmt_top own-four-state
+              own-scan-fdmt_top own-four-state own-antenna-gds-fdmt_tile own-antenna-gds-fdmt_top
 
 .PHONY: own-checks own-top-spef $(OWN_CHECKS)
 
@@ -383,6 +383,13 @@ own-scan-fdmt_top:
 own-four-state:
 	@mkdir -p $(OWN_DIR)
 	scripts/four_state.sh 2>&1 | tee $(OWN_DIR)/four_state.log
+
+# Antenna ratios of each level's GDS, each diode counted from the layer that
+# joins it (the top's GDS holds the tiles, so nets across their edge count)
+own-antenna-gds-fdmt_tile own-antenna-gds-fdmt_top: own-antenna-gds-%:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/antenna_gds.py --gds build/$*/8_final.gds --top $* --threads 3 \
+	    --work $(OWN_DIR)/antenna_gds_$* 2>&1 | tee $(OWN_DIR)/antenna_gds_$*.log
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -715,3 +715,73 @@ Table 5.1 lists the reset requirements and their cover.
      - Not covered: the zero-delay simulation cannot show it, and the
        bench releases every reset at a falling clock edge
      - Routed recovery and removal in sign-off timing
+
+6 Antenna ratios across the tiles' edges
+========================================
+
+The top's antenna check in sign-off works on the database, where each
+tile is its abstract: the tile's pins carry the gate and diffusion areas
+of their nets inside the tile (integration notes, section 2.1), stated on
+the pin's layer, and nothing of the tile's own metal. ``make
+own-antenna-gds-fdmt_top`` reads the top's GDS with the tiles in it and
+counts each diode from the layer at which it joins the gate (a copy of the
+kit's antenna deck made at run time by ``scripts/antenna_gds.py``). On run
+030's top it gave markers on 27 gate shapes, 10 of them over 220 against
+the limit of 200 on the cumulative metal ratio. Table 6.1 lists the causes,
+traced in the top's and the tile's final databases of run 030. The layout
+of the release is built from the same inputs as run 030's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AG1
+     - A tile output whose driver reaches its Metal3 pin through Metal4
+       inside the tile: the abstract states the driver's diffusion on
+       Metal3, so the top's check counts the gate as protected on Metal2
+       and Metal3, where in the GDS it is not. The top's hold buffer
+       ``hold42637`` on ``g_column[0].u_bank_feeder.bank_wdata[113]``
+       (driven by tile 0's ``bank_wdata_o[113]``, routed on Metal2,
+       Metal3 and Metal4 inside the tile) reads a ratio of 495 in the
+       GDS; OpenROAD's check gives 447 on Metal3 against a required
+       14,172, the limit with 0.709 um2 of diffusion.
+     - high
+     - Not built yet: state each pin's diffusion on the lowest layer at
+       which it joins the pin inside the level, or keep each output
+       driver's route to its pin at or below the pin's layer.
+     - ``make own-antenna-gds-fdmt_top`` (fails on run 030's GDS).
+   * - AG2
+     - An input of tiles 1 to 3 that the previous tile drives by
+       abutment has no top wire, so the top adds no diode; the metal of
+       both tiles' nets adds up on Metal3 before the driver joins. Tiles
+       1 to 3 read a ratio of 330 at ``hold9961`` on ``cfg_addr_i[1]``,
+       whose own metal in the tile alone reads under 200.
+     - high
+     - Not built yet: a diode inside the tile beside each input pin that
+       faces another tile, or the remedy of AG1 on the driving tile.
+     - ``make own-antenna-gds-fdmt_top``.
+   * - AG3
+     - The top's diodes beside the gates that a tile drives are placed at
+       global routing; a hold buffer that the ECO puts on such a net later
+       becomes the gate, far from the diode. ``hold42372`` on
+       ``g_column[1].u_bank_feeder.bank_wdata[3]`` reads 216 on Metal2
+       alone (220.2 in all), with its diode 114 um away.
+     - medium
+     - Not built yet: place the diodes again beside the gates of those
+       nets after the ECO, in the final stage's antenna repair.
+     - ``make own-antenna-gds-fdmt_top``.
+   * - AG4
+     - The tile's ``cfg_addr_i[3]`` reaches its hold buffer ``hold9970``
+       over 190 times its gate area of Metal3 inside the tile, a ratio
+       of 200.9 in the tile's GDS, where no driver is present.
+     - low
+     - None: within the margin that the check allows, and in the top's
+       GDS, where a driver is on the net, none of the four tiles shows a
+       marker on it.
+     - ``make own-antenna-gds-fdmt_tile`` (passes with the marker
+       counted).

@@ -77,6 +77,16 @@ inside the level is not given, since the level's own antenna check covers
 it. The tile's abstract of run 028's database has gate area on all 414
 inputs and diffusion area on 304 pins.
 
+These areas leave two cases out, and the parent's database check passes
+both. Where a driver reaches its pin only through a higher layer inside
+the level (Metal4 for a Metal3 pin), its diffusion protects the parent's
+gate only from that layer on, not from the pin's layer. Where two tiles
+abut, the metal of the net inside both adds up before its driver joins.
+``make own-antenna-gds-fdmt_top`` reads the top's GDS with the tiles in
+it and finds both (design review, section 6): on run 030's layout, 10
+gate shapes over 220 against the limit of 200, the worst at 495. The
+chip's own antenna check must read the GDS with the tiles in it.
+
 2.2 Corners
 -----------
 

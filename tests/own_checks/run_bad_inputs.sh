@@ -18,7 +18,7 @@ THREADS=${THREADS:-3}
 
 # clock_tile is left out, because the pin it moves on a routed database
 # has no wire and the check fails on the parasitics instead.
-CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib top_model_lib abutment abutment_nostrap abutment_buffer floorplan_gap floorplan_keepout scan_lockup bench_release_bypass bench_ready_early bench_ready_halves bench_cfg_release bench_cfg_request bench_test_mode}
+CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib top_model_lib abutment abutment_nostrap abutment_buffer floorplan_gap floorplan_keepout scan_lockup bench_release_bypass bench_ready_early bench_ready_halves bench_cfg_release bench_cfg_request bench_test_mode antenna_gds}
 
 OPENROAD="openroad -no_init -no_splash -exit -threads $THREADS"
 STA="sta -no_init -no_splash -exit -threads $THREADS"
@@ -161,6 +161,13 @@ for check in $CHECKS; do
         # test_mode falls after both resets have risen
         expect_fail $check tests/own_checks/bad_bench.sh test_mode \
             "+test=reset_both +seed=2 +verilator+rand+reset+2 +scan_exit_late" "test_mode changed to"
+        ;;
+    antenna_gds)
+        # one gate under a Metal1 plate whose diode joins it only on Metal2
+        ${PYTHON_EXE:-python3} tests/own_checks/bad_antenna.py $BAD/antenna_bad.gds
+        made $? $check &&
+        expect_fail $check python3 scripts/antenna_gds.py --gds $BAD/antenna_bad.gds --top antenna_bad \
+            --threads 1 --work $BAD/antenna_gds
         ;;
     *)
         echo "run_bad_inputs: unknown check $check"
