@@ -729,7 +729,11 @@ kit's antenna deck made at run time by ``scripts/antenna_gds.py``). On run
 030's top it gave markers on 27 gate shapes, 10 of them over 220 against
 the limit of 200 on the cumulative metal ratio. Table 6.1 lists the causes,
 traced in the top's and the tile's final databases of run 030. The layout
-of the release is built from the same inputs as run 030's.
+of the release is built from the same inputs as run 030's. On run 028's
+top, built before the tile's abstract carried antenna areas, the same
+check gave markers on 23 gate shapes, 6 of them over 220 (AG2 alone, worst
+329.9): AG1 and AG3 appeared with the antenna areas, once the top's repair
+counted the tiles' drivers as diodes on the pins' layer.
 
 .. list-table::
    :header-rows: 1
