@@ -732,8 +732,9 @@ traced in the top's and the tile's final databases of run 030. The layout
 of the release is built from the same inputs as run 030's. On run 028's
 top, built before the tile's abstract carried antenna areas, the same
 check gave markers on 23 gate shapes, 6 of them over 220 (AG2 alone, worst
-329.9): AG1 and AG3 appeared with the antenna areas, once the top's repair
-counted the tiles' drivers as diodes on the pins' layer.
+329.9, and 218.6 on Metal2 alone at another gate). The gates of AG1 and
+AG3 passed 220 only in run 030, once the top's repair counted the tiles'
+drivers as diodes on the pins' layer.
 
 .. list-table::
    :header-rows: 1
