@@ -746,19 +746,25 @@ drivers as diodes on the pins' layer.
      - Fix
      - Covered by
    * - AG1
-     - A tile output whose driver reaches its Metal3 pin through Metal4
-       inside the tile: the abstract states the driver's diffusion on
-       Metal3, so the top's check counts the gate as protected on Metal2
-       and Metal3, where in the GDS it is not. The top's hold buffer
+     - A tile output whose driver reaches its pin only through a higher
+       layer inside the tile: the top's check counts the driver's
+       diffusion from the layer at which the top's wire reaches the pin,
+       where in the GDS the gate is not yet protected. The top's hold buffer
        ``hold42637`` on ``g_column[0].u_bank_feeder.bank_wdata[113]``
-       (driven by tile 0's ``bank_wdata_o[113]``, routed on Metal2,
-       Metal3 and Metal4 inside the tile) reads a ratio of 495 in the
+       (driven by tile 0's ``bank_wdata_o[113]``, a Metal2 pin whose net
+       is routed on Metal2, Metal3 and Metal4 inside the tile) reads a
+       ratio of 495 in the
        GDS; OpenROAD's check gives 447 on Metal3 against a required
        14,172, the limit with 0.709 um2 of diffusion.
      - high
-     - Not built yet: state each pin's diffusion on the lowest layer at
-       which it joins the pin inside the level, or keep each output
-       driver's route to its pin at or below the pin's layer.
+     - Not built yet. Stating the diffusion on the layer at which it
+       joins the pin does not serve: with the abstract of run 030's tile
+       giving it on the highest layer of the pin's net for the 126 outputs
+       routed above their pin's layer, OpenROAD's check on run 030's top
+       still found 0 violations and counted the diffusion on Metal3 for
+       this net. The remedy is physical: a diode inside the tile beside
+       each pin, or each output driver's route to its pin at or below the
+       pin's layer.
      - ``make own-antenna-gds-fdmt_top`` (fails on run 030's GDS).
    * - AG2
      - An input of tiles 1 to 3 that the previous tile drives by
