@@ -728,8 +728,9 @@ counts each diode from the layer at which it joins the gate (a copy of the
 kit's antenna deck made at run time by ``scripts/antenna_gds.py``). On run
 030's top it gave markers on 27 gate shapes, 10 of them over 220 against
 the limit of 200 on the cumulative metal ratio. Table 6.1 lists the causes,
-traced in the top's and the tile's final databases of run 030. The layout
-of the release is built from the same inputs as run 030's. On run 028's
+traced in the top's and the tile's final databases of run 030. Release
+1.1 (run 031) has the same top: its final database is the same file as
+run 030's, and the check gave the same figures on its GDS. On run 028's
 top, built before the tile's abstract carried antenna areas, the same
 check gave markers on 23 gate shapes, 6 of them over 220 (AG2 alone, worst
 329.9, and 218.6 on Metal2 alone at another gate). The gates of AG1 and
@@ -777,14 +778,16 @@ drivers as diodes on the pins' layer.
        faces another tile, or the remedy of AG1 on the driving tile.
      - ``make own-antenna-gds-fdmt_top``.
    * - AG3
-     - The top's diodes beside the gates that a tile drives are placed at
-       global routing; a hold buffer that the ECO puts on such a net later
-       becomes the gate, far from the diode. ``hold42372`` on
-       ``g_column[1].u_bank_feeder.bank_wdata[3]`` reads 216 on Metal2
-       alone (220.2 in all), with its diode 114 um away.
+     - The top's diodes beside the gates that a tile drives are placed
+       before global routing; hold repair then puts a buffer on such a net,
+       which becomes its gate, far from the diode. ``hold42372`` on
+       ``g_column[1].u_bank_feeder.bank_wdata[3]`` reaches tile 1's Metal2
+       pin ``bank_wdata_o[3]`` on Metal2, whose driver joins it through
+       Metal3 inside the tile (AG1), and its diode lies 114 um away: 216
+       times its gate area on Metal2 alone, 220.2 in all.
      - medium
      - Not built yet: place the diodes again beside the gates of those
-       nets after the ECO, in the final stage's antenna repair.
+       nets after the last hold repair, or remedy AG1.
      - ``make own-antenna-gds-fdmt_top``.
    * - AG4
      - The tile's ``cfg_addr_i[3]`` reaches its hold buffer ``hold9970``

@@ -17,9 +17,13 @@ ports, protocols and registers are given in the FDMT interface
 specification, and its function, clocks and resets in the FDMT
 specification.
 
-The figures of both levels come from run 028 at commit 4b32436, a
-``make -j2 signoff`` from an empty build folder, in which both levels'
-sign-off ended in SIGNOFF PASS. Section 11 lists what was run.
+The figures come from run 031, release 1.1 at commit 430e4dc, a ``make
+-j2 signoff`` on a clean clone of that one commit from an empty build
+folder, in which both levels' sign-off ended in SIGNOFF PASS, where a
+section names that run. Elsewhere they come from run 028 at commit
+4b32436, whose tile layout run 031 repeated; the top of run 031 was
+rebuilt on the tile's abstract with antenna areas. Section 11 lists what
+was run.
 
 2 Views
 =======
@@ -229,16 +233,17 @@ and hold slack of every port must agree within 3% of the core period
 fails the check. ``clk``, ``cfg_clk``, ``scan_en`` and ``test_mode`` are
 untimed on both sides.
 
-Table 2.6 gives the agreement on run 028's databases, with the models of
-commit f3806b7 and the check of commit 6706f90. The session time is that
-of the views session in ``make views`` with 3 threads.
+Table 2.6 gives the agreement on run 031's databases, with the models
+and the check of commit 430e4dc. The session time is that of the views
+session that ``make own-top-model`` ran with 3 threads. On run 028's
+databases the figures were 0.040, 0.022 and 0.012 ns.
 
 =======  ============  ======  ================  ======================
 Corner   Session time  Slacks  Worst difference  At
 =======  ============  ======  ================  ======================
-slow     125 s         392     0.040 ns          setup of out_data[42]
-typical  95 s          392     0.022 ns          setup of out_data[42]
-fast     101 s         392     0.012 ns          setup of out_data[37]
+slow     139 s         392     0.039 ns          setup of out_data[37]
+typical  141 s         392     0.022 ns          setup of out_data[42]
+fast     113 s         392     0.012 ns          setup of out_data[37]
 =======  ============  ======  ================  ======================
 
 At every port the model's clock is early, by about 0.035 ns at the ports
@@ -331,14 +336,18 @@ The resets are timed as in section 4, with a maximum delay of 8.51 ns
 from ``rst_n`` and 20 ns from ``cfg_rst_n`` in func, and 40 ns from
 either in shift.
 
-In run 028 every port meets its budget in both modes.
+In runs 028 and 031 every port meets its budget in both modes.
 
 Every output is launched by a register and leaves through a port buffer,
 so the output budgets carry no logic of the top. The worst func setup path
 of run 028 (+0.052 ns at slow, from ``u_collector.read_ptr[0]`` through
 the collector's read mux) ends at the data pin of the output register of
 ``out_data[57]``, inside the top. The port ``out_data[57]`` itself has
-2.398 ns of setup slack against its 3.8 ns budget.
+2.398 ns of setup slack against its 3.8 ns budget. In run 031 the worst
+func setup path (+0.061 ns at slow) runs from
+``g_column[1].u_bank_feeder.pick_a[2]`` to the tile input
+``u_tile1/bank_rdata_a_i[22]``, and the worst output port path is
+``out_data[20]`` with +2.320 ns.
 
 Table 5.2 gives the driver of each output group and its worst func slack
 at slow and fast. The slacks come from run 028's sign-off timing of the
@@ -475,8 +484,8 @@ ideal supplies at each level's own pins. Tile and top together take
 ------------------
 
 On the sustained workload at 8.51 ns and the typical corner the top draws
-226.3 mW (run 028). Of that, 190.6 mW is in its macros, the four tiles at
-15.13 mW each (60.5 mW) and about 130.1 mW in the 36 SRAMs. The SRAM share
+227.5 mW (run 031). Of that, 192.2 mW is in its macros, the four tiles at
+15.03 mW each (60.1 mW) and about 132.1 mW in the 36 SRAMs. The SRAM share
 rests on the kit's typical SRAM library and is an estimate.
 
 9 Blockages
@@ -494,7 +503,7 @@ straps and to the Metal3 signal pins at the west and east edges.
 10 Outline
 ==========
 
-Table 10.1 gives the top's outline, read from run 028's final database.
+Table 10.1 gives the top's outline, read from run 031's final database.
 
 ==========================  =======================
 Figure                      Value
@@ -503,7 +512,7 @@ Die                         5060.16 x 3171.42 um
 Die area                    16.05 mm2
 Core                        5019.84 x 3126.06 um
 Macros                      4 tiles, 36 SRAMs
-Standard cells              37,943 (737,621 um2)
+Standard cells              37,938 (737,505 um2)
 Utilization                 54.0%
 ==========================  =======================
 
@@ -512,9 +521,10 @@ Utilization counts standard cells and macros over the core area.
 11 Verification status
 ======================
 
-Sign-off ran every check of both levels in run 028, and both ended in
-SIGNOFF PASS with nothing pending, and ``signoff run --release`` then
-passed on both levels on the same databases. The tile's DRC in its
+Sign-off ran every check of both levels in run 031 (release 1.1), the
+lock check included, and both ended in SIGNOFF PASS with nothing pending,
+and ``signoff run --release`` then passed on both levels on the same
+databases. The tile's DRC in its
 sign-off run ran 862 rules, the kit's main rules and its extra decks, with
 no marker; its release run ran the 590 main rules only, which is
 sign-off's release setting for a layout of over 10,000 cells. The top's
@@ -530,10 +540,15 @@ extraction gives it parasitics, and the project's abutment check finds
 every one of them strapped between two touching tile pins.
 
 The top's timing models agree with the top's own extracted timing within
-0.040 ns at every port and corner (``make own-top-model``, section 2.6),
+0.039 ns at every port and corner (``make own-top-model``, section 2.6),
 and they do not model shift mode.
 
 Figures that rest on the kit's typical SRAM library are estimates: the
 SRAMs' share of the power and the IR drop at that power. The top's slack
 is timed with the tile models, which agree with flat timing within
-0.057 ns at every tile pin.
+0.049 ns at every tile pin (run 031).
+
+The project's GDS antenna check fails on the top of run 031: 10 gate
+shapes over 220 against the limit of 200 across the tiles' edges, which
+the sign-off command's database check passes (section 2.1 and the design
+review, section 6).

@@ -21,6 +21,10 @@ Release  Commit   Run  Verdicts
                        PASS (29); ``fdmt_top`` SIGNOFF OPEN (26 passed; open:
                        parasitics, slack, clocks, electrical); own checks 11
                        of 12 (``own-clock-fdmt_top`` fails on skew)
+1.1      430e4dc  031  ``fdmt_tile`` SIGNOFF PASS (28 passed), ``--release``
+                       PASS (29); ``fdmt_top`` SIGNOFF PASS (30 passed),
+                       ``--release`` PASS (31); own checks 13 of 13; the GDS
+                       antenna check written after it fails on the top
 =======  =======  ===  =====================================================
 
 2 Release 1.0
@@ -91,3 +95,28 @@ Item                      Run 025                          Run 028              
 ``fdmt_top:parasitics``   360 of 37,357 nets without       0 of 37,370                  a Metal3 strap inside the two pins of
                           parasitics (tool row)                                         each abutted net
 ========================  ===============================  ===========================  ==========================================
+
+3 Release 1.1
+=============
+
+Release 1.1 is commit 430e4dc, built and judged in run 031 by ``make -j2
+signoff`` on a clean clone of that one commit, from an empty build folder,
+beside the locked limits, so that the lock check of both levels ran. Both
+levels are signed off, and ``signoff run --release`` passed on both. The
+tile's layout is run 028's. The top was rebuilt on the tile's abstract
+with its pins' antenna areas, so that its antenna check covers the nets
+into the tiles, and its late sessions read their extraction before the
+constraints.
+
+3.1 Open items at release 1.1
+-----------------------------
+
+- The project's GDS antenna check, written after the release commit,
+  fails on the top's GDS: 10 gate shapes (five cells) over 220 against the
+  limit of 200, worst 495.21, across the tiles' edges (design review,
+  section 6). The sign-off command's antenna check passes.
+- Density was checked on neither level, and the kit's extra DRC rules did
+  not run on the top.
+- The cause of the top's 6 more excepted endpoints against run 028 was
+  not traced.
+

@@ -58,4 +58,6 @@ Run  Level      Commit      Stage reached  WNS (ns)   TNS (ns)  Hold (ns)  Overf
 028  fdmt_top   4b32436     8_final, GDS   +0.052     0.000     +0.050     0         0     737,621         make -j2 signoff, clean clone; PASS, 29 checks
 029  both       680f76d     bench          -          -         -          -         -     -               reset checks at the ports; top mutants 28 of 30
 030  fdmt_top   a3d24ca     8_final, GDS   +0.061     0.000     +0.050     0         0     737,505         antenna-aware tile abstract; 29 pass, record fails
+031  fdmt_tile  430e4dc     8_final, GDS   +0.118     0.000     +0.049     0         0     380,262         release 1.1, make -j2 signoff; PASS, 28 checks
+031  fdmt_top   430e4dc     8_final, GDS   +0.061     0.000     +0.050     0         0     737,505         release 1.1; PASS, 30 checks; GDS antenna fails
 ===  =========  ==========  =============  =========  ========  =========  ========  ====  ==============  ===============================================

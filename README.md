@@ -7,9 +7,9 @@ built as two hardened levels: the tile `fdmt_tile` (two streams) is placed
 four times, abutted, under the top `fdmt_top`, which holds 36 SRAMs, the
 input and output ports, the register port and the block control.
 
-![Routed top, cells coloured by unit](runs/028_top_units.png)
+![Routed top, cells coloured by unit](runs/031_top_units.png)
 
-The routed top of run 028 (5060.16 x 3171.42 um) with its four abutted
+The routed top of run 031 (5060.16 x 3171.42 um) with its four abutted
 tiles in pale blue along the north edge and its SRAMs hatched. The bank
 feeders of columns 0 to 3 are orange, green, red and purple, the
 corner-turn writers brown, the collector blue, the input port cyan, the
@@ -18,36 +18,34 @@ unit of the cells they connect to, and the few left over are light grey.
 The picture is drawn by `make BLOCK=fdmt_top unit-picture`
 (`flow/lib/layout_image.py`).
 
-## Sign-off state
+## Release 1.1
 
-Both levels are signed off in run 028 (`runs/028_clean_signoff.rst`),
-`make -j2 signoff` from an empty build folder on a clean clone of commit
-4b32436, with `signoff/pending` empty.
+Release 1.1 is commit 430e4dc, built and judged in run 031
+(`runs/031_release.rst`): `make -j2 signoff` on a clean clone of that one
+commit, from an empty build folder, beside the locked limits, with
+`signoff/pending` empty.
 
 | Level | Sign-off verdict | Commit, run |
 |---|---|---|
-| `fdmt_tile` | SIGNOFF PASS, 27 checks passed; `--release` PASS, 29 passed | 4b32436, run 028 |
-| `fdmt_top` | SIGNOFF PASS, 29 checks passed; `--release` PASS, 31 passed | 4b32436, run 028 |
-| Project's own checks | 12 of 12 pass | 4b32436, run 028 |
+| `fdmt_tile` | SIGNOFF PASS, 28 checks passed, lock included; `--release` PASS, 29 passed | 430e4dc, run 031 |
+| `fdmt_top` | SIGNOFF PASS, 30 checks passed, lock included; `--release` PASS, 31 passed | 430e4dc, run 031 |
+| Own checks of the release commit | 13 of 13 pass | 430e4dc, run 031 |
+| GDS antenna check, written after the release | tile passes; the top fails, 10 gate shapes over 220 against the limit of 200, worst 495 | 7778596 on run 031's GDS |
 
-The clone sat outside the main checkout, where sign-off finds no locked
-limits, so the lock check of the sign-off runs read N/A; `signoff lock`
-and the two `--release` runs, made in the main checkout on run 028's
-build, compared the lock and passed. The tile's DRC ran 862 rules, the
-kit's main rules and its extra decks, and the top's the 590 main rules
-only; density was checked on neither level.
+The tile's DRC ran 862 rules, the kit's main rules and its extra decks,
+and the top's the 590 main rules only; density was checked on neither
+level. The tile's layout is the same as run 028's. The top was rebuilt:
+the tile's abstract now carries its pins' antenna areas, so that the
+top's antenna check in sign-off judges the nets into the tiles by their
+pins' areas, and the top's late sessions read their extraction before the
+constraints.
 
-Release 1.1 is to be this state, built and judged on one commit from an
-empty build folder. Since run 028 the tile's abstract carries its pins'
-antenna areas (commit c4289ab), so the top's stages rebuild on it, and
-the top's late sessions read their extraction before the constraints
-(commit a3d24ca). Trial run 030 (`runs/030_top_antenna_trial.rst`)
-rebuilt the top on a copy of run 028's build with both: 29 of its 30
-sign-off checks passed, antennas among them with the tiles' inputs
-checked, and the record check failed only because the number of excepted
-endpoints differs from run 028's recorded 1,016 (1,022). All 13 own checks
-passed. The release run has not run yet, and the figures below stay those
-of run 028 until it has.
+The GDS antenna check (`make own-antenna-gds-fdmt_top`) counts each
+diode from the layer at which it joins the gate. It finds what the
+database check cannot see across the tiles' edges: tile outputs whose
+driver reaches the pin through a higher layer, and nets between abutted
+tiles whose metal adds up on both sides. The causes and the fix are in
+the design review, section 6; the fix is not built.
 
 ## Releases
 
@@ -57,48 +55,52 @@ Table 1 lists the releases. Their records and open items are in
 | Release | Commit | Run | Verdicts |
 |---|---|---|---|
 | 1.0 | c3bb669 | 022 | `fdmt_tile` SIGNOFF PASS; `fdmt_top` SIGNOFF OPEN (parasitics, slack, clocks, electrical); own checks 11 of 12 |
+| 1.1 | 430e4dc | 031 | `fdmt_tile` and `fdmt_top` SIGNOFF PASS, `--release` PASS on both; own checks 13 of 13; the GDS antenna check written after it fails on the top |
 
 ## Targets
 
-Table 2 compares the targets with the measured results, all from run
-028. The tile's figures are the same as in release 1.0 (run 022).
+Table 2 compares the targets with the measured results, all from run 031
+at commit 430e4dc (the GDS antenna row: the check of commit 7778596 on
+run 031's GDS). Run 028's figures are beside them in the run's record.
 
 | Target | Value | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Throughput | at most 1,850 cycles per block | 1,788 (`bench_block_cycles`, both levels) | 4b32436, run 028 | met |
-| Tile bench, coverage | every run passes, 90% lines and branches | pass; 100%, 100% | 4b32436, run 028 | met |
-| Tile mutants | 85% of all, 70% of control | 90% (27 of 30), 80% (16 of 20) | 4b32436, run 028 | met |
-| Tile setup, func, slow | no negative slack | +0.118 ns (`bank_rdata_a_i[94]` to `aligned[94]`) | 4b32436, run 028 | met |
-| Tile setup, shift | no negative slack | +1.008 ns at the east lockup latches | 4b32436, run 028 | met |
-| Tile hold, every mode and corner | no negative slack | +0.049 ns at fast | 4b32436, run 028 | met |
-| Tile DRC, LVS, antenna | clean | 0 violations on 862 rules (main and extra), LVS match, 0 antenna nets | 4b32436, run 028 | met |
-| Tile electrical | Liberty's limits | pass | 4b32436, run 028 | met |
-| Tile clock-pin slew at typical | at most 150 ps | 126.85 ps | 4b32436, run 028 | met |
-| Tile static IR drop | 1.0% per rail | 0.066% VDD, 0.067% VSS | 4b32436, run 028 | met |
-| Tile power, workload at typical | - | 15.129 mW | 4b32436, run 028 | measured |
-| Tile outline | 577,000 to 590,000 um2 | 583,676 um2 (1215.84 x 480.06 um) | 4b32436, run 028 | met |
-| Tile clock insertion at slow | 1.8 to 2.4 ns, 0.5 ns skew | 1.956 to 2.275 ns, skew 0.319 ns (`make own-clock-fdmt_tile`) | 4b32436, run 028 | met |
-| Tile hold buffers | under 8% of cell area | 2.90% (`make own-hold-fdmt_tile`) | 4b32436, run 028 | met |
-| Placed cells | about 69,000 in all (14,000 a tile, 13,000 top) | synthesized: 68,083 logic cells in all (`all_levels_cells`); placed: tile 19,410, top 37,943, 115,583 in all | 4b32436, run 028 | synthesized count met |
-| Top bench, coverage, mutants | every run passes; 90% lines and branches; 85% of all, 70% of control | pass; 99.78%, 99.09%; 90% (27 of 30), 90% (18 of 20) | 4b32436, run 028 | met |
-| Top setup, func, slow | no negative slack | +0.052 ns (`u_collector.read_ptr[0]` to the data pin of the `out_data[57]` output register; run 022: -0.062 ns, run 012: -0.528 ns) | 4b32436, run 028 | met |
-| Top setup, shift; recovery | no negative slack | +12.379 ns in shift; recovery +0.429 ns at slow (run 012: -0.223 ns) | 4b32436, run 028 | met |
-| Top hold, every mode and corner | no negative slack | +0.050 ns at fast in both modes (run 012: shift -0.238 ns) | 4b32436, run 028 | met |
-| Top electrical | Liberty's limits | 0 pins over at every corner; worst slew 0.573 ns against 0.595 ns at slow, 0.359 ns against 0.38 ns at fast; worst capacitance 292.2 fF against 300 fF (run 025: 1 slew, 1 capacitance pin; run 022: 50, 19, 1 fanout) | 4b32436, run 028 | met |
-| Top parasitics | every loaded net extracted | 0 of 37,370 nets without parasitics (run 025: 360 abutted nets) | 4b32436, run 028 | met |
-| Top routing, antenna | 0 violations | pass, no global routing overflow; 0 antenna nets | 4b32436, run 028 | met |
-| Top DRC, LVS | clean | 0 violations on the kit's 590 main rules (extra rules not run, the top's sign-off setting), LVS pass | 4b32436, run 028 | met on the main rules |
-| Top static IR drop | 2.0% per rail | 0.081% VDD, 0.082% VSS | 4b32436, run 028 | met |
-| Top power, workload at typical | - | 226.3 mW, of which 190.6 mW in the tiles and SRAMs | 4b32436, run 028 | measured |
-| Top clock-pin slew at typical | at most 150 ps | 103.65 ps, 0 of 6,251 pins over (run 025: 163.11 ps, 1; run 012: 258.5 ps, 20) | 4b32436, run 028 | met |
-| Top port skew at slow, func | at most 0.5 ns | 0.231 ns on 138 clk port registers (run 012: 0.520 ns); shift 0.379 ns against 1.2 ns | 4b32436, run 028 | met |
-| Insertion through the hierarchy | at most 5.1 ns, 0.8 ns skew | 4.168 to 4.907 ns, skew 0.739 ns (`make own-clock-fdmt_top`); run 022: 4.036 to 4.897 ns, 0.860 ns | 4b32436, run 028 | met |
-| Top hold buffers | under 10% | 3.90% (`make own-hold-fdmt_top`) | 4b32436, run 028 | met |
-| Tile models against flat timing | within 3% of the period | 0.057 ns at `u_tile0/scan_in[3]` against 0.255 ns (`make own-flat`; run 025: 0.237 ns, with the abutted nets unextracted) | 4b32436, run 028 | met |
-| Scan shift, both levels | every chain delivers the pattern | tile 4 chains of 826; top chains 0 to 3 of 3,305 through the tiles, 4 to 7 of 1,560 and 1,561 (`make own-scan-*`) | 4b32436, run 028 | met |
-| Floorplans and outline | tiles abutted, keep-outs, pin edges, chains; 58% at placement | pass; 58.22% (`make own-floorplan-*`, `make own-outline`) | 4b32436, run 028 | met |
-| Tile nets joined by abutment | every net of two tile pins is two touching pins with a strap inside them | 360 nets, one for each east pin facing a tile (`make own-abutment`) | 4b32436, run 028 | met |
-| Four-state reset check | no unknown control output | 3 of 3 runs pass (`make own-four-state`) | 4b32436, run 028 | met |
+| Throughput | at most 1,850 cycles per block | 1,788 (`bench_block_cycles`, both levels) | 430e4dc, run 031 | met |
+| Tile bench, coverage | every run passes, 90% lines and branches | pass, 12 runs; 100%, 100% | 430e4dc, run 031 | met |
+| Tile mutants | 85% of all, 70% of control | 90% (27 of 30), 80% (16 of 20) | 430e4dc, run 031 | met |
+| Tile setup, func, slow | no negative slack | +0.118 ns (`bank_rdata_a_i[94]` to `aligned[94]`) | 430e4dc, run 031 | met |
+| Tile setup, shift | no negative slack | +1.008 ns at the east lockup latches | 430e4dc, run 031 | met |
+| Tile hold, every mode and corner | no negative slack | +0.049 ns at fast | 430e4dc, run 031 | met |
+| Tile DRC, LVS, antenna | clean | 0 violations on 862 rules (main and extra), LVS match, 0 antenna nets | 430e4dc, run 031 | met |
+| Tile electrical | Liberty's limits | pass | 430e4dc, run 031 | met |
+| Tile clock-pin slew at typical | at most 150 ps | 126.85 ps | 430e4dc, run 031 | met |
+| Tile static IR drop | 1.0% per rail | 0.066% VDD, 0.066% VSS | 430e4dc, run 031 | met |
+| Tile power, workload at typical | - | 15.027 mW (over a workload run 4,300 ns longer than run 028's, layout unchanged) | 430e4dc, run 031 | measured |
+| Tile outline | 577,000 to 590,000 um2 | 583,676 um2 (1215.84 x 480.06 um) | 430e4dc, run 031 | met |
+| Tile clock insertion at slow | 1.8 to 2.4 ns, 0.5 ns skew | 1.956 to 2.275 ns, skew 0.319 ns (`make own-clock-fdmt_tile`) | 430e4dc, run 031 | met |
+| Tile hold buffers | under 8% of cell area | 2.90% (`make own-hold-fdmt_tile`) | 430e4dc, run 031 | met |
+| Placed cells | about 69,000 in all (14,000 a tile, 13,000 top) | synthesized: 68,083 logic cells in all (`all_levels_cells`); placed: tile 19,410, top 37,938, 115,578 in all | 430e4dc, run 031 | synthesized count met |
+| Top bench, coverage, mutants | every run passes; 90% lines and branches; 85% of all, 70% of control | pass, 12 runs; 99.78%, 99.70%; 93% (28 of 30), 95% (19 of 20) | 430e4dc, run 031 | met |
+| Top setup, func, slow | no negative slack | +0.061 ns (`g_column[1].u_bank_feeder.pick_a[2]` to `u_tile1/bank_rdata_a_i[22]`; run 028: +0.052 ns, run 022: -0.062 ns) | 430e4dc, run 031 | met |
+| Top setup, shift; recovery | no negative slack | +12.366 ns in shift; recovery +0.550 ns at slow | 430e4dc, run 031 | met |
+| Top hold, every mode and corner | no negative slack | +0.050 ns at fast in both modes | 430e4dc, run 031 | met |
+| Top electrical | Liberty's limits | 0 pins over at every corner; worst slew 0.576 ns against 0.595 ns at slow, 0.341 ns against 0.38 ns at fast; worst capacitance 292.4 fF against 300 fF | 430e4dc, run 031 | met |
+| Top parasitics | every loaded net extracted | 0 of 37,363 nets without parasitics | 430e4dc, run 031 | met |
+| Top routing, antenna | 0 violations | pass, no global routing overflow; 0 antenna nets, the tiles' inputs checked through their abstract | 430e4dc, run 031 | met |
+| Antenna ratios in the GDS, diodes counted from the layer that joins them | at most 200 (a ratio up to 220 stands) | tile: 2 gate shapes at 200.93; top: 27 gate shapes over 200, 10 of them over 220, worst 495.21 (`make own-antenna-gds-*`) | 7778596 on run 031's GDS | tile met; top not met |
+| Top DRC, LVS | clean | 0 violations on the kit's 590 main rules (extra rules not run, the top's sign-off setting), LVS pass | 430e4dc, run 031 | met on the main rules |
+| Top static IR drop | 2.0% per rail | 0.085% VDD, 0.081% VSS | 430e4dc, run 031 | met |
+| Top power, workload at typical | - | 227.5 mW, of which 192.2 mW in the tiles and SRAMs | 430e4dc, run 031 | measured |
+| Top clock-pin slew at typical | at most 150 ps | 104.33 ps, 0 of 6,251 pins over | 430e4dc, run 031 | met |
+| Top port skew at slow, func | at most 0.5 ns | 0.202 ns on 138 clk port registers; shift 0.369 ns against 1.2 ns | 430e4dc, run 031 | met |
+| Insertion through the hierarchy | at most 5.1 ns, 0.8 ns skew | 4.155 to 4.863 ns, skew 0.709 ns (`make own-clock-fdmt_top`) | 430e4dc, run 031 | met |
+| Top hold buffers | under 10% | 3.92% (`make own-hold-fdmt_top`) | 430e4dc, run 031 | met |
+| Tile models against flat timing | within 3% of the period | 0.049 ns at `u_tile2/bank_wdata_o[47]` against 0.255 ns (`make own-flat`) | 430e4dc, run 031 | met |
+| Top models against the top's own timing | within 3% of the period | 0.039 ns at slow (`out_data[37]`), 0.022 ns at typical, 0.012 ns at fast, against 0.255 ns (`make own-top-model`) | 430e4dc, run 031 | met |
+| Scan shift, both levels | every chain delivers the pattern | tile 4 chains of 826; top chains 0 to 3 of 3,305 through the tiles, 4 to 7 of 1,560 and 1,561 (`make own-scan-*`) | 430e4dc, run 031 | met |
+| Floorplans and outline | tiles abutted, keep-outs, pin edges, chains; 58% at placement | pass; 58.22% (`make own-floorplan-*`, `make own-outline`) | 430e4dc, run 031 | met |
+| Tile nets joined by abutment | every net of two tile pins is two touching pins with a strap inside them | 360 nets, one for each east pin facing a tile (`make own-abutment`) | 430e4dc, run 031 | met |
+| Four-state reset check | no unknown control output | 3 of 3 runs pass (`make own-four-state`) | 430e4dc, run 031 | met |
 
 The placed cell counts are the sign-off command's, and include the
 antenna diodes. The locked limits give planned sizes of 28,000 cells for
@@ -113,6 +115,16 @@ the specification, section 8.6.
 
 ## Open and not run
 
+- The top's GDS breaks the antenna rule at 10 gate shapes (five cells) by
+  the project's GDS check, which the sign-off command's database check
+  passes: two top hold buffers on nets that a tile drives, whose driver
+  joins its pin only through a higher layer inside the tile (495 and
+  220.2), and one hold buffer in each of tiles 1 to 3 on a net driven by
+  the previous tile through abutment (329.9). The fix, diodes at the
+  tile's pins with sites kept free from placement on, is not built; a
+  trial that placed them at routing left them a mean of 32.7 um from
+  their pins (run 031, section 7). The chip's own antenna check must read
+  the GDS with the tiles in it.
 - Density was checked on neither level, and the kit's extra DRC rules did
   not run on the top. The chip's own DRC must cover both.
 - The design review lists weaknesses that no test covers: the ECO's clock
