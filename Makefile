@@ -39,9 +39,9 @@ INPUTS_1_link      = $(BUILD_DIR)/1_synth.v flow/lib/link.tcl $(MACRO_VIEWS)
 INPUTS_2_floorplan = $(BUILD_DIR)/1_synth.odb flow/lib/floorplan.tcl flow/lib/pins.tcl \
                      flow/lib/scan.tcl $(BLOCK_DIR)/floorplan.tcl $(MACRO_VIEWS)
 INPUTS_3_pdn       = $(BUILD_DIR)/2_floorplan.odb flow/lib/pdn.tcl
-INPUTS_4_place     = $(BUILD_DIR)/3_pdn.odb flow/lib/place.tcl flow/lib/scan.tcl
+INPUTS_4_place     = $(BUILD_DIR)/3_pdn.odb flow/lib/place.tcl flow/lib/scan.tcl flow/lib/diodes.tcl
 INPUTS_5_cts       = $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl
-INPUTS_6_route     = $(BUILD_DIR)/5_cts.odb flow/lib/route.tcl
+INPUTS_6_route     = $(BUILD_DIR)/5_cts.odb flow/lib/route.tcl flow/lib/diodes.tcl
 INPUTS_7_eco       = $(BUILD_DIR)/6_route.odb flow/lib/eco.tcl flow/lib/extract.tcl $(BLOCK_DIR)/eco.tcl \
                      flow/lib/parasitics.tcl $(STAGE_SCRIPTS_$(BLOCK)_7_eco)
 INPUTS_8_final     = $(BUILD_DIR)/7_eco.odb flow/lib/final.tcl flow/lib/parasitics.tcl flow/lib/antennas.tcl \

@@ -764,8 +764,10 @@ drivers as diodes on the pins' layer.
        routed above their pin's layer, OpenROAD's check on run 030's top
        still found 0 violations and counted the diffusion on Metal3 for
        this net. The remedy is physical: a diode inside the tile beside
-       each pin, or each output driver's route to its pin at or below the
-       pin's layer.
+       each pin. The tile's flow can fix one on the nearest free site at
+       each signal pin at placement (``own_pin_diodes`` in its settings),
+       off until a trial of both levels passes the GDS check (run 031,
+       section 7).
      - ``make own-antenna-gds-fdmt_top`` (fails on run 030's GDS).
    * - AG2
      - An input of tiles 1 to 3 that the previous tile drives by
@@ -774,8 +776,8 @@ drivers as diodes on the pins' layer.
        1 to 3 read a ratio of 330 at ``hold9961`` on ``cfg_addr_i[1]``,
        whose own metal in the tile alone reads under 200.
      - high
-     - Not built yet: a diode inside the tile beside each input pin that
-       faces another tile, or the remedy of AG1 on the driving tile.
+     - The remedy of AG1, which puts a diode at both pins of each
+       abutted net; off, as for AG1.
      - ``make own-antenna-gds-fdmt_top``.
    * - AG3
      - The top's diodes beside the gates that a tile drives are placed

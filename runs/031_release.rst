@@ -240,7 +240,7 @@ unit-picture`` drew ``runs/031_top_units.png``.
 7 Trial of diodes at the tile's pins
 ====================================
 
-A trial (commit 3e3212d on a branch, not merged) put an antenna diode
+A trial, whose scripts were not merged, put an antenna diode
 inside the tile's edge at each of its 701 signal pins, the clock aside,
 at the start of the routing stage, on a copy of run 030's tile clock
 tree, and ran the routing stage at 4 threads at lower priority beside the

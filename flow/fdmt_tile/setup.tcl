@@ -14,6 +14,16 @@ set macro_names {}
 # Hardened partitions placed inside this block
 set partition_masters {}
 
+# The tile is a partition of the top. With own_pin_diodes set, each of its
+# signal pins (the clock aside) gets an antenna diode fixed on the nearest
+# free site inside the core at placement (flow/lib/diodes.tcl), so that a
+# gate of the top or of an abutted tile on the pin's net is protected from
+# the pin's layer on (design review, section 6). It is off, as in release
+# 1.1, until a trial of both levels shows the top's GDS antenna check
+# passing with it.
+set own_pin_diodes     0
+set own_pin_diode_skip {clk}
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------

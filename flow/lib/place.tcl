@@ -31,6 +31,14 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
+# A block hardened for a parent fixes a diode beside each of its own pins
+# (diodes.tcl), before detailed placement moves the other cells off them.
+if {[info exists own_pin_diodes] && $own_pin_diodes} {
+    source flow/lib/diodes.tcl
+    place_own_pin_diodes $own_pin_diode_skip
+    global_connect
+}
+
 # ---------------------------------------------------------------------------
 # Detailed placement
 # ---------------------------------------------------------------------------
