@@ -754,12 +754,11 @@ drivers as diodes on the pins' layer.
        ``hold42637`` on ``g_column[0].u_bank_feeder.bank_wdata[113]``
        (driven by tile 0's ``bank_wdata_o[113]``, a Metal2 pin whose net
        is routed on Metal2, Metal3 and Metal4 inside the tile) reads a
-       ratio of 495 in the
-       GDS; OpenROAD's check gives 447 on Metal3 against a required
-       14,172, the limit with 0.709 um2 of diffusion.
+       ratio of 495 in the GDS; OpenROAD's check gives 447 on Metal3
+       against a required 14,172, the limit with 0.709 um2 of diffusion.
      - high
-     - Not built yet. Stating the diffusion on the layer at which it
-       joins the pin does not serve: with the abstract of run 030's tile
+     - Stating the diffusion on the layer at which it joins the pin does
+       not serve: with the abstract of run 030's tile
        giving it on the highest layer of the pin's net for the 126 outputs
        routed above their pin's layer, OpenROAD's check on run 030's top
        still found 0 violations and counted the diffusion on Metal3 for
