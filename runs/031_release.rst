@@ -237,32 +237,57 @@ models at slow, typical and fast, pin order, SPEF, constraints, netlists
 and GDS (integration notes, Tables 2.1 and 2.2). ``make BLOCK=fdmt_top
 unit-picture`` drew ``runs/031_top_units.png``.
 
-7 Trial of diodes at the tile's pins
-====================================
+7 Trials of diodes at the tile's pins
+=====================================
 
-A trial, whose scripts were not merged, put an antenna diode
-inside the tile's edge at each of its 701 signal pins, the clock aside,
-at the start of the routing stage, on a copy of run 030's tile clock
-tree, and ran the routing stage at 4 threads at lower priority beside the
-release run. Legalized among the placed cells, the diodes came to rest a
-mean of 32.7 um from their pins, 485 of them over 20 um. Detailed routing
-stayed at 4 Metal2 spacing violations from about its 40th iteration and
-ended clean after its 62nd; the stage took 10,941 s (the release's tile:
-2,723 s at 12 threads) and left 34 nets over the antenna ratio for the
-ECO and final stages (28 in the release's tile), with 91 hold buffers
-inserted at global routing (72). The trial's ECO and final stages had not
-ended when this record was written, and it was stopped there; no antenna
-figure of its GDS exists. A diode that joins its pin only after a long
-wire does not protect the gate on the pin's layer, so the diodes need
-sites kept free beside the pins from placement on.
+Two trials put an antenna diode inside the tile at each of its 701
+signal pins, the clock aside, to remedy AG1 and AG2 of the design review.
+Both ran beside the release run or after it, on the tile alone.
+
+The first placed the diodes at the start of the routing stage, on a copy
+of run 030's tile clock tree, and ran that stage at 4 threads at lower
+priority; its scripts were not merged. Legalized among the placed cells,
+the diodes came to rest a mean of 32.7 um from their pins, 485 of them
+over 20 um. Detailed routing stayed at 4 Metal2 spacing violations from
+about its 40th iteration and ended clean after its 62nd; the stage took
+10,941 s (the release's tile: 2,723 s at 12 threads) and left 34 nets
+over the antenna ratio for the later stages (28 in the release's tile).
+It was stopped in its ECO stage. A diode that joins its pin only after a
+long wire does not protect the gate on the pin's layer, so the second
+trial fixes the diodes before detailed placement.
+
+The second is the flow of commit e0977bb with ``own_pin_diodes`` set to
+1 in the tile's settings (``make BLOCK=fdmt_tile final gds views`` at 10
+threads into an empty build folder). The placement stage put each diode
+on the nearest free site after the port buffers, FIRM, and detailed
+placement moved the other cells off them: all 701 lie within 10 um of
+their pins (a mean of 6.0 um, centre to pin, on run 030's placement), and
+the other cells moved 0.5 um on average. Table 7.1 compares its reports
+with the release's tile.
+
+==============================================  ==================  ==================
+Tile figure (flow's own reports)                Release, run 031    Trial
+==============================================  ==================  ==================
+Setup after the clock tree, slow (ns)           -0.016              +0.026
+Hold buffers at the clock tree; at routing      495; 72             480; 15
+Setup at global routing, slow (ns)              +0.009              +0.002
+Hold at global routing, fast (ns)               +0.051              +0.050
+Cell area at global routing (um2)               377,081             379,710
+Antenna nets at global routing, first round     91                  88
+Detailed routing: iterations, time (s)          29, 2,723 at 12     37, 3,703 at 10
+Antenna nets after detailed routing             28                  35
+==============================================  ==================  ==================
+
+Detailed routing of the trial ended clean. Its ECO and final stages, its
+views and its GDS antenna check had not ended when this record was
+written, and no top has been built on it, so the fix is not yet judged.
 
 8 Not run or still open
 =======================
 
-- The GDS antenna check fails on the top (section 5). The fix is not
-  built: diodes at the tile's pins with their sites kept from placement
-  on, and the top's diodes placed again beside the hold buffers that
-  become the gates of nets from the tiles.
+- The GDS antenna check fails on the top (section 5). The fix, diodes
+  fixed at the tile's pins at placement, is in the flow and off; it was
+  tried on the tile alone (section 7), and no top has been built on it.
 - Density was checked on neither level, and the kit's extra DRC rules
   did not run on the top.
 - The cause of the 6 more excepted endpoints was not traced.

@@ -45,7 +45,8 @@ diode from the layer at which it joins the gate. It finds what the
 database check cannot see across the tiles' edges: tile outputs whose
 driver reaches the pin through a higher layer, and nets between abutted
 tiles whose metal adds up on both sides. The causes and the fix are in
-the design review, section 6; the fix is not built.
+the design review, section 6; the fix is in the flow, off, and tried on
+the tile alone.
 
 ## Releases
 
@@ -120,11 +121,12 @@ the specification, section 8.6.
   passes: two top hold buffers on nets that a tile drives, whose driver
   joins its pin only through a higher layer inside the tile (495 and
   220.2), and one hold buffer in each of tiles 1 to 3 on a net driven by
-  the previous tile through abutment (329.9). The fix, diodes at the
-  tile's pins with sites kept free from placement on, is not built; a
-  trial that placed them at routing left them a mean of 32.7 um from
-  their pins (run 031, section 7). The chip's own antenna check must read
-  the GDS with the tiles in it.
+  the previous tile through abutment (329.9). The fix, an antenna diode
+  fixed at each of the tile's signal pins at placement, is in the flow
+  and off (`own_pin_diodes` in the tile's settings); a trial of the tile
+  with it is in run 031, section 7, and the top has not been built on
+  it. The chip's own antenna check must read the GDS with the tiles in
+  it.
 - Density was checked on neither level, and the kit's extra DRC rules did
   not run on the top. The chip's own DRC must cover both.
 - The design review lists weaknesses that no test covers: the ECO's clock
