@@ -765,8 +765,8 @@ drivers as diodes on the pins' layer.
        this net. The remedy is physical: a diode inside the tile beside
        each pin. The tile's flow can fix one on the nearest free site at
        each signal pin at placement (``own_pin_diodes`` in its settings),
-       off until a trial of both levels passes the GDS check (run 031,
-       section 7).
+       on since the commit after release 1.1 (trials in run 031,
+       section 7); the next release run checks both levels with it.
      - ``make own-antenna-gds-fdmt_top`` (fails on run 030's GDS).
    * - AG2
      - An input of tiles 1 to 3 that the previous tile drives by
@@ -776,7 +776,7 @@ drivers as diodes on the pins' layer.
        whose own metal in the tile alone reads under 200.
      - high
      - The remedy of AG1, which puts a diode at both pins of each
-       abutted net; off, as for AG1.
+       abutted net; on, as for AG1.
      - ``make own-antenna-gds-fdmt_top``.
    * - AG3
      - The top's diodes beside the gates that a tile drives are placed

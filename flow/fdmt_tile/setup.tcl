@@ -18,10 +18,9 @@ set partition_masters {}
 # signal pins (the clock aside) gets an antenna diode fixed on the nearest
 # free site inside the core at placement (flow/lib/diodes.tcl), so that a
 # gate of the top or of an abutted tile on the pin's net is protected from
-# the pin's layer on (design review, section 6). It is off, as in release
-# 1.1, until a trial of both levels shows the top's GDS antenna check
-# passing with it.
-set own_pin_diodes     0
+# the pin's layer on (design review, section 6). Release 1.1 was built
+# without it; the top's GDS antenna check failed there.
+set own_pin_diodes     1
 set own_pin_diode_skip {clk}
 
 # ---------------------------------------------------------------------------

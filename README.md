@@ -123,9 +123,9 @@ the specification, section 8.6.
   220.2), and one hold buffer in each of tiles 1 to 3 on a net driven by
   the previous tile through abutment (329.9). The fix, an antenna diode
   fixed at each of the tile's signal pins at placement, is in the flow
-  and off (`own_pin_diodes` in the tile's settings); a trial of the tile
-  with it is in run 031, section 7, and the top has not been built on
-  it. The chip's own antenna check must read the GDS with the tiles in
+  and on in main since release 1.1 (`own_pin_diodes` in the tile's
+  settings); a trial of the tile with it is in run 031, section 7, and
+  no release has been built on it yet. The chip's own antenna check must read the GDS with the tiles in
   it.
 - Density was checked on neither level, and the kit's extra DRC rules did
   not run on the top. The chip's own DRC must cover both.
