@@ -290,6 +290,30 @@ written, and no top has been built on it, so the fix is not yet judged.
   tried on the tile alone (section 7), and no top has been built on it.
 - Density was checked on neither level, and the kit's extra DRC rules
   did not run on the top.
-- The cause of the 6 more excepted endpoints was not traced.
+- The 6 more excepted endpoints were traced after this run (section 9).
 - The design review's weaknesses EC5 and EC9 and tile mutants 90 and 105
   remain listed.
+
+9 Later reading: the excepted endpoints
+=======================================
+
+The sign-off command's exceptions check counts, for each exception of each
+mode, the endpoints that it covers. In both runs the func mode's counts are
+equal (210 in all). The shift mode's two reset exceptions (the maximum delay
+and the hold false path from ``rst_n`` and ``cfg_rst_n``, lines 78 and 79 of
+the top's shift constraints) cover 403 endpoints each in run 028 and 406 in
+run 031, which makes the 6.
+
+An OpenROAD session on each run's final top database, with the tiles'
+slow Liberty models and the shift constraints, listed the endpoints of
+``report_checks -from [get_ports {rst_n cfg_rst_n}]`` (one path for each
+endpoint). The lists differ only in ``ANTENNA_1468/A``, ``ANTENNA_1469/A``
+and ``ANTENNA_1470/A``, which run 031 has and run 028 has not: three
+antenna diodes that the final stage's repair put on the raw reset
+distribution, whose input pin ends a path from the reset ports like a
+register's reset pin. The four diodes at the tiles' ``rst_n`` pins
+(``partition_diode_*``) are in both lists. The count of excepted
+endpoints therefore follows the diodes on the reset nets, and no
+exception or register changed. This reading was made on the databases of
+``/var/cache`` builds of runs 028 and 031 on the build machine, after the
+release; it was not repeated on another build.
