@@ -118,5 +118,7 @@ constraints.
 - Density was checked on neither level, and the kit's extra DRC rules did
   not run on the top.
 - The cause of the top's 6 more excepted endpoints against run 028 was
-  not traced.
+  not traced at the release. It was traced after it (run 031, section
+  9): three antenna diodes on the raw reset nets, each counted by the
+  shift mode's two reset exceptions.
 
