@@ -43,8 +43,9 @@ INPUTS_4_place     = $(BUILD_DIR)/3_pdn.odb flow/lib/place.tcl flow/lib/scan.tcl
 INPUTS_5_cts       = $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl
 INPUTS_6_route     = $(BUILD_DIR)/5_cts.odb flow/lib/route.tcl flow/lib/diodes.tcl
 INPUTS_7_eco       = $(BUILD_DIR)/6_route.odb flow/lib/eco.tcl flow/lib/extract.tcl $(BLOCK_DIR)/eco.tcl \
-                     flow/lib/parasitics.tcl $(STAGE_SCRIPTS_$(BLOCK)_7_eco)
+                     flow/lib/parasitics.tcl flow/lib/last_shorts.tcl $(STAGE_SCRIPTS_$(BLOCK)_7_eco)
 INPUTS_8_final     = $(BUILD_DIR)/7_eco.odb flow/lib/final.tcl flow/lib/parasitics.tcl flow/lib/antennas.tcl \
+                     flow/lib/last_shorts.tcl \
                      $(STAGE_SCRIPTS_$(BLOCK)_8_final)
 
 STAGES := 1_synth 1_link 2_floorplan 3_pdn 4_place 5_cts 6_route 7_eco 8_final

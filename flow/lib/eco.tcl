@@ -96,11 +96,21 @@ global_route -end_incremental -allow_congestion
 # Routing of the changed nets
 # ---------------------------------------------------------------------------
 
+# The rounds are bounded: a violation that no round moves kept the router
+# busy from its 13th round to its 64th in the tile with diodes at its pins,
+# and what is left after the last round is repaired below.
 set route_args [list -output_drc $build/reports/7_eco_drc.rpt -verbose 1]
 if {[info exists route_detail_rounds]} {
     lappend route_args -droute_end_iter $route_detail_rounds
+} else {
+    lappend route_args -droute_end_iter 20
 }
 detailed_route {*}$route_args
+
+# Violations that the router leaves: the cells at them are mirrored in
+# place and their nets routed again (last_shorts.tcl).
+source flow/lib/last_shorts.tcl
+repair_last_violations $build/reports/7_eco_drc.rpt 2 $route_args
 
 filler_placement $fill_cells
 global_connect

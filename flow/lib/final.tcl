@@ -23,8 +23,20 @@ set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_la
 set route_args [list -output_drc $build/reports/8_antenna_drc.rpt -verbose 1]
 if {[info exists route_detail_rounds]} {
     lappend route_args -droute_end_iter $route_detail_rounds
+} else {
+    lappend route_args -droute_end_iter 20
 }
+file delete -force $build/reports/8_antenna_drc.rpt
 repair_routed_antennas 3 $fill_cells $route_args
+
+# Violations that the router leaves in the antenna rounds, if any routed:
+# the cells at them are mirrored in place, which keeps them on their
+# sites and clear of the fillers, and their nets routed again
+# (last_shorts.tcl).
+if {[file exists $build/reports/8_antenna_drc.rpt]} {
+    source flow/lib/last_shorts.tcl
+    repair_last_violations $build/reports/8_antenna_drc.rpt 2 $route_args
+}
 check_antennas -report_file $build/reports/8_antenna.rpt
 
 # ---------------------------------------------------------------------------
