@@ -531,8 +531,62 @@ sign-off's release setting for a layout of over 10,000 cells. The top's
 DRC ran the 590 main rules in both runs, since its sign-off configuration
 leaves the extra rules out. The top's DRC and LVS treat the tiles and
 SRAMs as black boxes, and the tile's DRC and LVS pass in its own run.
-Density was checked on neither level, so the chip's density check must
-cover both.
+Density is not part of either level's sign-off. The kit's density deck
+(its DRC runner with ``--density_only``) was run on the GDS of release
+1.1 (run 031) after that run, as a reading; Table 11.1 gives the global
+densities. Neither level holds fill. No maximum rule fires: every layer is
+within its global maximum, Activ and Metal1 to Metal5 within theirs in
+every 800 x 800 um window, and no wide metal misses its slot density. The
+global minimum of each metal is missed on both levels, and of Activ on
+the top. On the top, 43
+windows of Activ and 50 to 84 windows of each of Metal1 to Metal5 are
+under the 25% that a window needs. The chip's fill must bring each layer
+to its minimum over the block, and its density check must cover the
+block.
+
+.. list-table:: Table 11.1: Global densities of release 1.1's GDS (run 031)
+   :header-rows: 1
+
+   * - Layer
+     - Kit's range
+     - ``fdmt_tile``
+     - ``fdmt_top``
+   * - Activ
+     - 35% to 55%
+     - 35.18%
+     - 23.97%
+   * - GatPoly
+     - at least 15%
+     - 18.11%
+     - 15.39%
+   * - Metal1
+     - 35% to 60%
+     - 30.82%
+     - 23.99%
+   * - Metal2
+     - 35% to 60%
+     - 10.86%
+     - 17.40%
+   * - Metal3
+     - 35% to 60%
+     - 26.75%
+     - 22.03%
+   * - Metal4
+     - 35% to 60%
+     - 5.90%
+     - 20.26%
+   * - Metal5
+     - 35% to 60%
+     - 5.55%
+     - 9.64%
+   * - TopMetal1
+     - 25% to 70%
+     - 5.71%
+     - 5.63%
+   * - TopMetal2
+     - 25% to 70%
+     - 0.00%
+     - 10.39%
 
 The 360 nets between abutted tiles have no routing of their own. Each
 carries a strap on Metal3 inside its two touching pins, so the top's

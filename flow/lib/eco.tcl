@@ -107,8 +107,8 @@ if {[info exists route_detail_rounds]} {
 }
 detailed_route {*}$route_args
 
-# Violations that the router leaves: the cells at them are mirrored in
-# place and their nets routed again (last_shorts.tcl).
+# Violations that the router leaves: the cells at them are moved a little
+# and their nets routed again (last_shorts.tcl). No filler is placed yet.
 source flow/lib/last_shorts.tcl
 repair_last_violations $build/reports/7_eco_drc.rpt 2 $route_args
 

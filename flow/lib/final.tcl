@@ -6,6 +6,7 @@
 source flow/lib/common.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/antennas.tcl
+source flow/lib/last_shorts.tcl
 
 set ::clock_tree_built 1
 open_stage 7_eco
@@ -30,12 +31,14 @@ file delete -force $build/reports/8_antenna_drc.rpt
 repair_routed_antennas 3 $fill_cells $route_args
 
 # Violations that the router leaves in the antenna rounds, if any routed:
-# the cells at them are mirrored in place, which keeps them on their
-# sites and clear of the fillers, and their nets routed again
-# (last_shorts.tcl).
-if {[file exists $build/reports/8_antenna_drc.rpt]} {
-    source flow/lib/last_shorts.tcl
+# the cells at them are moved a little and their nets routed again
+# (last_shorts.tcl), with the fillers out of the way.
+if {[file exists $build/reports/8_antenna_drc.rpt]
+        && [llength [read_route_violations $build/reports/8_antenna_drc.rpt]] > 0} {
+    remove_fillers
     repair_last_violations $build/reports/8_antenna_drc.rpt 2 $route_args
+    filler_placement $fill_cells
+    global_connect
 }
 check_antennas -report_file $build/reports/8_antenna.rpt
 

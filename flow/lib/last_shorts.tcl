@@ -7,16 +7,19 @@
 # In the tile built with diodes at its pins, the ECO's routing ended every
 # round from the 13th to the 64th with two Metal2 shorts at input A of one
 # NAND3, which sits beside a clock buffer that the ECO had sized up: the
-# clock net reaches the buffer over the gate's pin, and the pin can be
-# reached only through that track.
+# clock net comes down over the gate to the buffer's input, and the pin can
+# be reached only through that track. Mirroring the gate in place only
+# moved the short to its input C, which then lay under the clock wire.
 #
-# Each round reads the router's report, takes every standard cell with a
-# pin on a net of a violation within a micron of its box, and mirrors it
-# about its vertical axis in place (R0 to MY, MX to R180 and back), which
-# the core site's Y symmetry allows. The cell keeps its site, so nothing
-# else moves, and its pins change sides. The wires of every net that
-# reaches such a cell and of every net named in a violation are removed,
-# and the global and detailed routers route them again.
+# Each round reads the router's report and takes every standard cell with
+# a pin on a net of a violation within a micron of its box, clock buffers
+# aside. Each such cell is moved away from the violation by its own width
+# and a micron, and the legalizer puts it on the nearest free site there,
+# with every other cell locked where it is and a stand-in of the cell
+# holding its old site until the legalizer has run. The wires of every net that
+# reaches a moved cell are removed, and the global and detailed routers
+# route them again. The caller removes fillers before and places them
+# after.
 
 # Violations of a router report: a list of {nets layer xmin ymin xmax ymax}
 proc read_route_violations {report} {
@@ -46,40 +49,36 @@ proc read_route_violations {report} {
     return $found
 }
 
-proc mirrored_orient {orient} {
-    return [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
-}
-
-# One round: mirror the cells at the violations and route their nets again.
-# Returns the number of cells mirrored.
-proc mirror_cells_at_violations {violations route_args} {
+# One round: move the cells at the violations and route their nets again.
+# Returns the number of cells moved.
+proc move_cells_at_violations {violations route_args} {
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
     set reach [expr {round(1.0 * $dbu)}]
     set cells [dict create]
-    set nets  [dict create]
     foreach violation $violations {
         lassign $violation names layer x0 y0 x1 y1
         set xmin [expr {round($x0 * $dbu) - $reach}]
         set ymin [expr {round($y0 * $dbu) - $reach}]
         set xmax [expr {round($x1 * $dbu) + $reach}]
         set ymax [expr {round($y1 * $dbu) + $reach}]
+        set centre [expr {($xmin + $xmax) / 2}]
         foreach name $names {
             set net [$block findNet $name]
             if {$net eq "NULL"} {
-                # The report gives names as the router prints them.
+                # The report may give a name without the escapes of the database.
                 set net [$block findNet [string map {[ \\[ ] \\]} $name]]
             }
             if {$net eq "NULL" || [$net isSpecial]} continue
-            dict set nets [$net getName] $net
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 if {[[$inst getMaster] isBlock]} continue
-                if {[$inst getPlacementStatus] ni {PLACED}} continue
+                if {[$inst getPlacementStatus] ne "PLACED"} continue
+                if {[clock_buffer $inst]} continue
                 set pin [$iterm getBBox]
                 if {[$pin xMax] < $xmin || [$pin xMin] > $xmax} continue
                 if {[$pin yMax] < $ymin || [$pin yMin] > $ymax} continue
-                dict set cells [$inst getName] $inst
+                dict set cells [$inst getName] [list $inst $centre]
             }
         }
     }
@@ -87,18 +86,48 @@ proc mirror_cells_at_violations {violations route_args} {
         return 0
     }
     global_route -start_incremental
-    dict for {name inst} $cells {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $cells [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    set before [dict create]
+    set holders {}
+    dict for {name entry} $cells {
+        lassign $entry inst centre
         set box [$inst getBBox]
-        set x [$box xMin]
-        set y [$box yMin]
-        set orient [$inst getOrient]
-        $inst setOrient [mirrored_orient $orient]
-        $inst setLocation $x $y
-        set moved [$inst getBBox]
-        if {[$moved xMin] != $x || [$moved yMin] != $y} {
-            utl::error FLW 112 "$name did not keep its place when mirrored"
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set step [expr {$width + $reach}]
+        if {$centre > ([$box xMin] + [$box xMax]) / 2} {
+            set step [expr {-$step}]
         }
-        utl::info FLW 113 "$name ([[$inst getMaster] getName]) mirrored in place, $orient to [$inst getOrient]"
+        dict set before $name [list [$box xMin] [$box yMin]]
+        # A stand-in of the same master holds the old site, so that the
+        # legalizer cannot put the cell back there.
+        set holder [odb::dbInst_create $block [$inst getMaster] "${name}_held_site"]
+        $holder setOrient [$inst getOrient]
+        $holder setLocation [$box xMin] [$box yMin]
+        $holder setPlacementStatus LOCKED
+        lappend holders $holder
+        $inst setLocation [expr {[$box xMin] + $step}] [$box yMin]
+    }
+    detailed_placement
+    foreach holder $holders {
+        odb::dbInst_destroy $holder
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set nets [dict create]
+    dict for {name entry} $cells {
+        set inst [lindex $entry 0]
+        lassign [dict get $before $name] x y
+        set box [$inst getBBox]
+        utl::info FLW 113 "$name ([[$inst getMaster] getName]) moved from\
+            ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) to\
+            ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}])"
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial]} continue
@@ -111,10 +140,22 @@ proc mirror_cells_at_violations {violations route_args} {
             odb::dbWire_destroy $wire
         }
     }
-    utl::info FLW 114 "[dict size $nets] nets of the mirrored cells are routed again"
+    utl::info FLW 114 "[dict size $nets] nets of the moved cells are routed again"
     global_route -end_incremental -allow_congestion
     detailed_route {*}$route_args
     return [dict size $cells]
+}
+
+# A cell that drives a net of the clock tree
+proc clock_buffer {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [string match clknet_* [$net getName]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Up to ROUNDS rounds while REPORT, which the detailed router writes, names
@@ -126,7 +167,7 @@ proc repair_last_violations {report rounds route_args} {
             return 0
         }
         utl::info FLW 115 "routing round $round on [llength $violations] violations left by the router"
-        if {[mirror_cells_at_violations $violations $route_args] == 0} {
+        if {[move_cells_at_violations $violations $route_args] == 0} {
             utl::warn FLW 116 "no standard cell pin lies at the [llength $violations] violations left"
             return [llength $violations]
         }
