@@ -800,3 +800,47 @@ drivers as diodes on the pins' layer.
        marker on it.
      - ``make own-antenna-gds-fdmt_tile`` (passes with the marker
        counted).
+
+7 Violations that the detailed router leaves
+============================================
+
+The first build of the tile with diodes fixed at its pins (a trial and
+the first attempt at release 1.2, both stopped) ended its ECO stage's
+detailed routing in the same state in every round from the 13th to the
+64th: two Metal2 shorts at input A of one NAND3 (``_16412_``), between its
+input net and the root net of one ratio table entry's gated clock. The
+ECO had sized that entry's clock buffer beside the gate up to a buf_16,
+and the clock net comes down over the gate to the buffer's input. Table
+7.1 lists the finding (RV).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV1
+     - A short or spacing violation that no round of the detailed router
+       moves. The rounds after the 13th took about 50 minutes, and the
+       stage would have handed the violations on to sign-off.
+     - high
+     - The ECO's and the final stage's routing stop after 20 rounds where
+       a block sets no bound, and ``repair_last_violations``
+       (``flow/lib/last_shorts.tcl``) moves each standard cell with a pin
+       at a violation by its width and a micron, with the other cells
+       locked and a stand-in on its old site, and routes its nets again.
+       Mirroring the gate in place, tried first, moved the short to its
+       input C under the same clock wire. On the tile's ECO database the
+       move put the gate 14.9 um to the east and the router ended with no
+       violation after 10 rounds.
+     - The sign-off command's DRC and the routing report of each stage.
+   * - RV2
+     - A violation whose only standard cell pins belong to clock buffers,
+       or that a moved cell carries to its new site.
+     - medium
+     - None: the repair leaves clock buffers in place, warns (FLW-0116,
+       FLW-0117) and hands what is left to sign-off, which fails on it.
+     - Sign-off DRC.

@@ -1,0 +1,92 @@
+.. ---------------------------------------------------------------------------
+.. 032_pin_diode_trial.rst
+.. Both levels with antenna diodes at the tile's pins
+.. ---------------------------------------------------------------------------
+
+==========================================================
+Run 032: Both Levels with Antenna Diodes at the Tile's Pins
+==========================================================
+
+1 Runs
+======
+
+Commit 14a131e turned ``own_pin_diodes`` on in the tile's settings
+(design review, section 6). Two runs were made on it.
+
+The first was meant as release 1.2: a clean clone of 14a131e beside the
+locked limits, with an empty build folder, ran ``make -j2 signoff
+SIGNOFF_RECORD=1 SIGNOFF_THREADS=12`` from 08:04 UTC. The tile's
+placement fixed its 701 pin diodes, all within 10 um of their pins, and
+its routing stage ended clean after 37 rounds of detailed routing in
+3,261 s, as in the tile trial of run 031 (section 7 there), whose routed
+database is the same file. The ECO stage's detailed routing then held two
+Metal2 shorts from its 13th round on, in the same place in every round,
+as the stopped trial of run 031 had. The run was stopped at 09:53 in the
+ECO's 39th round, before any database of it was written, and is not a
+release.
+
+The second is this run's trial. A copy of the first run's build folder
+kept its stages up to routing, and a clone of the flow with the repair of
+the router's last violations (section 2) ran::
+
+    make BLOCK=fdmt_tile BUILD_DIR=build/fdmt_tile NUM_THREADS=9 final gds views
+    make BLOCK=fdmt_top BUILD_DIR=build/fdmt_top NUM_THREADS=11 TILE_VIEW_STAGE=8_final final gds
+
+The tile's ECO stage ran from commit 0182828 with the repair script of
+commit dc3fd6c, which the stage reads after its routing, and the later
+stages from dc3fd6c; the two commits differ in that script and in
+comments. The make stamps of the tile's ECO stage were brought to
+dc3fd6c after it, so that no stage ran again.
+
+2 The router's last violations
+==============================
+
+The two shorts lay at input A of ``_16412_``, a NAND3 beside a clock
+buffer of ratio table entry 60 that the ECO had sized up to a buf_16,
+between the gate's input net and the buffer's clock net, which comes
+down over the gate. Design review, section 7 (RV1 and RV2), gives the
+fix, ``flow/lib/last_shorts.tcl``; each trial below ran on a copy of the
+ECO database in a session of its own:
+
+- Mirroring the gate in place moved the short to its input C, and a
+  second round mirrored it back.
+- Moving the gate by its width and a micron, with a stand-in on its old
+  site, put it 14.9 um to the east, and routing ended with no violation
+  after 10 rounds.
+
+In the trial's ECO session the same move was made after 20 rounds. Its
+routing then ended with two Metal2 spacing violations between the gate's
+input net, which now runs past the same point, and the clock net; no
+standard cell pin lay at them, so the second round stopped with warning
+FLW-0116. The final stage's antenna repair routed again in a session of
+its own and ended with no violation (16 rounds over two antenna rounds),
+so the tile's final database carries none. A third trial, which removed
+both nets' wires and routed them again, was stopped with 10 violations
+left after 8 rounds, to give its threads to the top.
+
+3 Tile
+======
+
+Table 3.1 gives the tile's stage figures from the flow's own reports
+(``reports/<stage>.rpt``), slow corner for setup and fast for hold,
+against release 1.1 (run 031). The flow's reports read the stage's own
+extraction; the sign-off figures are in section 5.
+
+=====================================  ========================  ========================
+Figure                                 Run 031                   Run 032
+=====================================  ========================  ========================
+Pin diodes, over 10 um from their pin  none placed               701, 0
+Setup after routing / ECO / final      +0.009 / +0.175 /         +0.002 / +0.143 /
+                                       +0.176 ns                 +0.145 ns
+Hold after routing / ECO / final       +0.051 / +0.045 /         +0.050 / +0.046 /
+                                       +0.045 ns                 +0.046 ns
+Cell area after routing / final        377,081 / 380,262 um2     379,710 / 383,219 um2
+Detailed routing rounds, route / ECO   29 / 14                   37 / 38
+=====================================  ========================  ========================
+
+The ECO's 38 rounds are its 20, one round of the repair with its 18, and
+the time was 2,887 s at 9 threads. The final stage took 887 s.
+
+``make own-antenna-gds-fdmt_tile`` passes on the trial's tile GDS: 10
+markers on 2 gate shapes at a ratio of 200.01, within 1.1 times the limit
+(run 031: 2 gate shapes at 200.93).
