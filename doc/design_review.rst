@@ -833,14 +833,21 @@ and the clock net comes down over the gate to the buffer's input. Table
        at a violation by its width and a micron, with the other cells
        locked and a stand-in on its old site, and routes its nets again.
        Mirroring the gate in place, tried first, moved the short to its
-       input C under the same clock wire. On the tile's ECO database the
-       move put the gate 14.9 um to the east and the router ended with no
-       violation after 10 rounds.
+       input C under the same clock wire. On a copy of the tile's ECO
+       database, in a session of its own, the move put the gate 14.9 um
+       to the east and the router ended with no violation after 10
+       rounds; in the ECO's own session the same move left RV2.
      - The sign-off command's DRC and the routing report of each stage.
    * - RV2
-     - A violation whose only standard cell pins belong to clock buffers,
-       or that a moved cell carries to its new site.
+     - A violation at which no standard cell pin lies, or that a moved
+       cell's net carries past the same point. In the trial of run 032
+       the NAND3's input net still ran past the clock wire after the gate
+       had moved, and two Metal2 spacing violations stayed.
      - medium
-     - None: the repair leaves clock buffers in place, warns (FLW-0116,
-       FLW-0117) and hands what is left to sign-off, which fails on it.
-     - Sign-off DRC.
+     - Where no standard cell pin lies at the violations, the nets that
+       they name, clock nets included, are routed again from scratch
+       (``reroute_violation_nets``). On a copy of that ECO database both
+       nets routed again ended with no violation after 8 rounds. What is
+       left after two rounds is reported (FLW-0117) and handed to
+       sign-off, which fails on it. Clock buffers are never moved.
+     - Sign-off DRC and the stage's routing report.

@@ -18,8 +18,9 @@
 # with every other cell locked where it is and a stand-in of the cell
 # holding its old site until the legalizer has run. The wires of every net that
 # reaches a moved cell are removed, and the global and detailed routers
-# route them again. The caller removes fillers before and places them
-# after.
+# route them again. Where no such cell lies at the violations, the nets
+# that they name, clock nets included, are routed again from scratch. The
+# caller removes fillers before and places them after.
 
 # Violations of a router report: a list of {nets layer xmin ymin xmax ymax}
 proc read_route_violations {report} {
@@ -146,6 +147,35 @@ proc move_cells_at_violations {violations route_args} {
     return [dict size $cells]
 }
 
+# The nets named in the violations, clock nets included, routed again from
+# scratch. In the tile's trial, the NAND3's input net still ran past the
+# clock wire after the gate had moved, and two spacing violations stayed;
+# with both nets' wires removed, the router ended with none after 8 rounds.
+proc reroute_violation_nets {violations route_args} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach violation $violations {
+        foreach name [lindex $violation 0] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+            }
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    global_route -start_incremental
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    utl::info FLW 118 "[dict size $nets] nets of the violations are routed again"
+    global_route -end_incremental -allow_congestion
+    detailed_route {*}$route_args
+}
+
 # A cell that drives a net of the clock tree
 proc clock_buffer {inst} {
     foreach iterm [$inst getITerms] {
@@ -168,8 +198,9 @@ proc repair_last_violations {report rounds route_args} {
         }
         utl::info FLW 115 "routing round $round on [llength $violations] violations left by the router"
         if {[move_cells_at_violations $violations $route_args] == 0} {
-            utl::warn FLW 116 "no standard cell pin lies at the [llength $violations] violations left"
-            return [llength $violations]
+            utl::info FLW 116 "no standard cell pin lies at the [llength $violations] violations left;\
+                their nets are routed again"
+            reroute_violation_nets $violations $route_args
         }
     }
     set left [llength [read_route_violations $report]]
