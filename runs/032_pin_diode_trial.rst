@@ -90,3 +90,34 @@ the time was 2,887 s at 9 threads. The final stage took 887 s.
 ``make own-antenna-gds-fdmt_tile`` passes on the trial's tile GDS: 10
 markers on 2 gate shapes at a ratio of 200.01, within 1.1 times the limit
 (run 031: 2 gate shapes at 200.93).
+
+``signoff run signoff/fdmt_tile.toml -j 2`` in the trial's clone, which
+lies beside the locked limits, gave::
+
+    SIGNOFF PASS fdmt_tile: 29 passed; not applicable: frozen, macros,
+    rebuilt, levels, faults
+
+The lock check passed, and the record check compared the figures with
+``runs/signoff.csv`` of release 1.1 and passed. Table 3.2 gives the
+sign-off figures that changed. The DRC ran the kit's 862 rules, main and
+extra, with no marker; LVS, equivalence, the bench on RTL and both
+netlists, coverage and mutants passed as in release 1.1.
+
+=====================================  ====================  ====================
+Sign-off figure                        Run 031               Run 032
+=====================================  ====================  ====================
+Setup, func, slow                      +0.118 ns             +0.164 ns
+Setup, shift, slow                     +1.008 ns             +1.031 ns
+Hold, fast                             +0.049 ns             +0.034 ns
+Placed cells                           19,410                20,077
+Cell area                              380,262 um2           383,219 um2
+Wire length                            1,215,341 um          1,219,661 um
+Clock-pin slew, typical                126.85 ps             80.98 ps
+Clock skew; port skew                  0.319; 0.198 ns       0.332; 0.200 ns
+Power, workload, typical               15.027 mW             14.937 mW
+IR drop                                0.066%                0.065%
+=====================================  ====================  ====================
+
+The worst setup path runs from ``bank_rdata_a_i[85]`` to
+``aligned[101]``, and the worst hold path at fast from
+``bank_rdata_b_i[40]`` to ``u_merge.g_lane[2].operand_q[8]``.
