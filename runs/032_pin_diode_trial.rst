@@ -121,3 +121,42 @@ IR drop                                0.066%                0.065%
 The worst setup path runs from ``bank_rdata_a_i[85]`` to
 ``aligned[101]``, and the worst hold path at fast from
 ``bank_rdata_b_i[40]`` to ``u_merge.g_lane[2].operand_q[8]``.
+
+4 Top
+=====
+
+The top was built on the trial tile's final views (``TILE_VIEW_STAGE=8_final``)
+at 11 threads: placement 224 s, clock tree 176 s, routing 1,338 s. Its
+stage reports against release 1.1, slow corner for setup and fast for
+hold:
+
+=====================================  ========================  ========================
+Figure                                 Run 031                   Run 032, first ECO
+=====================================  ========================  ========================
+Setup, hold after the clock tree       +0.004 / +0.036 ns        -0.000 / +0.037 ns
+Setup, hold after routing              -0.475 / +0.015 ns        +0.009 / -0.094 ns
+Hold repair, ECO first round           484 endpoints, 383        1,263 endpoints, 1,072
+                                       buffers                   buffers
+ECO routing, violations left           0                         4
+Setup, hold after the first round      -0.067 / +0.021 ns        -2.364 / -3.717 ns
+Hold repair, ECO second round          44 endpoints, 43          1,127 endpoints, 1,088
+                                       buffers                   buffers
+=====================================  ========================  ========================
+
+The first round's routing ended its 20 rounds with four Metal4 shorts of
+one net of the ECO's clock window step, ``eco_clock_pad_3064_net45494``,
+against VDD and an obstruction at (4379.4, 2420.3). No standard cell pin
+lay at them, so the repair of commit dc3fd6c only warned (FLW-0116).
+After that round, setup read -2.33 ns from ``u_collector.entry[680]`` to
+``out_data[40]`` and hold -3.7 ns, paths between registers of the top,
+which points at a clock leaf whose pad net was left unfinished. The
+second round's hold repair then put 1,088 buffers into the top, and its
+legalizer failed on one of them (DPL-0036 at ``hold49522``), which ended
+the stage. This is the case RV2 of the design review; commit 3f9c751
+routes the nets of such violations again from scratch.
+
+The tile's models of this trial ask more hold time at some inputs than
+release 1.1's: at fast, up to 0.294 ns more at ``ct_rdata_i[25]`` and
+0.26 to 0.27 ns more at several ``bank_rdata`` inputs, 0.036 ns more on
+average over the 412 inputs. This was read from the two fast Liberty
+models and its cause was not traced; it adds to the top's hold repair.

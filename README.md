@@ -45,8 +45,28 @@ diode from the layer at which it joins the gate. It finds what the
 database check cannot see across the tiles' edges: tile outputs whose
 driver reaches the pin through a higher layer, and nets between abutted
 tiles whose metal adds up on both sides. The causes and the fix are in
-the design review, section 6; the fix is in the flow, off, and tried on
-the tile alone.
+the design review, section 6; the fix is on in main since release 1.1
+and was tried on both levels in run 032.
+
+## Since release 1.1
+
+Main differs from release 1.1 in the flow. Each of the tile's 701 signal
+pins gets an antenna diode fixed beside it at placement
+(`own_pin_diodes`), and the ECO and final stages repair violations that
+the detailed router leaves (`flow/lib/last_shorts.tcl`, design review,
+section 7). A first attempt at release 1.2 on these diodes was stopped
+when the tile's ECO routing kept two Metal2 shorts for over 25 rounds
+(run 032). The trial of run 032 built both levels with the diodes and
+the repair; Table 1 gives what it measured. No release has been built on
+them yet.
+
+Table 1: Trial of both levels with pin diodes (run 032, commit dc3fd6c)
+
+| Check | Result | Run 031 (release 1.1) |
+|---|---|---|
+| `fdmt_tile` sign-off | SIGNOFF PASS, 29 passed, lock and record compared; setup +0.164 ns, hold +0.034 ns | SIGNOFF PASS; +0.118 ns, +0.049 ns |
+| Tile GDS antenna check | pass, 2 gate shapes at 200.01 | pass, 2 at 200.93 |
+TOP_ROWS
 
 ## Releases
 
