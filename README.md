@@ -66,7 +66,7 @@ Table 1: Trial of both levels with pin diodes (run 032, commit dc3fd6c)
 |---|---|---|
 | `fdmt_tile` sign-off | SIGNOFF PASS, 29 passed, lock and record compared; setup +0.164 ns, hold +0.034 ns | SIGNOFF PASS; +0.118 ns, +0.049 ns |
 | Tile GDS antenna check | pass, 2 gate shapes at 200.01 | pass, 2 at 200.93 |
-TOP_ROWS
+| `fdmt_top` with the pin-diode tile | not completed: the first ECO left four Metal4 shorts on a clock pad net and its second round stopped in the legalizer (DPL-0036); a rerun with the last-violation repair was cut off with its machine | SIGNOFF PASS; +0.061 ns, +0.050 ns |
 
 ## Releases
 
