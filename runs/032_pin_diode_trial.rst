@@ -160,3 +160,16 @@ release 1.1's: at fast, up to 0.294 ns more at ``ct_rdata_i[25]`` and
 0.26 to 0.27 ns more at several ``bank_rdata`` inputs, 0.036 ns more on
 average over the 412 inputs. This was read from the two fast Liberty
 models and its cause was not traced; it adds to the top's hold repair.
+
+5 Top, second attempt
+=====================
+
+The top's ECO and final stages were started again from the trial's routed
+top with commit 3f9c751, at 14 threads::
+
+    make BLOCK=fdmt_top BUILD_DIR=build/fdmt_top NUM_THREADS=14 TILE_VIEW_STAGE=8_final final gds
+
+The machine was shut down during its ECO stage, and its build folder,
+logs and databases were lost with it. This attempt gives no figure. The
+top on the pin-diode tile is therefore judged in the next full build
+(run 033), which starts from an empty build folder.

@@ -60,4 +60,6 @@ Run  Level      Commit      Stage reached  WNS (ns)   TNS (ns)  Hold (ns)  Overf
 030  fdmt_top   a3d24ca     8_final, GDS   +0.061     0.000     +0.050     0         0     737,505         antenna-aware tile abstract; 29 pass, record fails
 031  fdmt_tile  430e4dc     8_final, GDS   +0.118     0.000     +0.049     0         0     380,262         release 1.1, make -j2 signoff; PASS, 28 checks
 031  fdmt_top   430e4dc     8_final, GDS   +0.061     0.000     +0.050     0         0     737,505         release 1.1; PASS, 30 checks; GDS antenna fails
+032  fdmt_tile  dc3fd6c     8_final, GDS   +0.164     0.000     +0.034     0         0     383,219         pin diodes, last-violation repair; PASS, 29 checks
+032  fdmt_top   dc3fd6c     7_eco          -2.364     -         -3.717     0         4     833,695         ECO round 1 on the diode tile; stopped, DPL-0036
 ===  =========  ==========  =============  =========  ========  =========  ========  ====  ==============  ===============================================
