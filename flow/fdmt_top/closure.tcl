@@ -160,7 +160,10 @@ proc buffer_drivers {drivers prefix report} {
 
 # Cells whose master is unchanged are locked while the new and resized
 # cells are legalized, and every net whose pins changed or moved loses its
-# wires and is routed again. Returns the number of nets routed again.
+# wires and is routed again. Violations that the router leaves are repaired
+# as in the ECO stage (last_shorts.tcl); the caller has removed the fillers.
+# Returns the number of nets routed again.
+source flow/lib/last_shorts.tcl
 proc route_changed_nets {masters_before pins_before drc_report} {
     global route_detail_rounds
     set locked {}
@@ -189,8 +192,11 @@ proc route_changed_nets {masters_before pins_before drc_report} {
     set route_args [list -output_drc $drc_report -verbose 1]
     if {[info exists route_detail_rounds]} {
         lappend route_args -droute_end_iter $route_detail_rounds
+    } else {
+        lappend route_args -droute_end_iter 20
     }
     detailed_route {*}$route_args
+    repair_last_violations $drc_report 2 $route_args
     return $changed
 }
 
