@@ -811,7 +811,7 @@ detailed routing in the same state in every round from the 13th to the
 input net and the root net of one ratio table entry's gated clock. The
 ECO had sized that entry's clock buffer beside the gate up to a buf_16,
 and the clock net comes down over the gate to the buffer's input. Table
-7.1 lists the finding (RV).
+7.1 lists the findings (RV).
 
 .. list-table::
    :header-rows: 1
@@ -851,3 +851,16 @@ and the clock net comes down over the gate to the buffer's input. Table
        left after two rounds is reported (FLW-0117) and handed to
        sign-off, which fails on it. Clock buffers are never moved.
      - Sign-off DRC and the stage's routing report.
+   * - RV3
+     - The top's closure rounds (the ECO's second round and the final
+       stage's sizing passes) and its final antenna passes route after
+       the ECO's first routing but had no repair of what the router
+       leaves. The top's first ECO on the pin-diode tile (run 032) left
+       four Metal4 shorts of one clock pad net against VDD and an
+       obstruction, which the next rounds would have carried on.
+     - medium
+     - ``route_changed_nets`` (``flow/fdmt_top/closure.tcl``) and the
+       final antenna passes stop after 20 rounds where none is set and
+       call ``repair_last_violations``, as the ECO and final stages do.
+     - Sign-off DRC and the stage's routing report; run 033 is the first
+       build with it.
