@@ -3,52 +3,9 @@
 # ECO edits of the routed top
 # ---------------------------------------------------------------------------
 
-# ---------------------------------------------------------------------------
-# Helpers
-# ---------------------------------------------------------------------------
-
-proc eco_xy {pin} {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc eco_centroid {pins} {
-    set x 0
-    set y 0
-    foreach pin $pins {
-        lassign [eco_xy $pin] px py
-        incr x $px
-        incr y $py
-    }
-    set count [llength $pins]
-    return [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
-}
-
-proc eco_driver {pin} {
-    return [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-}
-
-# A buffer that an edit adds to the clock network drives a clock net, as
-# the tree's own buffers do. The buffer goes to the given place, or to the
-# centroid of its loads.
-proc eco_clock_buffer {cell pins name {location {}}} {
-    if {![llength $location]} {
-        set location [eco_centroid $pins]
-    }
-    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
-        -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
-    set buffer [sta::sta_to_db_inst [get_cells -of_objects [eco_driver [lindex $pins 0]]]]
-    foreach iterm [$buffer getITerms] {
-        if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
-            [$iterm getNet] setSigType CLOCK
-        }
-    }
-}
-
-proc eco_register_clock_pins {args} {
-    return [get_pins -of_objects [all_registers -edge_triggered {*}$args] \
-                -filter "direction == input && is_clock"]
-}
+# The helpers of the clock edits are in closure.tcl, which the second
+# round reads too.
+source flow/fdmt_top/closure.tcl
 
 # ---------------------------------------------------------------------------
 # Clock leaves
@@ -91,27 +48,6 @@ foreach pin [eco_register_clock_pins] {
 # group holds the sinks within clock_leaf_group_um of its first sink, from
 # west to east.
 set clock_leaf_group_um 60
-proc eco_pin_groups {pins distance_um} {
-    set distance [ord::microns_to_dbu $distance_um]
-    set left [lsort -integer -index 1 [lmap pin $pins {list $pin {*}[eco_xy $pin]}]]
-    set groups {}
-    while {[llength $left]} {
-        lassign [lindex $left 0] -> x y
-        set group {}
-        set rest {}
-        foreach item $left {
-            lassign $item pin px py
-            if {abs($px - $x) + abs($py - $y) <= $distance} {
-                lappend group $pin
-            } else {
-                lappend rest $item
-            }
-        }
-        lappend groups $group
-        set left $rest
-    }
-    return $groups
-}
 set clock_leaves 0
 set far_sinks [dict create]
 foreach pin [eco_register_clock_pins] {

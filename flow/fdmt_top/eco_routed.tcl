@@ -48,6 +48,30 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direc
     lappend sized $cell
 }
 
+# Sinks still over clock_leaf_slew_ns at slow behind a leaf that has no
+# size left (a buf_16) get a buf_8 of their own beside them, grouped by
+# place, as in the first round, which judged them on the wires before its
+# edits. Run 033 signed off one clock pin at 153.64 ps at typical, against
+# 150 ps: a read word flop of column 2, 537 um south of its buf_16 leaf,
+# which read 0.196 ns at slow on the final wires.
+set clock_leaf_group_um 60
+set clock_leaves 0
+set far_sinks [dict create]
+foreach pin [eco_register_clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_leaf_slew_ns} continue
+    set driver [eco_driver $pin]
+    if {[llength $driver] != 1} continue
+    dict lappend far_sinks [get_full_name $driver] $pin
+}
+dict for {driver pins} $far_sinks {
+    foreach group [eco_pin_groups $pins $clock_leaf_group_um] {
+        eco_clock_buffer sg13g2_buf_8 $group eco_routed_clock_leaf_$clock_leaves
+        utl::info FLW 119 "[llength $group] clock pins behind $driver over\
+            [format %.3f $clock_leaf_slew_ns] ns at slow get a leaf buffer of their own"
+        incr clock_leaves
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Slew and capacitance
 # ---------------------------------------------------------------------------
