@@ -103,12 +103,16 @@ foreach net [[ord::get_db_block] getNets] {
 # extracted wires each early leaf is delayed by buffers at its input, or
 # at the sink itself where the leaf also drives late sinks, until every
 # sink lies within clock_skew_target_ns of the latest. A tile pin counts
-# with the tile's own insertion (1.955 to 2.279 ns in its insertion check,
-# run 022: 1.956 to 2.275 ns). Arrivals here carry the late derate, which
-# the window of the check does not.
+# with the tile's own insertion (1.946 to 2.278 ns in its insertion check
+# with diodes at its pins, run 033; run 022: 1.956 to 2.275 ns), and a
+# tile pin that comes early is delayed by buffers at the pin itself: in
+# run 033 tile 0's earliest flop opened the window at 4.028 ns against
+# 4.916 ns at a collector entry (0.889 ns against the check's 0.8 ns),
+# since only the top's own sinks were padded. Arrivals here carry the late
+# derate, which the window of the check does not.
 set clock_skew_target_ns 0.74
 set clock_late_derate    1.05
-set tile_insertion_ns    {1.955 2.279}
+set tile_insertion_ns    {1.946 2.278}
 set clock_pad_cell       sg13g2_buf_4
 set clock_pad_rounds     4
 
@@ -168,6 +172,16 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
                 [eco_centroid [list $target]]
             incr clock_pads
         }
+    }
+    # Early tiles by their clock pin
+    foreach pin $tile_clock_pins {
+        set arrival [expr {[get_property $pin arrival_max_rise] / $clock_late_derate}]
+        if {$arrival + [lindex $tile_insertion_ns 0] >= $floor} continue
+        utl::info FLW 120 [format "%s: tile clock pin at %.3f ns, its earliest flop at %.3f ns, padded" \
+            [get_full_name $pin] $arrival [expr {$arrival + [lindex $tile_insertion_ns 0]}]]
+        eco_clock_buffer $clock_pad_cell [list $pin] eco_clock_pad_$clock_pads \
+            [eco_centroid [list $pin]]
+        incr clock_pads
     }
 }
 lassign [clock_window] low high arrivals
