@@ -52,25 +52,34 @@ and was tried on both levels in run 032.
 
 Main differs from release 1.1 in the flow. Each of the tile's 701 signal
 pins gets an antenna diode fixed beside it at placement
-(`own_pin_diodes`), and the ECO and final stages repair violations that
-the detailed router leaves (`flow/lib/last_shorts.tcl`, design review,
-section 7). A first attempt at release 1.2 on these diodes was stopped
-when the tile's ECO routing kept two Metal2 shorts for over 25 rounds
-(run 032). The trial of run 032 built both levels with the diodes and
-the repair; Table 1 gives what it measured. No release has been built on
-them yet.
+(`own_pin_diodes`), the ECO and final stages and the top's closure rounds
+repair violations that the detailed router leaves (`flow/lib/last_shorts.tcl`,
+design review, section 7), and the top's ECO gives clock sinks still over
+their slew behind a buf_16 a leaf of their own in its second round and
+pads tiles whose clock pin comes early.
 
-Table 1: Trial of both levels with pin diodes (run 032, commit dc3fd6c)
+Run 033 (`runs/033_release_attempt.rst`) was meant as release 1.2:
+`make -j2 signoff` on a clean clone of commit b69df71, from an empty
+build folder, beside the locked limits. It is not a release, since the
+top failed. Table 1 gives its verdicts.
 
-| Check | Result | Run 031 (release 1.1) |
+Table 1: Release 1.2 attempt (run 033, commit b69df71)
+
+| Check | Run 033 | Run 031 (release 1.1) |
 |---|---|---|
-| `fdmt_tile` sign-off | SIGNOFF PASS, 29 passed, lock and record compared; setup +0.164 ns, hold +0.034 ns | SIGNOFF PASS; +0.118 ns, +0.049 ns |
-| Tile GDS antenna check | pass, 2 gate shapes at 200.01 | pass, 2 at 200.93 |
-| `fdmt_top` with the pin-diode tile | not completed: the first ECO left four Metal4 shorts on a clock pad net and its second round stopped in the legalizer (DPL-0036); a rerun with the last-violation repair was cut off with its machine | SIGNOFF PASS; +0.061 ns, +0.050 ns |
+| `fdmt_tile` sign-off | SIGNOFF PASS, 28 passed, lock included; `--release` PASS, 29 passed; setup +0.164 ns, hold +0.034 ns | SIGNOFF PASS; +0.118 ns, +0.049 ns |
+| `fdmt_top` sign-off | SIGNOFF FAIL, 29 passed; clocks fails on one clock pin of 6,251 at 153.64 ps at typical against 150 ps; setup +0.058 ns, hold +0.045 ns | SIGNOFF PASS; +0.061 ns, +0.050 ns |
+| GDS antenna check, top | pass: 24 gate shapes over 200, none over 220, worst 218.33 | fails: 10 gate shapes over 220, worst 495.21 |
+| Insertion through the hierarchy (`make own-clock-fdmt_top`) | fails: 4.028 to 4.916 ns, skew 0.889 ns against 0.8 ns | 4.155 to 4.863 ns, 0.709 ns |
+| Own checks | 14 of 15 pass; `own-clock-fdmt_top` fails | 13 of 13 (the GDS antenna checks were written after it) |
+
+Commits ced5af7 and bd49d9f give the top's ECO the two fixes that run
+033 calls for (its record, sections 4 and 5). Run 034 is a trial of them
+on run 033's routed top (`runs/034_top_clock_trial.rst`).
 
 ## Releases
 
-Table 1 lists the releases. Their records and open items are in
+Table 2 lists the releases. Their records and open items are in
 `runs/releases.rst`.
 
 | Release | Commit | Run | Verdicts |
@@ -80,7 +89,7 @@ Table 1 lists the releases. Their records and open items are in
 
 ## Targets
 
-Table 2 compares the targets with the measured results, all from run 031
+Table 3 compares the targets with the measured results of release 1.1, all from run 031
 at commit 430e4dc (the GDS antenna row: the check of commit 7778596 on
 run 031's GDS). Run 028's figures are beside them in the run's record.
 
@@ -136,19 +145,25 @@ the specification, section 8.6.
 
 ## Open and not run
 
-- The top's GDS breaks the antenna rule at 10 gate shapes (five cells) by
-  the project's GDS check, which the sign-off command's database check
-  passes: two top hold buffers on nets that a tile drives, whose driver
-  joins its pin only through a higher layer inside the tile (495 and
+- Release 1.1's top GDS breaks the antenna rule at 10 gate shapes (five
+  cells) by the project's GDS check, which the sign-off command's database
+  check passes: two top hold buffers on nets that a tile drives, whose
+  driver joins its pin only through a higher layer inside the tile (495 and
   220.2), and one hold buffer in each of tiles 1 to 3 on a net driven by
   the previous tile through abutment (329.9). The fix, an antenna diode
-  fixed at each of the tile's signal pins at placement, is in the flow
-  and on in main since release 1.1 (`own_pin_diodes` in the tile's
-  settings); a trial of the tile with it is in run 031, section 7, and
-  no release has been built on it yet. The chip's own antenna check must read the GDS with the tiles in
-  it.
-- Density was checked on neither level, and the kit's extra DRC rules did
-  not run on the top. The chip's own DRC must cover both.
+  fixed at each of the tile's signal pins at placement, is on in main; in
+  run 033 the top's GDS passes with it (worst 218.33), but that run's top
+  failed sign-off on one clock pin and no release has been built on it.
+  The chip's own antenna check must read the GDS with the tiles in it.
+- Sign-off checks no density, and the kit's extra DRC rules did not run
+  on the top. The kit's density deck, run on release 1.1's GDS after the
+  release, finds the metals under their global minimums on both levels,
+  since the block holds no fill (integration notes, section 11). The
+  chip's own fill and DRC must cover both.
+- Not traced: the pin-diode tile's fast model asks up to 0.294 ns more
+  hold at some inputs than release 1.1's (run 032, section 4), and run
+  033's top has 54 more excepted endpoints than run 031's with the same
+  exceptions.
 - The design review lists weaknesses that no test covers: the ECO's clock
   pads delay every load of a padded leaf, clock gates included (EC5), and
   a clock net of over 64 loads would stay over the fanout limit after one
