@@ -552,6 +552,30 @@ lists the findings (EC).
      - The text now matches the code. Clock gate and latch clock pins are
        left to sign-off's clock check.
      - Document.
+   * - EC12
+     - The own leaf step of the first round judges the sinks after its
+       leaf sizing, on the wires before its edits, and the second round
+       sizes only leaves of buf_4 and buf_8. Run 033 signed off a read word
+       flop 537 um from its buf_16 leaf at 153.64 ps at typical (0.196 ns
+       at slow on the final wires).
+     - high
+     - The second round gives sinks still over 0.15 ns at slow a buf_8 of
+       their own, grouped by place (commit ced5af7). Run 034: two such
+       sinks, clock check passes.
+     - Sign-off's clock check.
+   * - EC13
+     - The window step pads only the top's own sinks, and counts each tile
+       with a fixed insertion. In run 033 the tile with diodes at its pins
+       (1.946 ns at its earliest) and an earlier tile clock pin opened the
+       window at 4.028 ns; the hierarchy skew was 0.889 ns against 0.8 ns.
+     - high
+     - A tile whose earliest flop comes before the window's floor is
+       padded at its clock pin, and the tile's insertion is the one that
+       its own check measured in run 033 (commit bd49d9f). Run 034: 4.119
+       to 4.909 ns, skew 0.790 ns. The tile's insertion is still a constant
+       of the ECO script, which must follow the tile when its clock tree
+       changes.
+     - ``make own-clock-fdmt_top``.
 
 Run 025 built the second ECO round. Setup (+0.054 ns) and hold
 (+0.049 ns) pass in both modes (EC3), the window reads 4.168 to 4.905 ns

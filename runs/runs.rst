@@ -64,4 +64,5 @@ Run  Level      Commit      Stage reached  WNS (ns)   TNS (ns)  Hold (ns)  Overf
 032  fdmt_top   dc3fd6c     7_eco          -2.364     -         -3.717     0         4     833,695         ECO round 1 on the diode tile; stopped, DPL-0036
 033  fdmt_tile  b69df71     8_final, GDS   +0.164     0.000     +0.034     0         0     383,219         release 1.2 attempt; PASS, 28 checks; --release PASS
 033  fdmt_top   b69df71     8_final, GDS   +0.058     0.000     +0.045     0         0     749,652         release 1.2 attempt; FAIL (clocks, 1 pin); GDS antenna passes
+034  fdmt_top   bd49d9f     8_final, GDS   +0.067     0.000     +0.050     0         0     748,369         ECO clock fixes on run 033's route; design checks pass
 ===  =========  ==========  =============  =========  ========  =========  ========  ====  ==============  ===============================================

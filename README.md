@@ -74,8 +74,15 @@ Table 1: Release 1.2 attempt (run 033, commit b69df71)
 | Own checks | 14 of 15 pass; `own-clock-fdmt_top` fails | 13 of 13 (the GDS antenna checks were written after it) |
 
 Commits ced5af7 and bd49d9f give the top's ECO the two fixes that run
-033 calls for (its record, sections 4 and 5). Run 034 is a trial of them
-on run 033's routed top (`runs/034_top_clock_trial.rst`).
+033 calls for (its record, sections 4 and 5). Run 034 tried them on a
+copy of run 033's build, from the top's ECO on
+(`runs/034_top_clock_trial.rst`): every design check of the top's
+sign-off passed, clocks included (worst clock pin 114.71 ps at typical),
+and only the record check failed, on 1,076 excepted endpoints against
+release 1.1's 1,022, which run 033 already had and which were not traced.
+`make own-clock-fdmt_top` passed at 4.119 to 4.909 ns, skew 0.790 ns.
+The GDS antenna check passed (28 gate shapes over 200, none over 220). It is a trial, not a release; release 1.2 still needs
+`make -j2 signoff` on one commit from an empty build folder.
 
 ## Releases
 
