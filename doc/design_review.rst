@@ -576,6 +576,20 @@ lists the findings (EC).
        of the ECO script, which must follow the tile when its clock tree
        changes.
      - ``make own-clock-fdmt_top``.
+   * - EC14
+     - The routing stage's antenna repair put 30 diodes on one net of the
+       reset distribution; the ECO's fanout repair then split that net,
+       and one sg13g2_buf_4 (``fanout42849`` in runs 033 and 034) drives
+       only 8 of the diodes and no gate. The diodes also raise the count
+       of endpoints behind the reset exceptions (run 033, section 7).
+     - low
+     - None; one cell and some leakage, and no timing or antenna effect.
+       The fanout repair counts a diode as a load.
+     - Reading of the final databases (run 033, section 7).
+
+EC12 to EC14 were not found by that review: EC12 and EC13 come from the
+failures of run 033, EC14 from a reading of the final databases of runs
+033 and 034 after those runs.
 
 Run 025 built the second ECO round. Setup (+0.054 ns) and hold
 (+0.049 ns) pass in both modes (EC3), the window reads 4.168 to 4.905 ns

@@ -145,7 +145,7 @@ Top excepted endpoints                 1,022                            1,076
 
 The top's excepted endpoints rose by 54 with the same 15 exceptions; as
 in run 031 (section 9 there) this follows the endpoints that the reset
-exceptions cover, but the 54 were not traced here.
+exceptions cover; section 7 traces the 54.
 
 4 Own checks
 ============
@@ -220,10 +220,39 @@ own beside them, grouped by place. Run 034 judges it.
   of the top and no ``make views`` were made on this run.
 - The tile is signed off at b69df71 with ``--release`` PASS, but a release
   is both levels on one commit, so there is no release 1.2.
-- The 54 more excepted endpoints of the top and the tile model's larger
-  hold times at some inputs (run 032, section 4) were not traced.
+- The tile model's larger hold times at some inputs (run 032, section 4)
+  were not traced. The 54 more excepted endpoints of the top were traced
+  after this run (section 7).
 - Density was not checked by sign-off on either level, and the kit's
   extra DRC rules did not run on the top (590 main rules); the tile ran
   862 rules, main and extra.
 - The design review's weaknesses EC5 and EC9 and tile mutants 90 and 105
   remain listed.
+
+7 Later reading: the excepted endpoints
+=======================================
+
+The reading of run 031 (section 9 there) was repeated on this run's
+final top database and on run 034's: an OpenROAD session with the
+tiles' slow Liberty models and the top's shift constraints listed the
+endpoints of ``report_checks -from [get_ports {rst_n cfg_rst_n}]``, one
+path for each endpoint. Both runs give 433 endpoints, against 406 in run
+031; each of the shift mode's two reset exceptions covers them all, so
+the 27 more make the 54 more excepted endpoints.
+
+Of the 433, 30 are the inputs of antenna diodes (``ANTENNA_*/A``),
+against 3 in run 031; the other 403 (registers, the four tiles'
+``rst_n`` pins and their ``partition_diode_*``) are the endpoints that
+run 028 listed. All 30 diodes are in the routed stage's database: the
+routing stage's antenna repair put them on one net of the reset
+distribution (``net32388``, driven by the sg13g2_buf_2 ``place32388``,
+with 7 other loads). In the ECO stage the fanout repair split that net
+over five sg13g2_buf_4, and one of these (``fanout42849``) now drives
+only 8 of the diodes and no gate. No exception and no register changed;
+the count follows the diodes on the reset nets, as in run 031. The
+buffer that drives only diodes costs one cell and protects no gate; it
+is listed as a weakness (design review, EC14).
+
+The lists of runs 033 and 034 are equal. This reading was made on the
+``/var/cache`` builds of runs 033 and 034 on the build machine; the
+databases of run 031 were gone, so its 406 is taken from its record.

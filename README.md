@@ -168,9 +168,10 @@ the specification, section 8.6.
   since the block holds no fill (integration notes, section 11). The
   chip's own fill and DRC must cover both.
 - Not traced: the pin-diode tile's fast model asks up to 0.294 ns more
-  hold at some inputs than release 1.1's (run 032, section 4), and run
-  033's top has 54 more excepted endpoints than run 031's with the same
-  exceptions.
+  hold at some inputs than release 1.1's (run 032, section 4). Run 033's
+  54 more excepted endpoints are 27 more antenna diodes on one reset net,
+  put there by the routing stage's antenna repair (run 033, section 7;
+  design review EC14).
 - The design review lists weaknesses that no test covers: the ECO's clock
   pads delay every load of a padded leaf, clock gates included (EC5), and
   a clock net of over 64 loads would stay over the fanout limit after one
