@@ -586,10 +586,22 @@ lists the findings (EC).
      - None; one cell and some leakage, and no timing or antenna effect.
        The fanout repair counts a diode as a load.
      - Reading of the final databases (run 033, section 7).
+   * - EC15
+     - The window step runs in the ECO's first round only. The second
+       round's own leaves and the sizing after it move sinks ahead of the
+       window again: in run 034 three read word flops of column 2 behind
+       their own buf_8 came at 4.119 ns against the first round's floor
+       of 4.165 ns, and the hierarchy skew was 0.790 ns against 0.8 ns.
+     - high
+     - The window step is one procedure in closure.tcl, and each pass of
+       the final stage reads the window on the final wires and pads the
+       early sinks again before its sizing. Run 036: 4.171 to 4.909 ns,
+       skew 0.738 ns, on run 034's ECO database.
+     - ``make own-clock-fdmt_top``.
 
-EC12 to EC14 were not found by that review: EC12 and EC13 come from the
+EC12 to EC15 were not found by that review: EC12 and EC13 come from the
 failures of run 033, EC14 from a reading of the final databases of runs
-033 and 034 after those runs.
+033 and 034 after those runs, and EC15 from run 034's hierarchy check.
 
 Run 025 built the second ECO round. Setup (+0.054 ns) and hold
 (+0.049 ns) pass in both modes (EC3), the window reads 4.168 to 4.905 ns

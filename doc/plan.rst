@@ -652,18 +652,22 @@ routed top, before its timing repair, in three steps:
   repeaters among them, drives its loads through sg13g2_buf_16 of 8 or
   fewer, grouped from west to east.
 - Window. The arrival of every top register and SRAM clock pin, and of
-  each tile clock pin plus the tile's 1.955 to 2.279 ns, is read at slow
+  each tile clock pin plus the tile's own insertion (1.946 to 2.278 ns,
+  as the tile's insertion check measured it in run 033), is read at slow
   without derates. Every sink earlier than the latest less 0.74 ns is
   delayed by one sg13g2_buf_4 at the input of its leaf, or at the sink
-  itself where its leaf also drives a sink that is not early, and the
+  itself where its leaf also drives a sink that is not early; a tile
+  whose earliest flop is early is delayed by one at its clock pin. The
   window is read again, for at most four rounds. The late end is not
   moved, so the window's end stays where the taps' matching left it. The
   stage warns when the pads move it or the window stays over 0.74 ns.
 
 A second round of the stage opens the routed ECO database in a session of
 its own and judges its extracted wires: leaves over 0.15 ns at slow take
-the next size up again, and the bank and tile timing is repaired by sizing
-alone, which keeps the routes, before the changed nets are routed again.
+the next size up again, sinks still over 0.15 ns behind a buf_16 get an
+sg13g2_buf_8 of their own, grouped by place as in the first round, and
+the bank and tile timing is repaired by sizing alone, which keeps the
+routes, before the changed nets are routed again.
 Routed in run 025, the clock reaches the registers and SRAMs of the top
 and the tiles from 4.168 to 4.905 ns at slow (skew 0.738 ns), and one
 clock pin stays over 150 ps at typical (163.11 ps), a read word flop whose
@@ -679,7 +683,12 @@ over a limit gets a buf_8 beside those loads, since its wire is then the
 slow part. Setup is repaired by sizing and hold by buffers, and the
 changed nets are routed again and their antennas repaired, for at most
 two passes, and a pass also runs for a setup miss alone. The ECO's
-second round buffers in the same way. The stage then straps the abutted
+second round buffers in the same way. Each pass first reads the window
+through the hierarchy on the final wires and pads sinks ahead of it as
+the ECO does, and a pass also runs for such a sink alone: the second
+round's own leaves and the sizing can move sinks ahead of the window
+again (run 034: three read word flops of column 2 at 4.119 ns, behind
+their own buf_8, against the ECO's floor of 4.165 ns). The stage then straps the abutted
 nets (section 7) and reports what is still over a limit.
 
 The port budgets count from the register nearest the mean clock arrival,

@@ -95,104 +95,10 @@ foreach net [[ord::get_db_block] getNets] {
 # Skew through the hierarchy
 # ---------------------------------------------------------------------------
 
-# The tiles' flops, the top's flops and the SRAMs are held to one window
-# of at most 0.8 ns at slow through the hierarchy. Run 022 read 4.036 to
-# 4.897 ns (0.860 ns): the corner-turn writers of columns 2 and 3 and two
-# corner-turn SRAM clock pins of column 0 came first, 58 sinks under
-# 4.15 ns, while the collector's gated entries ended the window. On the
-# extracted wires each early leaf is delayed by buffers at its input, or
-# at the sink itself where the leaf also drives late sinks, until every
-# sink lies within clock_skew_target_ns of the latest. A tile pin counts
-# with the tile's own insertion (1.946 to 2.278 ns in its insertion check
-# with diodes at its pins, run 033; run 022: 1.956 to 2.275 ns), and a
-# tile pin that comes early is delayed by buffers at the pin itself: in
-# run 033 tile 0's earliest flop opened the window at 4.028 ns against
-# 4.916 ns at a collector entry (0.889 ns against the check's 0.8 ns),
-# since only the top's own sinks were padded. Arrivals here carry the late
-# derate, which the window of the check does not.
-set clock_skew_target_ns 0.74
-set clock_late_derate    1.05
-set tile_insertion_ns    {1.946 2.278}
-set clock_pad_cell       sg13g2_buf_4
-set clock_pad_rounds     4
-
-set tile_clock_pins [lmap inst [get_cells -filter "ref_name == fdmt_tile"] {get_pins [get_full_name $inst]/clk}]
-proc clock_window {} {
-    global tile_clock_pins tile_insertion_ns clock_late_derate
-    set arrivals [dict create]
-    foreach pin [eco_register_clock_pins -clock clk] {
-        if {[lsearch -exact $tile_clock_pins $pin] >= 0} continue
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival] || $arrival < -1e6} continue
-        dict set arrivals [get_full_name $pin] [expr {$arrival / $clock_late_derate}]
-    }
-    set high [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set low  [tcl::mathfunc::min {*}[dict values $arrivals]]
-    foreach pin $tile_clock_pins {
-        set arrival [expr {[get_property $pin arrival_max_rise] / $clock_late_derate}]
-        set high [expr {max($high, $arrival + [lindex $tile_insertion_ns 1])}]
-        set low  [expr {min($low,  $arrival + [lindex $tile_insertion_ns 0])}]
-    }
-    return [list $low $high $arrivals]
-}
-
-set clock_pads 0
-for {set round 0} {$round < $clock_pad_rounds} {incr round} {
-    lassign [clock_window] low high arrivals
-    if {!$round} {
-        set first_high $high
-    }
-    set floor [expr {$high - $clock_skew_target_ns}]
-    utl::info FLW 64 [format "clock window %.3f to %.3f ns at slow, without derates, with %d pad buffers" $low $high $clock_pads]
-    if {$low >= $floor} break
-    # Early sinks by the input of their leaf
-    set leaves [dict create]
-    dict for {name arrival} $arrivals {
-        if {$arrival >= $floor} continue
-        set pin [get_pins $name]
-        dict lappend leaves [get_full_name [get_cells -of_objects [eco_driver $pin]]] $pin
-    }
-    dict for {leaf pins} $leaves {
-        set latest 0.0
-        set loads [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == input"]
-        foreach load $loads {
-            set name [get_full_name $load]
-            if {[dict exists $arrivals $name]} {
-                set latest [expr {max($latest, [dict get $arrivals $name])}]
-            }
-        }
-        set master [get_property [get_cells $leaf] ref_name]
-        if {[regexp {^sg13g2_buf_} $master] && $latest < $floor} {
-            set targets [list [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]]
-        } else {
-            set targets $pins
-        }
-        foreach target $targets {
-            eco_clock_buffer $clock_pad_cell [list $target] eco_clock_pad_$clock_pads \
-                [eco_centroid [list $target]]
-            incr clock_pads
-        }
-    }
-    # Early tiles by their clock pin
-    foreach pin $tile_clock_pins {
-        set arrival [expr {[get_property $pin arrival_max_rise] / $clock_late_derate}]
-        if {$arrival + [lindex $tile_insertion_ns 0] >= $floor} continue
-        utl::info FLW 120 [format "%s: tile clock pin at %.3f ns, its earliest flop at %.3f ns, padded" \
-            [get_full_name $pin] $arrival [expr {$arrival + [lindex $tile_insertion_ns 0]}]]
-        eco_clock_buffer $clock_pad_cell [list $pin] eco_clock_pad_$clock_pads \
-            [eco_centroid [list $pin]]
-        incr clock_pads
-    }
-}
-lassign [clock_window] low high arrivals
-utl::info FLW 64 [format "clock window %.3f to %.3f ns at slow, without derates, with %d pad buffers" $low $high $clock_pads]
-if {$high > $first_high + 0.005} {
-    utl::warn FLW 71 [format "the pads moved the window's end from %.3f to %.3f ns" $first_high $high]
-}
-if {$high - $low > $clock_skew_target_ns + 0.005} {
-    utl::warn FLW 70 [format "clock window of %.3f ns still over %.3f ns after %d rounds" \
-        [expr {$high - $low}] $clock_skew_target_ns $clock_pad_rounds]
-}
+# Early leaves and tiles are padded until the window through the hierarchy
+# holds clock_skew_target_ns (closure.tcl, where the final stage reads it
+# too).
+clock_window_pads 4 eco_clock_pad
 
 # ---------------------------------------------------------------------------
 # Slew, capacitance and fanout

@@ -18,6 +18,10 @@ set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_la
 set pass $::env(FINAL_PASS)
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 
+# The window through the hierarchy on the final wires (closure.tcl): the
+# ECO's second round and the passes before can leave sinks ahead of it.
+set early_clock [clock_window_early]
+
 # Drivers are judged with 3% more wire capacitance at slow, as in the
 # ECO's second round, since the nets of every cell that this pass changes
 # are routed again.
@@ -26,12 +30,12 @@ scale_spef $build/objects/8_final_slow.spef $build/objects/8_final_margin_slow.s
 read_corner_spefs $build/objects/8_final_margin {slow}
 
 set drivers [electrical_drivers $build/reports/8_final_electrical_${pass}_before.rpt]
-if {![llength $drivers] && $setup_slack >= 0.0} {
-    utl::info FLW 75 "pass $pass: no driver over a slew or capacitance limit and no setup miss on the final wires"
+if {![llength $drivers] && $setup_slack >= 0.0 && !$early_clock} {
+    utl::info FLW 75 "pass $pass: no driver over a slew or capacitance limit, no setup miss and no clock sink ahead of the window on the final wires"
     exit
 }
-utl::info FLW 78 [format "pass %d: %d drivers over a slew or capacitance limit, worst setup slack %.3f ns on the final wires" \
-    $pass [llength $drivers] $setup_slack]
+utl::info FLW 78 [format "pass %d: %d drivers over a slew or capacitance limit, worst setup slack %.3f ns, clock sinks ahead of the window: %s, on the final wires" \
+    $pass [llength $drivers] $setup_slack [expr {$early_clock ? "yes" : "no"}]]
 
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -40,6 +44,15 @@ remove_fillers
 set pins_before [net_pins]
 global_route -start_incremental
 set masters_before [cell_masters]
+
+# Clock pads first, on the final wires without the margin
+if {$early_clock} {
+    read_corner_spefs $build/objects/8_final {slow}
+    set clock_pads [clock_window_pads 2 final_clock_pad_$pass]
+    utl::info FLW 121 "pass $pass: $clock_pads clock pads ahead of the window"
+    read_corner_spefs $build/objects/8_final_margin {slow}
+    set drivers [electrical_drivers $build/reports/8_final_electrical_${pass}_pads.rpt]
+}
 
 # Sizing, then a buf_8 where no size is left
 for {set round 0} {$round < $electrical_size_rounds} {incr round} {
