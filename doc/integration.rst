@@ -17,13 +17,14 @@ ports, protocols and registers are given in the FDMT interface
 specification, and its function, clocks and resets in the FDMT
 specification.
 
-The figures come from run 031, release 1.1 at commit 430e4dc, a ``make
+The figures come from run 035, release 1.2 at commit 256f6ac, a ``make
 -j2 signoff`` on a clean clone of that one commit from an empty build
 folder, in which both levels' sign-off ended in SIGNOFF PASS, where a
-section names that run. Elsewhere they come from run 028 at commit
-4b32436, whose tile layout run 031 repeated; the top of run 031 was
-rebuilt on the tile's abstract with antenna areas. Section 11 lists what
-was run.
+section names that run. Elsewhere they come from the earlier runs that
+they name: run 031 (release 1.1, commit 430e4dc) and run 028 (commit
+4b32436). Release 1.2's tile has an antenna diode beside each signal
+pin, and its top was rebuilt on it, so figures of runs 028 and 031 are
+of the layouts before those diodes. Section 11 lists what was run.
 
 2 Views
 =======
@@ -38,9 +39,10 @@ the final databases in place it reruns no stage. After a change to the
 design the flow must therefore be run first (``make -j2 signoff-build``).
 The top's abstract, timing models and pin order are then written from its
 final database by the views script that writes the tile's, one corner in
-each session. On copies of run 028's databases, ``make views
-NUM_THREADS=3`` at commit f3806b7 wrote every file of Tables 2.1 and 2.2
-into an empty ``build/views`` in 418 seconds and rebuilt no stage.
+each session. In run 035, after the top's models had been written by
+``make own-top-model``, ``make views NUM_THREADS=3`` at commit 256f6ac
+wrote every file of Tables 2.1 and 2.2 into an empty ``build/views`` in
+101 seconds and rebuilt no stage.
 
 Table 2.1 lists the views of the top, in ``build/views/fdmt_top``.
 
@@ -78,8 +80,9 @@ gates of inputs, the diffusion of drivers and diodes) and stated on the
 pin's own layer, where the parent's wires join it. The parent's antenna
 check therefore covers every net into the level. The metal of those nets
 inside the level is not given, since the level's own antenna check covers
-it. The tile's abstract of run 028's database has gate area on all 414
-inputs and diffusion area on 304 pins.
+it. The tile's abstract of run 035's database has gate area on all 414
+inputs and diffusion area on all 701 signal pins, since each has a diode
+beside it (run 028, before the diodes: 304 pins).
 
 These areas leave two cases out, and the parent's database check passes
 both. Where a driver reaches its pin only through a higher layer inside
@@ -89,7 +92,10 @@ abut, the metal of the net inside both adds up before its driver joins.
 ``make own-antenna-gds-fdmt_top`` reads the top's GDS with the tiles in
 it and finds both (design review, section 6): on run 030's layout, 10
 gate shapes over 220 against the limit of 200, the worst at 495. The
-chip's own antenna check must read the GDS with the tiles in it.
+diode beside each tile pin, which joins the pin on its own layer, covers
+both cases: on run 035's GDS the check passes, with 28 gate shapes over 200 and none over 220, worst 218.33, which the
+check lets stand (a ratio up to 220). The chip's own
+antenna check must read the GDS with the tiles in it.
 
 2.2 Corners
 -----------
@@ -121,9 +127,9 @@ model keeps the fast clock-to-output times. The model is written from the
 functional constraints without the port environment (driving cell and
 load), because the top drives and loads the tile's ports itself. Shift
 mode is not modelled. The models are written derated and with tables over
-the input slew. In run 028 they agreed with flat extracted timing of the
-whole top within 0.057 ns at every tile pin (hold at ``u_tile0/scan_in[3]``
-the worst), against 0.255 ns. Before the abutted nets had their straps
+the input slew. In run 035 they agreed with flat extracted timing of the
+whole top within 0.060 ns at every tile pin (``u_tile1/bank_addr_o[6]``
+the worst), against 0.255 ns; in run 028 within 0.057 ns. Before the abutted nets had their straps
 (run 025), the flat session could not annotate those nets, and the worst
 disagreement was 0.237 ns at ``u_tile2/cfg_valid_o``.
 
@@ -233,17 +239,18 @@ and hold slack of every port must agree within 3% of the core period
 fails the check. ``clk``, ``cfg_clk``, ``scan_en`` and ``test_mode`` are
 untimed on both sides.
 
-Table 2.6 gives the agreement on run 031's databases, with the models
-and the check of commit 430e4dc. The session time is that of the views
-session that ``make own-top-model`` ran with 3 threads. On run 028's
-databases the figures were 0.040, 0.022 and 0.012 ns.
+Table 2.6 gives the agreement on run 035's databases, with the models
+and the check of commit 256f6ac, run again alone after the release
+command (run 035, section 4). The session time is that of the views
+session that ``make own-top-model`` ran with 3 threads. On run 031's
+databases the figures were 0.039, 0.022 and 0.012 ns.
 
 =======  ============  ======  ================  ======================
 Corner   Session time  Slacks  Worst difference  At
 =======  ============  ======  ================  ======================
-slow     139 s         392     0.039 ns          setup of out_data[37]
-typical  141 s         392     0.022 ns          setup of out_data[42]
-fast     113 s         392     0.012 ns          setup of out_data[37]
+slow     118 s         392     0.040 ns          setup of out_data[42]
+typical  119 s         392     0.022 ns          setup of out_data[42]
+fast     121 s         392     0.012 ns          setup of out_data[36]
 =======  ============  ======  ================  ======================
 
 At every port the model's clock is early, by about 0.035 ns at the ports
@@ -347,7 +354,12 @@ the collector's read mux) ends at the data pin of the output register of
 func setup path (+0.061 ns at slow) runs from
 ``g_column[1].u_bank_feeder.pick_a[2]`` to the tile input
 ``u_tile1/bank_rdata_a_i[22]``, and the worst output port path is
-``out_data[20]`` with +2.320 ns.
+``out_data[20]`` with +2.320 ns. In run 035 the worst func setup path
+(+0.067 ns at slow) runs from the tile output ``u_tile2/bank_we_o[0]`` to
+a read gate enable register of column 2; its output ports were not read
+one by one, and ``make own-top-model`` found each output still launched
+by its own register through one sg13g2_buf_1 (scan outputs through two
+buffers).
 
 Table 5.2 gives the driver of each output group and its worst func slack
 at slow and fast. The slacks come from run 028's sign-off timing of the
@@ -484,8 +496,8 @@ ideal supplies at each level's own pins. Tile and top together take
 ------------------
 
 On the sustained workload at 8.51 ns and the typical corner the top draws
-227.5 mW (run 031). Of that, 192.2 mW is in its macros, the four tiles at
-15.03 mW each (60.1 mW) and about 132.1 mW in the 36 SRAMs. The SRAM share
+228.8 mW (run 035). Of that, 191.9 mW is in its macros, the four tiles at
+14.94 mW each (59.7 mW) and about 132.1 mW in the 36 SRAMs. The SRAM share
 rests on the kit's typical SRAM library and is an estimate.
 
 9 Blockages
@@ -503,7 +515,7 @@ straps and to the Metal3 signal pins at the west and east edges.
 10 Outline
 ==========
 
-Table 10.1 gives the top's outline, read from run 031's final database.
+Table 10.1 gives the top's outline, read from run 035's final database.
 
 ==========================  =======================
 Figure                      Value
@@ -512,8 +524,8 @@ Die                         5060.16 x 3171.42 um
 Die area                    16.05 mm2
 Core                        5019.84 x 3126.06 um
 Macros                      4 tiles, 36 SRAMs
-Standard cells              37,938 (737,505 um2)
-Utilization                 54.0%
+Standard cells              38,505 (748,369 um2)
+Utilization                 54.1%
 ==========================  =======================
 
 Utilization counts standard cells and macros over the core area.
@@ -521,7 +533,7 @@ Utilization counts standard cells and macros over the core area.
 11 Verification status
 ======================
 
-Sign-off ran every check of both levels in run 031 (release 1.1), the
+Sign-off ran every check of both levels in run 035 (release 1.2), the
 lock check included, and both ended in SIGNOFF PASS with nothing pending,
 and ``signoff run --release`` then passed on both levels on the same
 databases. The tile's DRC in its
@@ -594,15 +606,17 @@ extraction gives it parasitics, and the project's abutment check finds
 every one of them strapped between two touching tile pins.
 
 The top's timing models agree with the top's own extracted timing within
-0.039 ns at every port and corner (``make own-top-model``, section 2.6),
+0.040 ns at every port and corner (``make own-top-model``, section 2.6),
 and they do not model shift mode.
 
 Figures that rest on the kit's typical SRAM library are estimates: the
 SRAMs' share of the power and the IR drop at that power. The top's slack
 is timed with the tile models, which agree with flat timing within
-0.049 ns at every tile pin (run 031).
+0.060 ns at every tile pin (run 035).
 
-The project's GDS antenna check fails on the top of run 031: 10 gate
-shapes over 220 against the limit of 200 across the tiles' edges, which
-the sign-off command's database check passes (section 2.1 and the design
-review, section 6).
+The project's GDS antenna check failed on the top of run 031 (release
+1.1): 10 gate shapes over 220 against the limit of 200 across the tiles'
+edges, which the sign-off command's database check passed (section 2.1
+and the design review, section 6). With the diodes at the tile's pins it
+passes on both levels of run 035, the tile at 2 gate shapes of 200.01 and the top at 28 gate shapes over
+200, none over 220, worst 218.33.

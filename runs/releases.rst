@@ -25,6 +25,12 @@ Release  Commit   Run  Verdicts
                        PASS (29); ``fdmt_top`` SIGNOFF PASS (30 passed),
                        ``--release`` PASS (31); own checks 13 of 13; the GDS
                        antenna check written after it fails on the top
+1.2      256f6ac  035  ``fdmt_tile`` SIGNOFF PASS (28 passed), ``--release``
+                       PASS (29); ``fdmt_top`` SIGNOFF PASS (30 passed),
+                       ``--release`` PASS (31); own checks 14 of 15 in
+                       the release command, ``own-top-model`` passing
+                       when run again alone (a race in writing views);
+                       the GDS antenna check passes on both levels
 =======  =======  ===  =====================================================
 
 2 Release 1.0
@@ -121,4 +127,32 @@ constraints.
   not traced at the release. It was traced after it (run 031, section
   9): three antenna diodes on the raw reset nets, each counted by the
   shift mode's two reset exceptions.
+
+4 Release 1.2
+=============
+
+Release 1.2 is commit 256f6ac, built and judged in run 035 by ``make -j2
+signoff`` on a clean clone of that one commit, from an empty build folder,
+beside the locked limits, so that the lock check of both levels ran. Both
+levels are signed off, and ``signoff run --release`` passed on both. Each
+of the tile's signal pins has an antenna diode fixed beside it, so that
+the project's GDS antenna check passes on the top with the tiles in it;
+the ECO and final stages repair what the detailed router leaves, and the
+top's ECO gives far clock sinks leaves of their own and pads early tiles.
+
+4.1 Open items at release 1.2
+-----------------------------
+
+- ``own-top-model`` failed in the release command: under ``make -j2`` two
+  of the top's view sessions wrote one temporary SPEF at once. Run again
+  alone on the same build at the same commit, it passed (run 035,
+  section 4). Commit a789b1a gives each session files of its own.
+- The hierarchy's insertion skew passes with 10 ps to spare (0.790 ns
+  against 0.8 ns); commit fac11ed, after the release, pads again in the
+  final stage (run 036: 0.738 ns).
+- Density was checked on neither level, and the kit's extra DRC rules did
+  not run on the top.
+- The tile model's larger hold times at some inputs against release 1.1
+  were not traced. The top's 54 more excepted endpoints are antenna
+  diodes on one reset net (run 033, section 7).
 

@@ -65,5 +65,7 @@ Run  Level      Commit      Stage reached  WNS (ns)   TNS (ns)  Hold (ns)  Overf
 033  fdmt_tile  b69df71     8_final, GDS   +0.164     0.000     +0.034     0         0     383,219         release 1.2 attempt; PASS, 28 checks; --release PASS
 033  fdmt_top   b69df71     8_final, GDS   +0.058     0.000     +0.045     0         0     749,652         release 1.2 attempt; FAIL (clocks, 1 pin); GDS antenna passes
 034  fdmt_top   bd49d9f     8_final, GDS   +0.067     0.000     +0.050     0         0     748,369         ECO clock fixes on run 033's route; design checks pass
+035  fdmt_tile  256f6ac     8_final, GDS   +0.164     0.000     +0.034     0         0     383,219         release 1.2, make -j2 signoff; PASS, 28 checks; --release PASS
+035  fdmt_top   256f6ac     8_final, GDS   +0.067     0.000     +0.050     0         0     748,369         release 1.2; PASS, 30 checks; --release PASS; own-top-model race
 036  fdmt_top   fac11ed     8_final, GDS   +0.067     0.000     +0.050     0         -     748,950         final window pass on run 034's ECO; skew 0.738
 ===  =========  ==========  =============  =========  ========  =========  ========  ====  ==============  ===============================================
