@@ -45,7 +45,13 @@ set tile_height   [microns [[$db findMaster fdmt_tile] getHeight]]
 set corner_height [microns [[$db findMaster $corner_sram] getHeight]]
 set bank_width    [microns [[$db findMaster $bank_sram] getWidth]]
 set bank_height   [microns [[$db findMaster $bank_sram] getHeight]]
-set pair_height   [expr {2 * $bank_height + $pin_channel_um}]
+
+# Each slot's pin channel has a height of its own, the first under the
+# corner turn being the tallest (setup.tcl).
+proc pair_height {slot} {
+    global bank_height pin_channel_um
+    return [expr {2 * $bank_height + [lindex $pin_channel_um $slot]}]
+}
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -67,6 +73,12 @@ foreach inst [$block getInsts] {
     set channel_cell_area [expr {$channel_cell_area + [master_area $master]}]
 }
 set logic_channel [expr {max($logic_channel_min_um, $channel_cell_area / (4 * $tile_width * $logic_channel_density))}]
+# A fixed height replaces the estimate where the channel only carries the
+# buses between the tiles and their columns, and the logic lies in the
+# strips beside the columns.
+if {[info exists logic_channel_um]} {
+    set logic_channel $logic_channel_um
+}
 
 # The tiles block TopMetal1, so the TopMetal2 straps over them would form a
 # grid of their own. A strip beside each outer tile, one TopMetal1 strap
@@ -78,13 +90,14 @@ set core_width [expr {4 * $tile_width + 2 * $side_strip}]
 # The stack under each tile, north to south: logic channel, corner turn and
 # four bank pairs. The bottom halo ends the core.
 set stack_height [expr {$tile_height + $logic_channel + $corner_height
-                        + 4 * ($back_gap_um + $pair_height) + $macro_halo_um}]
+                        + 4 * $back_gap_um + [pair_height 0] + [pair_height 1]
+                        + [pair_height 2] + [pair_height 3] + $macro_halo_um}]
 set stack_height [expr {ceil($stack_height / $row_height) * $row_height}]
 
 # The margins and the stack are whole sites and rows, so that the core
 # keeps its size.
-set margin_x   [expr {ceil($die_margin_um / $site_width) * $site_width}]
-set margin_y   [expr {ceil($die_margin_um / $row_height) * $row_height}]
+set margin_x   [expr {ceil($die_margin_x_um / $site_width) * $site_width}]
+set margin_y   [expr {ceil($die_margin_y_um / $row_height) * $row_height}]
 set die_width  [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$stack_height + 2 * $margin_y}]
 
@@ -120,6 +133,19 @@ proc place_macro_at {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
+# The SRAMs of a column sit at its west side, with one vertical channel
+# for the buses on the east, or in its middle, with a channel on either
+# side (macro_columns).
+set corner_width [microns [[$db findMaster $corner_sram] getWidth]]
+proc macro_x {column width} {
+    global tiles_left tile_width macro_halo_um macro_columns site_width
+    set left [expr {$tiles_left + $column * $tile_width}]
+    if {$macro_columns eq "centre"} {
+        return [expr {$left + round(($tile_width - $width) / 2 / $site_width) * $site_width}]
+    }
+    return [expr {$left + $macro_halo_um}]
+}
+
 # Tiles abutted along the north edge, tile 0 at the west, all upright, so
 # that each tile's east chain pins meet its neighbour's west pins.
 set tile_y [expr {$core_top - $tile_height}]
@@ -133,7 +159,7 @@ foreach entry $tiles {
 set corner_top [expr {$tile_y - $logic_channel}]
 foreach entry $corners {
     lassign $entry inst column
-    place_macro_at $inst [expr {$tiles_left + $column * $tile_width + $macro_halo_um}] \
+    place_macro_at $inst [macro_x $column $corner_width] \
         [expr {$corner_top - $corner_height}] MX
 }
 
@@ -144,17 +170,22 @@ foreach entry $corners {
 # vertical channel on the east for buses A and B, the write data and the
 # addresses.
 proc pair_top {slot} {
-    global corner_top corner_height back_gap_um pair_height
-    return [expr {$corner_top - $corner_height - $back_gap_um - $slot * ($pair_height + $back_gap_um)}]
+    global corner_top corner_height back_gap_um
+    set top [expr {$corner_top - $corner_height - $back_gap_um}]
+    for {set above 0} {$above < $slot} {incr above} {
+        set top [expr {$top - [pair_height $above] - $back_gap_um}]
+    }
+    return $top
 }
 foreach entry $banks {
     lassign $entry inst column stream pair word
-    set x   [expr {$tiles_left + $column * $tile_width + $macro_halo_um}]
-    set top [pair_top [expr {2 * $stream + $pair}]]
+    set x   [macro_x $column $bank_width]
+    set slot [expr {2 * $stream + $pair}]
+    set top  [pair_top $slot]
     if {$word == 1} {
         place_macro_at $inst $x [expr {$top - $bank_height}] R0
     } else {
-        place_macro_at $inst $x [expr {$top - $pair_height}] MX
+        place_macro_at $inst $x [expr {$top - [pair_height $slot]}] MX
     }
 }
 
@@ -226,12 +257,20 @@ cut_rows -halo_width_x $macro_halo_um -halo_width_y $macro_halo_um
 # open beside the pin channels, where the read registers, the bank mux and
 # the bus buffers sit next to their SRAMs. A partial blockage would be
 # simpler, but the global placer diverged with one.
+if {![info exists open_strip_slots]} {
+    set open_strip_slots {}
+}
 foreach entry $banks {
-    lassign $entry inst column
-    set box   [$inst getBBox]
-    set left  [expr {[$box xMax] + $halo}]
-    set right [ord::microns_to_dbu [expr {$tiles_left + ($column + 1) * $tile_width}]]
-    odb::dbBlockage_create $block $left [expr {[$box yMin] - $halo}] $right [expr {[$box yMax] + $halo}]
+    lassign $entry inst column stream pair
+    if {[expr {2 * $stream + $pair}] in $open_strip_slots} continue
+    set box          [$inst getBBox]
+    set column_left  [ord::microns_to_dbu [expr {$tiles_left + $column * $tile_width}]]
+    set column_right [ord::microns_to_dbu [expr {$tiles_left + ($column + 1) * $tile_width}]]
+    foreach {left right} [list $column_left [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] $column_right] {
+        if {$right > $left} {
+            odb::dbBlockage_create $block $left [expr {[$box yMin] - $halo}] $right [expr {[$box yMax] + $halo}]
+        }
+    }
 }
 
 # The SRAMs' own obstructions leave gaps on Metal2 and Metal4, which the
@@ -324,7 +363,6 @@ foreach inst [$block getInsts] {
         incr other_flops
     }
 }
-set channel_rows  [expr {$pin_channel_um - 2 * $macro_halo_um}]
 set chain_count   [llength $scan_chains]
 set chains_inside {}
 foreach chain $scan_chains {
@@ -332,8 +370,9 @@ foreach chain $scan_chains {
     if {$rank < $bank_flops} {
         set share [expr {4.0 * $rank / $bank_flops}]
         set slot  [expr {3 - int($share)}]
-        set y [expr {[pair_top $slot] - $bank_height - $pin_channel_um + $macro_halo_um
-                     + ($share - int($share)) * $channel_rows}]
+        set channel [lindex $pin_channel_um $slot]
+        set y [expr {[pair_top $slot] - $bank_height - $channel + $macro_halo_um
+                     + ($share - int($share)) * ($channel - 2 * $macro_halo_um)}]
         place_pin_row west Metal3 "scan_in\[$chain\]" $y 0
         place_pin_row east Metal3 "scan_out\[$chain\]" $y 0
     } else {

@@ -51,11 +51,13 @@ set synth_partitions {fdmt_tile}
 # turn west in the logic channel to reach the tiles' pins, and at a density
 # of 0.45 (161 um) its west end and each column's first pin channel stayed
 # congested after 50 rounds of global routing, so both channels are taller.
-set die_margin_um          20.0
+set die_margin_x_um        20.0
+set die_margin_y_um        20.0
 set logic_channel_min_um   120.0
 set logic_channel_density  0.30
-set pin_channel_um         140.0
+set pin_channel_um         {140.0 140.0 140.0 140.0}
 set back_gap_um            20.0
+set macro_columns          west
 
 # Cells and macros over the core, as the stack above gives it with the
 # first placement
