@@ -68,6 +68,79 @@ if {[info exists die_aspect]} {
 }
 
 # ---------------------------------------------------------------------------
+# Die area and macro stack
+# ---------------------------------------------------------------------------
+
+# The bound is the die area goal of the block's sign-off configuration.
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+set configuration signoff/$design_name.toml
+if {![file readable $configuration]} {
+    fault "$configuration cannot be read"
+} else {
+    set handle [open $configuration]
+    set text [read $handle]
+    close $handle
+    regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.e+]+)} $text -> die_area_max_um2
+}
+if {[info exists die_area_max_um2]} {
+    if {$die_area > $die_area_max_um2} {
+        fault [format "die area %.0f um2 is over %.0f um2" $die_area $die_area_max_um2]
+    }
+    lappend checked [format "die area %.0f um2, at most %.0f" $die_area $die_area_max_um2]
+}
+
+# Each bank pair faces its pin channel, pairs meet back to back, and the
+# corner turn sits under its tile across the logic channel.
+if {[info exists pin_channel_um]} {
+    set tolerance 0.01
+    set stack [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {^u_tile(\d)$} $name -> column]} {
+            dict set stack $column tile [$inst getBBox]
+        } elseif {[regexp {g_column\\?\[(\d)\\?\]\.u_ct_sram} $name -> column] && [[$inst getMaster] isBlock]} {
+            dict set stack $column corner [$inst getBBox]
+        } elseif {[regexp {g_column\\?\[(\d)\\?\].*g_stream\\?\[(\d)\\?\].*g_pair\\?\[(\d)\\?\].*g_word\\?\[(\d)\\?\]} $name -> column stream pair word] \
+                  && [[$inst getMaster] isBlock]} {
+            dict set stack $column [expr {2 * $stream + $pair}] $word [$inst getBBox]
+        }
+    }
+    set gaps 0
+    foreach column [lsort [dict keys $stack]] {
+        set entry [dict get $stack $column]
+        if {![dict exists $entry tile] || ![dict exists $entry corner]} {
+            fault "column $column has no tile or no corner turn"
+            continue
+        }
+        set channel [microns [expr {[[dict get $entry tile] yMin] - [[dict get $entry corner] yMax]}]]
+        if {[info exists logic_channel_um] && abs($channel - $logic_channel_um) > $tolerance} {
+            fault [format "column %d's logic channel is %.2f um, not %.2f" $column $channel $logic_channel_um]
+        }
+        set above [[dict get $entry corner] yMin]
+        foreach slot {0 1 2 3} {
+            if {![dict exists $entry $slot 0] || ![dict exists $entry $slot 1]} {
+                fault "column $column has no bank pair in slot $slot"
+                break
+            }
+            set upper [dict get $entry $slot 1]
+            set lower [dict get $entry $slot 0]
+            set back    [microns [expr {$above - [$upper yMax]}]]
+            set channel [microns [expr {[$upper yMin] - [$lower yMax]}]]
+            if {abs($back - $back_gap_um) > $tolerance} {
+                fault [format "column %d slot %d sits %.2f um under its neighbour, not %.2f" $column $slot $back $back_gap_um]
+            }
+            set wanted [lindex $pin_channel_um $slot]
+            if {abs($channel - $wanted) > $tolerance} {
+                fault [format "column %d slot %d has a pin channel of %.2f um, not %.2f" $column $slot $channel $wanted]
+            }
+            set above [$lower yMin]
+            incr gaps 2
+        }
+    }
+    lappend checked "$gaps pin channels and back gaps of [dict size $stack] columns"
+}
+
+# ---------------------------------------------------------------------------
 # Pin sides and offsets
 # ---------------------------------------------------------------------------
 

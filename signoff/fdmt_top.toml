@@ -40,6 +40,14 @@ gds  = "build/fdmt_tile/8_final.gds"
 lib  = { slow = "build/fdmt_tile/fdmt_tile_slow.lib", typical = "build/fdmt_tile/fdmt_tile_typical.lib", fast = "build/fdmt_tile/fdmt_tile_fast.lib" }
 
 # ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 14000000
+
+# ---------------------------------------------------------------------------
 # Layout decks
 # ---------------------------------------------------------------------------
 

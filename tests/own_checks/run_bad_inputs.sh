@@ -18,7 +18,7 @@ THREADS=${THREADS:-3}
 
 # clock_tile is left out, because the pin it moves on a routed database
 # has no wire and the check fails on the parasitics instead.
-CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib top_model_lib abutment abutment_nostrap abutment_buffer floorplan_gap floorplan_keepout scan_lockup bench_release_bypass bench_ready_early bench_ready_halves bench_cfg_release bench_cfg_request bench_test_mode antenna_gds}
+CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib top_model_lib abutment abutment_nostrap abutment_buffer floorplan_gap floorplan_keepout floorplan_area scan_lockup bench_release_bypass bench_ready_early bench_ready_halves bench_cfg_release bench_cfg_request bench_test_mode antenna_gds}
 
 OPENROAD="openroad -no_init -no_splash -exit -threads $THREADS"
 STA="sta -no_init -no_splash -exit -threads $THREADS"
@@ -65,7 +65,7 @@ for check in $CHECKS; do
         made $? $check &&
         expect_fail $check env ABUTMENT_DB=$BAD/abutment_$kind.odb $OPENROAD scripts/abutment.tcl
         ;;
-    floorplan_gap | floorplan_keepout)
+    floorplan_gap | floorplan_keepout | floorplan_area)
         SRC_DB=$TOP_PLACE_DB OUT_DB=$BAD/$check.odb KIND=${check#floorplan_} $OPENROAD tests/own_checks/bad_floorplan.tcl
         made $? $check &&
         expect_fail $check env BLOCK=fdmt_top BLOCK_DIR=flow/fdmt_top BUILD_DIR=build/fdmt_top \
