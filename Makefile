@@ -392,6 +392,63 @@ own-antenna-gds-fdmt_tile own-antenna-gds-fdmt_top: own-antenna-gds-%:
 	python3 scripts/antenna_gds.py --gds build/$*/8_final.gds --top $* --threads 3 \
 	    --work $(OWN_DIR)/antenna_gds_$* 2>&1 | tee $(OWN_DIR)/antenna_gds_$*.log
 
+# Layer densities of each level's GDS by the kit's density deck, a reading
+# and not one of the own checks: neither level holds fill, so the minimum
+# rules fire. The runner also ends with exit 1 on any marker, so its status
+# is kept and judged by the report together with the deck's log.
+DENSITY_DIR     := build/density
+DENSITY_THREADS ?= 3
+DENSITY_TIMEOUT ?= 14400
+DENSITY_CASES   := tests/cases/density
+KIT_DRC         := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+KIT_RULES       := $(KIT_DRC)/rule_decks/sg13g2_tech_default.json \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+DENSITY_REPORT  := python3 scripts/density_report.py $(addprefix --rules ,$(KIT_RULES))
+
+.PHONY: density density-fdmt_tile density-fdmt_top density-bad-inputs
+
+# One level at a time, to keep to DENSITY_THREADS
+density:
+	@failed=; for level in fdmt_tile fdmt_top; do \
+	    $(MAKE) --no-print-directory density-$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "density failed:$$failed"; exit 1; fi
+
+density-fdmt_tile density-fdmt_top: density-%:
+	@test -f build/$*/8_final.gds || { echo "density $*: FAIL build/$*/8_final.gds is missing"; exit 1; }
+	rm -rf $(DENSITY_DIR)/$* && mkdir -p $(DENSITY_DIR)/$*
+	$(TIMED) timeout $(DENSITY_TIMEOUT) python3 $(KIT_DRC)/run_drc.py --path=build/$*/8_final.gds --topcell=$* \
+	    --density_only --density_thr=$(DENSITY_THREADS) --run_dir=$(DENSITY_DIR)/$* 2>&1 \
+	    | tee $(DENSITY_DIR)/$*/run_drc.log; echo $${PIPESTATUS[0]} > $(DENSITY_DIR)/$*/run_drc.status
+	$(DENSITY_REPORT) --report $(DENSITY_DIR)/$*/8_final_$*_density.lyrdb \
+	    --log $(DENSITY_DIR)/$*/8_final_$*_density.log --status $(DENSITY_DIR)/$*/run_drc.status \
+	    --top $* --out $(DENSITY_DIR)/$*/density.txt
+
+# The last tile run must read, and each bad input beside it must fail: a
+# report database cut short, a rule renamed, and a runner that crashed.
+DENSITY_RUN := $(DENSITY_DIR)/fdmt_tile/8_final_fdmt_tile_density
+
+density-bad-inputs:
+	@test -f $(DENSITY_RUN).lyrdb -a -f $(DENSITY_RUN).log || \
+	    { echo "density-bad-inputs: FAIL no tile run in $(DENSITY_DIR)/fdmt_tile, make density-fdmt_tile first"; exit 1; }
+	@mkdir -p $(DENSITY_DIR)/bad
+	@echo 2 > $(DENSITY_DIR)/bad/crash.status
+	@sed "s/M3\.j/M3.x/g" $(DENSITY_RUN).lyrdb > $(DENSITY_DIR)/bad/unknown_rule.lyrdb
+	$(DENSITY_REPORT) --report $(DENSITY_RUN).lyrdb --log $(DENSITY_RUN).log \
+	    --status $(DENSITY_DIR)/fdmt_tile/run_drc.status --top fdmt_tile --out $(DENSITY_DIR)/bad/complete.txt
+	@failed=; for case in $(DENSITY_CASES)/truncated.lyrdb:$(DENSITY_DIR)/fdmt_tile/run_drc.status \
+	                      $(DENSITY_DIR)/bad/unknown_rule.lyrdb:$(DENSITY_DIR)/fdmt_tile/run_drc.status \
+	                      $(DENSITY_RUN).lyrdb:$(DENSITY_DIR)/bad/crash.status; do \
+	    output=$$($(DENSITY_REPORT) --report $${case%%:*} --log $(DENSITY_RUN).log --status $${case##*:} \
+	        --top fdmt_tile --out $(DENSITY_DIR)/bad/bad.txt); \
+	    code=$$?; echo "$$output"; \
+	    if [ $$code -eq 0 ] || [[ $$(echo "$$output" | tail -1) != *": FAIL "* ]]; then \
+	        echo "density-bad-inputs: $$case was NOT caught"; failed="$$failed $$case"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then exit 1; fi; \
+	echo "density-bad-inputs: every bad input failed"
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------

@@ -133,6 +133,34 @@ the worst), against 0.255 ns; in run 028 within 0.057 ns. Before the abutted net
 (run 025), the flat session could not annotate those nets, and the worst
 disagreement was 0.237 ns at ``u_tile2/cfg_valid_o``.
 
+The fast model of release 1.2 asks more hold time than release 1.1's at
+some inputs, up to 0.294 ns more at ``ct_rdata_i[25]``, 0.26 to 0.27 ns
+more at several bank read data inputs and 0.036 ns more on average over
+the 412 inputs. The antenna diodes at the tile's pins are not the cause.
+Each adds about 1 fF to a pin net of 17 to 25 fF, and with all 701 diodes
+disconnected no hold time of the model moves by more than 0.001 ns. The
+largest hold times, 0.72 to 0.74 ns at 0.2 ns of input slew, are at
+inputs such as ``bank_rdata_b_i[44]`` and ``bank_rdata_b_i[40]``, whose
+paths run through the port buffer and one gate to an operand register of
+the merge datapath (``u_merge.g_lane[2].operand_q[12]`` and
+``operand_q[8]``) in about 0.12 ns at fast. Those registers are clocked
+within 0.04 ns of the tile's mean clock arrival of 0.90 ns. The tile's own
+hold slack on these paths lies just above the 0.05 ns margin of its hold
+repair, so they received no delay cell, while inputs of the same kind just
+below the margin received one ``sg13g2_dlygate4sd3_1`` each, which lowers
+the model's hold time by about 0.29 ns. Which inputs fall under the margin
+follows from the clock tree and the register that the input delays refer
+to, and both changed when the tile was placed again with the diodes.
+Release 1.1's hold buffer area (2.90% of the cell area, against 2.65%)
+matches about 55 more of these cells, which accounts for the average. At
+``ct_rdata_i[25]`` the port buffer is placed beside its registers, 204 um
+from the pin. Every hold time of the model stays under the fast clock
+arrival from which the input budget counts, and the top repairs hold
+against these models and signs off at fast with them (run 035). This was
+traced on release 1.2's databases in sessions of one corner, as the views
+are written. Release 1.1's databases no longer exist, so its side is
+inferred from its recorded figures.
+
 2.4 Constraints
 ---------------
 
@@ -543,20 +571,24 @@ sign-off's release setting for a layout of over 10,000 cells. The top's
 DRC ran the 590 main rules in both runs, since its sign-off configuration
 leaves the extra rules out. The top's DRC and LVS treat the tiles and
 SRAMs as black boxes, and the tile's DRC and LVS pass in its own run.
-Density is not part of either level's sign-off. The kit's density deck
-(its DRC runner with ``--density_only``) was run on the GDS of release
-1.1 (run 031) after that run, as a reading; Table 11.1 gives the global
-densities. Neither level holds fill. No maximum rule fires: every layer is
-within its global maximum, Activ and Metal1 to Metal5 within theirs in
-every 800 x 800 um window, and no wide metal misses its slot density. The
-global minimum of each metal is missed on both levels, and of Activ on
-the top. On the top, 43
-windows of Activ and 50 to 84 windows of each of Metal1 to Metal5 are
-under the 25% that a window needs. The chip's fill must bring each layer
-to its minimum over the block, and its density check must cover the
-block.
+Density is not part of either level's sign-off. ``make density`` runs
+the kit's density deck (its DRC runner with ``--density_only``) on each
+level's GDS and ``scripts/density_report.py`` reads the result. It was
+run on the GDS of release 1.2 (run 035) after that run, as a reading, in
+89 s for the tile and 6,719 s for the top at 3 threads. Table 11.1 gives
+the global densities, which lie within 0.2 points of release 1.1's
+reading. Neither level holds fill. No maximum rule fires, and no wide
+metal misses its slot density. The global minimum of each metal is
+missed on both levels, and of Activ on the top. On the top, 43 windows of
+Activ and 50 to 84 windows of each of Metal1 to Metal5 (361 in all) are
+under the 25% that an 800 x 800 um window needs, and none is over its
+maximum. The deck keeps only windows that lie inside the block, and the
+tile is 480.06 um tall, so no window of the tile is judged; with Metal4
+at 6.02% over the whole tile, its windows cannot all reach 25%. The
+chip's fill must bring each layer to its minimum over the block, and its
+density check must cover the block.
 
-.. list-table:: Table 11.1: Global densities of release 1.1's GDS (run 031)
+.. list-table:: Table 11.1: Global densities of release 1.2's GDS (run 035)
    :header-rows: 1
 
    * - Layer
@@ -565,32 +597,32 @@ block.
      - ``fdmt_top``
    * - Activ
      - 35% to 55%
-     - 35.18%
-     - 23.97%
+     - 35.30%
+     - 24.01%
    * - GatPoly
      - at least 15%
-     - 18.11%
-     - 15.39%
+     - 17.95%
+     - 15.36%
    * - Metal1
      - 35% to 60%
-     - 30.82%
-     - 23.99%
+     - 30.89%
+     - 24.02%
    * - Metal2
      - 35% to 60%
-     - 10.86%
-     - 17.40%
+     - 10.90%
+     - 17.39%
    * - Metal3
      - 35% to 60%
      - 26.75%
-     - 22.03%
+     - 22.05%
    * - Metal4
      - 35% to 60%
-     - 5.90%
-     - 20.26%
+     - 6.02%
+     - 20.36%
    * - Metal5
      - 35% to 60%
      - 5.55%
-     - 9.64%
+     - 9.73%
    * - TopMetal1
      - 25% to 70%
      - 5.71%
