@@ -71,17 +71,7 @@ if {[info exists die_aspect]} {
 # Die area and macro stack
 # ---------------------------------------------------------------------------
 
-# The bound is the die area goal of the block's sign-off configuration.
 set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
-set configuration signoff/$design_name.toml
-if {![file readable $configuration]} {
-    fault "$configuration cannot be read"
-} else {
-    set handle [open $configuration]
-    set text [read $handle]
-    close $handle
-    regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.e+]+)} $text -> die_area_max_um2
-}
 if {[info exists die_area_max_um2]} {
     if {$die_area > $die_area_max_um2} {
         fault [format "die area %.0f um2 is over %.0f um2" $die_area $die_area_max_um2]

@@ -72,12 +72,12 @@ foreach inst [$block getInsts] {
     if {[string match *u_bank_feeder* [$inst getName]]} continue
     set channel_cell_area [expr {$channel_cell_area + [master_area $master]}]
 }
-set logic_channel [expr {max($logic_channel_min_um, $channel_cell_area / (4 * $tile_width * $logic_channel_density))}]
-# A fixed height replaces the estimate where the channel only carries the
-# buses between the tiles and their columns, and the logic lies in the
-# strips beside the columns.
+# A fixed height, sized from the buses that cross the channel, replaces
+# the estimate from its cells.
 if {[info exists logic_channel_um]} {
     set logic_channel $logic_channel_um
+} else {
+    set logic_channel [expr {max($logic_channel_min_um, $channel_cell_area / (4 * $tile_width * $logic_channel_density))}]
 }
 
 # The tiles block TopMetal1, so the TopMetal2 straps over them would form a

@@ -60,7 +60,7 @@ foreach {title arguments} $groups {
     set nets {}
     foreach pin [$path pins] {
         set net [get_nets -quiet -of_objects $pin]
-        if {$net ne "" && [get_full_name $net] ni $nets} {
+        if {$net ne "" && $net ne "NULL" && [get_full_name $net] ni $nets} {
             lappend nets [get_full_name $net]
         }
     }

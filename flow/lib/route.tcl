@@ -81,10 +81,10 @@ report_stage 6_global_route
 # A floorplan study judges a floorplan at global routing and stops here,
 # with the globally routed database beside the stages.
 if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+    save_stage 6_global_route
     if {[file exists $block_dir/study.tcl]} {
         source $block_dir/study.tcl
     }
-    save_stage 6_global_route
     exit
 }
 
