@@ -722,14 +722,55 @@ west. South of them a logic channel holds the corner-turn read registers,
 the input distribution and the block control. Under each tile its
 corner-turn macro is flipped so that its pins face north into that channel.
 Further south each tile's eight bank SRAMs are stacked in facing pairs with
-a pin channel between each pair, and a vertical channel beside the column
-carries buses A and B, the write data and the addresses north. Metal5 runs
+a pin channel between each pair, and vertical channels on either side of
+the SRAMs carry buses A and B, the write data and the addresses north. Metal5 runs
 horizontally and Metal2 and Metal4 are blocked over the SRAMs, so every
 north-south signal uses these vertical channels. The register port and the
 input enter on the west edge and the output leaves on the east edge. The
 top's grid uses TopMetal1 and TopMetal2, with Metal5 stripes across the
 SRAMs' Metal4 supply pins and a macro grid joining the tiles' TopMetal1
 pins.
+
+The four tiles and the two side strips, each one TopMetal1 strap pitch
+wide, fix the die's width at 4 x 1215.84 + 2 x 78.24 um inside margins
+of 20.16 um. The height is the stack under a tile. Its macros take
+2,230.55 um: the tile (480.06 um), the corner turn (219.77 um) and eight
+bank SRAMs (8 x 191.34 um). Every bus bit of a column runs
+horizontally in a pin channel or in the logic channel to a vertical
+channel beside the SRAMs, so the channels are sized from the wires they
+carried in release 1.2 rather than from their cells. In that layout the
+logic channel (242 um) peaked at 56% of Metal3's tracks and slot 0's pin
+channel (140 um) at 44%, falling to 34% in slot 3 (run 037, Table 2.1).
+Slot 0 holds each column's bank read mux, which collects the read data
+of all four pairs. The SRAMs are centred in their column, with a
+vertical channel of 215.52 um on either side, which halves the run of a
+bit to its channel.
+
+Table 7.1 gives the stack under each tile, north to south.
+
+=============================  =========  ===================================
+Item                           Height     Reason
+=============================  =========  ===================================
+Margin                         3.78 um    one row, no pin or cell
+Tile                           480.06 um  abutted at the core's north edge
+Logic channel                  180.00 um  bus turns from the tile's pins
+Corner turn                    219.77 um  pins facing north
+Back gap                       10.00 um   the two halos
+Slot 0 pair and pin channel    512.68 um  channel of 130 um, bank read mux
+Back gap                       10.00 um   the two halos
+Slot 1 pair and pin channel    492.68 um  channel of 110 um
+Back gap                       10.00 um   the two halos
+Slot 2 pair and pin channel    482.68 um  channel of 100 um
+Back gap                       10.00 um   the two halos
+Slot 3 pair and pin channel    472.68 um  channel of 90 um
+Halo                           10.00 um   the bottom SRAM's keep-out
+Margin                         3.78 um    one row
+=============================  =========  ===================================
+
+The stack is rounded up to whole rows, which gives a die of 5060.16 x
+2899.26 um (14.67 mm2). Smaller stacks left over 20,000 global routing
+overflows (run 037, Table 4.1), and the die area goal of 14.0 mm2 is
+therefore not met by this floorplan.
 
 Each east pin of a tile touches the west pin of the same bit on its
 neighbour (interface specification, Table 5.3), so the 360 nets between
