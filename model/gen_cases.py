@@ -39,7 +39,8 @@ reference model with fixed seeds. Regenerate with
 ``python3 model/gen_cases.py`` and confirm with
 ``python3 model/gen_cases.py --check``. Do not edit them by hand. The
 folder ``bad_rtl`` is not generated: it holds the RTL patches of the
-bad-input checks, described in its own README.
+bad-input checks, described in its own README. Nor is ``density``, which
+holds the bad input of the density reading (``make density-bad-inputs``).
 
 Each case is a folder with four files of hexadecimal numbers, one per line.
 
