@@ -17,7 +17,6 @@ source flow/fdmt_top/closure.tcl
 # at slow (191 ps). A leaf of buf_4 or buf_8 whose sinks exceed
 # clock_leaf_slew_ns at slow on the extracted wires takes the next size
 # up, in place.
-set clock_leaf_slew_ns 0.15
 set clock_buffer_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sized {}
 foreach pin [eco_register_clock_pins] {

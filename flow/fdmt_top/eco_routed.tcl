@@ -29,7 +29,6 @@ set masters_before [cell_masters]
 
 # Leaves of buf_4 and buf_8, the first round's own leaves among them, whose
 # sinks exceed 0.15 ns at slow on the routed wires take the next size up.
-set clock_leaf_slew_ns 0.15
 set clock_buffer_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sized {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input && is_clock"] {

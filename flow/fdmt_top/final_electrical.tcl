@@ -22,6 +22,18 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 # ECO's second round and the passes before can leave sinks ahead of it.
 set early_clock [clock_window_early]
 
+# Clock sinks over clock_leaf_slew_ns at slow, which the final stage's
+# antenna diodes can bring over after the ECO's leaf step: in run 038 two
+# diodes on a 560 um leaf of a buf_16 left a corner-turn flop of column 3
+# at 156.91 ps at typical, against 150 ps.
+set far_sinks [dict create]
+foreach pin [eco_register_clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_leaf_slew_ns} continue
+    set driver [eco_driver $pin]
+    if {[llength $driver] != 1} continue
+    dict lappend far_sinks [get_full_name $driver] $pin
+}
+
 # Drivers are judged with 3% more wire capacitance at slow, as in the
 # ECO's second round, since the nets of every cell that this pass changes
 # are routed again.
@@ -30,8 +42,8 @@ scale_spef $build/objects/8_final_slow.spef $build/objects/8_final_margin_slow.s
 read_corner_spefs $build/objects/8_final_margin {slow}
 
 set drivers [electrical_drivers $build/reports/8_final_electrical_${pass}_before.rpt]
-if {![llength $drivers] && $setup_slack >= 0.0 && !$early_clock} {
-    utl::info FLW 75 "pass $pass: no driver over a slew or capacitance limit, no setup miss and no clock sink ahead of the window on the final wires"
+if {![llength $drivers] && $setup_slack >= 0.0 && !$early_clock && ![dict size $far_sinks]} {
+    utl::info FLW 75 "pass $pass: no driver over a slew or capacitance limit, no setup miss and no clock sink ahead of the window or over its slew on the final wires"
     exit
 }
 utl::info FLW 78 [format "pass %d: %d drivers over a slew or capacitance limit, worst setup slack %.3f ns, clock sinks ahead of the window: %s, on the final wires" \
@@ -52,6 +64,18 @@ if {$early_clock} {
     utl::info FLW 121 "pass $pass: $clock_pads clock pads ahead of the window"
     read_corner_spefs $build/objects/8_final_margin {slow}
     set drivers [electrical_drivers $build/reports/8_final_electrical_${pass}_pads.rpt]
+}
+
+# A buf_8 of their own beside clock sinks over their slew, grouped by
+# place, as in the ECO
+set clock_leaves 0
+dict for {driver pins} $far_sinks {
+    foreach group [eco_pin_groups $pins 60] {
+        eco_clock_buffer sg13g2_buf_8 $group final_clock_leaf_${pass}_$clock_leaves
+        utl::info FLW 122 "pass $pass: [llength $group] clock pins behind $driver over\
+            [format %.3f $clock_leaf_slew_ns] ns at slow get a leaf buffer of their own"
+        incr clock_leaves
+    }
 }
 
 # Sizing, then a buf_8 where no size is left

@@ -166,6 +166,11 @@ set cts_buffer_distance  600
 set cts_max_wire_um     600
 set cts_fanout_limit    8
 
+# A clock sink over this slew at slow on the routed wires gets a larger or
+# a new leaf in the ECO and final stages, so that no clock pin is over
+# 150 ps at typical.
+set clock_leaf_slew_ns  0.15
+
 # The configuration clock is delayed at its root to the median arrival of
 # the core clock at the top's own flops (clock.tcl): a delay cell of about
 # 0.77 ns at slow while more than 0.6 ns is missing, then small buffers.

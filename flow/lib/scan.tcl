@@ -196,6 +196,22 @@ proc stitch_chain {chain order previous} {
         }
     }
 
+    # Nor may it be the last flop of its clock, since the lockup latch
+    # after it would be a second load of the first stage (run 038: stage 1
+    # of the acknowledge synchronizer fed scan_lockup6_1).
+    if {$scan_not_last ne ""} {
+        for {set index 1} {$index < [llength $order] - 1} {incr index} {
+            set inst [lindex $order $index]
+            if {![string match $scan_not_last [$inst getName]]} continue
+            set prior [lindex $order [expr {$index - 1}]]
+            set clock [clock_source [$inst findITerm CLK]]
+            set next  [clock_source [[lindex $order [expr {$index + 1}]] findITerm CLK]]
+            if {$clock ne $next && [clock_source [$prior findITerm CLK]] eq $clock} {
+                set order [lreplace $order [expr {$index - 1}] $index $inst $prior]
+            }
+        }
+    }
+
     # Where the clock changes, a lockup latch on the launching clock
     set launch ""
     set before "NULL"
