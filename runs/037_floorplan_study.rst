@@ -3,9 +3,9 @@
 .. Floorplan study of the top at global routing
 .. ---------------------------------------------------------------------------
 
-===========================================================
+=====================================================
 Run 037: Floorplan Study of the Top at Global Routing
-===========================================================
+=====================================================
 
 1 Runs
 ======
@@ -303,7 +303,13 @@ clock window was 0.25 to 0.33 ns earlier than h's. Taking 50 um and
 then 85 um more out of the lower channels and the logic channel (j and
 k) raised the overflow to 365 and 1,536. The placed setup paths of j and
 k, from ``out_ready`` to the output registers at 0.57 ns, had not yet
-been repaired at that point, and were not traced.
+been repaired at that point, and were not traced. At the end of j's
+routing stage's global steps (``6_study.rpt``), its worst bank read path
+read -2.295 ns at slow: from a read word register of column 3
+(``g_stream[1].g_pair[0].g_word[0].read_word[28]``) through a nand2_1
+whose net the router took 2,916 um round the congestion, at a slew of
+4.47 ns, to ``u_tile3/bank_rdata_a_i[28]``. The same figures of i are
+-0.011 ns setup and +0.040 ns hold.
 
 5 Choice
 ========

@@ -69,4 +69,5 @@ Run  Level      Commit      Stage reached  WNS (ns)   TNS (ns)  Hold (ns)  Overf
 035  fdmt_top   256f6ac     8_final, GDS   +0.067     0.000     +0.050     0         0     748,369         release 1.2; PASS, 30 checks; --release PASS; own-top-model race
 036  fdmt_top   fac11ed     8_final, GDS   +0.067     0.000     +0.050     0         -     748,950         final window pass on run 034's ECO; skew 0.738
 037  fdmt_top   78fbd4a     6_global_rt    -0.011     -0.012    +0.040     152       -     715,848         floorplan study; i, 14.67 mm2, chosen of eleven
+038  fdmt_top   78fbd4a     8_final, GDS   +0.065     0.000     +0.050     0         0     735,578         trial of i to GDS; FAIL (crossings, clocks), goal open
 ===  =========  ==========  =============  =========  ========  =========  ========  ====  ==============  ===============================================

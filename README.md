@@ -46,18 +46,37 @@ on neither level.
 
 ## Since release 1.2
 
-Main differs from release 1.2 in the top's final stage: each of its
-sizing passes reads the window of the clock through the hierarchy on the
-final wires and pads the sinks ahead of it again (commit fac11ed, design
-review EC15). In release 1.2 the hierarchy's skew passes with 10 ps to
-spare (0.790 ns against 0.8 ns), since the ECO's second round gave three
-read word flops a leaf of their own after the window was set. Run 036
-tried the change on a copy of the release's ECO database
-(`runs/036_final_window_trial.rst`): 4.171 to 4.909 ns, skew 0.738 ns,
-with setup +0.067 ns and hold +0.050 ns, and the sign-off command's
-slack, clocks, electrical and parasitics checks and the GDS antenna check
-passing. The other checks were not run on it, and no release has been
-built on it.
+Main differs from release 1.2 in the top's floorplan, its final stage and
+the views script, and no release has been built on these changes yet.
+
+- The top is 5060.16 x 2899.26 um (14.67 mm2, against 16.05 mm2), with
+  its SRAMs centred in their columns between two vertical channels and
+  its channels sized from the wires they carried in release 1.2
+  (specification, section 7, Table 7.1). Run 037
+  (`runs/037_floorplan_study.rst`) placed and globally routed eleven
+  floorplans. Those under 14.0 mm2 failed at global routing or placement,
+  with 20,000 to 67,000 overflows left after 30 rounds, and the chosen
+  one ended with 152. Run 038 (`runs/038_top_floorplan_trial.rst`) built
+  it to GDS on release 1.2's tile: setup +0.065 ns, hold +0.050 ns,
+  hierarchy skew 0.742 ns, top models within 0.052 ns, 226.7 mW. Its
+  sign-off run failed on `crossings` (a lockup latch after a
+  synchronizer's first stage) and one clock pin at 156.91 ps at typical,
+  and the project's GDS antenna check failed at the corner-turn SRAMs
+  (worst ratio 239.23 against 220). Commit 70013ac fixes the first two
+  in the flow, and no build has run those fixes from placement; the
+  antenna cause is not traced.
+- The top's final stage reads the window of the clock through the
+  hierarchy on the final wires and pads the sinks ahead of it again
+  (commit fac11ed, run 036, design review EC15).
+- Each view session extracts into files of its own (commit a789b1a),
+  which fixes the race that failed `own-top-model` inside release 1.2's
+  command.
+- The bench is locked beside the limits, and the list of open items is
+  `tb/pending`.
+- `make density` reads the kit's density deck on both levels' GDS
+  (integration notes, section 11, from release 1.2), and the tile fast
+  model's larger input hold times are traced to the tile's hold repair
+  margin, not to the pin diodes' load (integration notes, section 2.3).
 
 ## Releases
 
@@ -128,27 +147,31 @@ the specification, section 8.6.
 
 ## Open and not run
 
-- `own-top-model` failed inside release 1.2's command: two of the top's
-  view sessions ran side by side under `make -j2` and wrote one temporary
-  SPEF at once. It passed when run again alone on the same build at the
-  same commit (`runs/035_release.rst`, section 4); commit a789b1a, after
-  the release, gives each session files of its own.
-- Release 1.2's hierarchy skew has 10 ps to spare (0.790 ns against
-  0.8 ns). The final stage's window pass in main (commit fac11ed, run 036)
-  brings it to 0.738 ns, but no release has been built on it.
+- The top's die area goal (at most 14.0 mm2, `signoff/fdmt_top.toml`)
+  is not met. The smallest floorplan that global routing closed is
+  14.67 mm2 (run 037). The horizontal wiring of slot 0's pin channel and
+  of the logic channel, and the vertical channels beside slot 0, limit
+  it. Moving the corner turns out of the stack was not tried. The goal
+  stands in `tb/pending`.
+- Run 038's GDS antenna check fails at 26 gate shapes inside the
+  corner-turn SRAMs of columns 0 and 3 (worst 239.23), and its port skew
+  passes with 1 ps to spare (0.499 ns against 0.5 ns). Neither is traced.
+- `own-top-model` failed inside release 1.2's command on a race between
+  two view sessions, fixed since in commit a789b1a. Release 1.2's
+  hierarchy skew has 10 ps to spare (0.790 ns against 0.8 ns); the final
+  stage's window pass (commit fac11ed) has not been in a release.
 - Sign-off checks no density, and the kit's extra DRC rules did not run
-  on the top. The kit's density deck, run on release 1.1's GDS after that
-  release and not on release 1.2's, finds the metals under their global
-  minimums on both levels, since the block holds no fill (integration
-  notes, section 11). The chip's own fill and DRC must cover both.
+  on the top. The kit's density deck, run on release 1.2's GDS after that
+  release, finds the metals under their global minimums on both levels,
+  since the block holds no fill, and judges no window of the tile, which
+  is shorter than a window (integration notes, section 11). The chip's
+  own fill and DRC must cover both.
 - The project's GDS antenna check passes on release 1.2 with ratios up
   to 218.33, which the check lets stand (up to 220). The chip's own
   antenna check must read the GDS with the tiles in it.
-- Not traced: the pin-diode tile's fast model asks up to 0.294 ns more
-  hold at some inputs than release 1.1's (run 032, section 4). The top's
-  54 more excepted endpoints than release 1.1 are 27 more antenna diodes
-  on one reset net, put there by the routing stage's antenna repair (run
-  033, section 7; design review EC14).
+- The top's 54 more excepted endpoints than release 1.1 are 27 more
+  antenna diodes on one reset net, put there by the routing stage's
+  antenna repair (run 033, section 7; design review EC14).
 - The design review lists weaknesses that no test covers: the ECO's clock
   pads delay every load of a padded leaf, clock gates included (EC5), a
   clock net of over 64 loads would stay over the fanout limit after one
