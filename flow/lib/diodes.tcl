@@ -29,10 +29,22 @@ proc protect_partition_pins {masters} {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
 
+            # A macro input that the block drives with no cell between
+            # them gets a diode too: in run 038 the tiles drove two address
+            # pins of the centred corner turns over 183 um each, which the
+            # GDS antenna check read at a ratio of 239.
             set top_wire [llength [$net getBTerms]]
             set gates {}
+            set macro_gates {}
             foreach other [$net getITerms] {
-                if {[[[$other getInst] getMaster] isBlock]} continue
+                set master [[$other getInst] getMaster]
+                if {[$master isBlock]} {
+                    if {[$other isInputSignal] && [$master getName] ni $masters} {
+                        set top_wire 1
+                        lappend macro_gates $other
+                    }
+                    continue
+                }
                 set top_wire 1
                 if {[$other isInputSignal]} {
                     lappend gates $other
@@ -47,6 +59,10 @@ proc protect_partition_pins {masters} {
                 foreach gate $gates {
                     set box [[$gate getInst] getBBox]
                     add_diode $net [$box xMin] [$box yMin]
+                }
+                foreach gate $macro_gates {
+                    lassign [$gate getAvgXY] found x y
+                    add_diode $net $x $y
                 }
             }
         }
