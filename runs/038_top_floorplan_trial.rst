@@ -150,7 +150,16 @@ own-antenna-gds-fdmt_top       fail, 26 gate shapes over 200, 48    pass, 28 gat
 The GDS antenna check's worst gate shapes lie inside the corner-turn
 SRAMs of columns 0 and 3, about 50 um south of their pin edge (at
 4352.0, 2187.6 um and 678.0, 2182.9 um), at ratios of 236 to 239 on
-Metal2 to TopMetal2. The nets that reach these pins were not traced.
+Metal2 to TopMetal2, beside the SRAMs' address pins 4 and 5. In the
+trial, ``B_ADDR[4]`` and ``B_ADDR[5]`` of both corner turns are driven
+straight by the tile's ``ct_addr_o`` pins over about 183 um, with no cell
+and no diode between them; in release 1.2 the corner turns sat at the
+west of their columns and a buffer beside each SRAM drove those pins
+over 13 to 36 um. The partition pin diodes of the routing stage went
+only beside standard cells that a tile drives. Commit ab49a97 puts one
+beside each macro input that a tile drives directly. On the trial's clock
+tree database it placed 40 more diodes (2,230 against 2,190), all legal;
+it has not run through routing and the GDS check.
 
 5 Not run or still open
 =======================
@@ -162,7 +171,7 @@ Metal2 to TopMetal2. The nets that reach these pins were not traced.
   12 threads.
 - The two fixes of commit 70013ac have run on the trial's databases
   only as described in section 3; no build has run them from placement.
-- The GDS antenna check fails at the corner-turn SRAMs' pins, and its
-  cause is not traced.
+- The GDS antenna check fails at the corner-turn SRAMs' pins. The fix
+  of commit ab49a97 has not run through routing and the GDS check.
 - The tile was not rebuilt, and the top's views were written for
   ``own-top-model`` only.

@@ -62,9 +62,10 @@ the views script, and no release has been built on these changes yet.
   sign-off run failed on `crossings` (a lockup latch after a
   synchronizer's first stage) and one clock pin at 156.91 ps at typical,
   and the project's GDS antenna check failed at the corner-turn SRAMs
-  (worst ratio 239.23 against 220). Commit 70013ac fixes the first two
-  in the flow, and no build has run those fixes from placement; the
-  antenna cause is not traced.
+  (worst ratio 239.23 against 220), where the tiles drive two address
+  pins of each of two corner turns with no cell or diode between them.
+  Commits 70013ac and ab49a97 fix the three causes in the flow, and no
+  build has run those fixes from placement.
 - The top's final stage reads the window of the clock through the
   hierarchy on the final wires and pads the sinks ahead of it again
   (commit fac11ed, run 036, design review EC15).
@@ -154,8 +155,9 @@ the specification, section 8.6.
   it. Moving the corner turns out of the stack was not tried. The goal
   stands in `tb/pending`.
 - Run 038's GDS antenna check fails at 26 gate shapes inside the
-  corner-turn SRAMs of columns 0 and 3 (worst 239.23), and its port skew
-  passes with 1 ps to spare (0.499 ns against 0.5 ns). Neither is traced.
+  corner-turn SRAMs of columns 0 and 3 (worst 239.23); the fix (commit
+  ab49a97) is untried in a build. Its port skew passes with 1 ps to
+  spare (0.499 ns against 0.5 ns), which was not traced.
 - `own-top-model` failed inside release 1.2's command on a race between
   two view sessions, fixed since in commit a789b1a. Release 1.2's
   hierarchy skew has 10 ps to spare (0.790 ns against 0.8 ns); the final
