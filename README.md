@@ -156,8 +156,7 @@ the specification, section 8.6.
   stands in `tb/pending`.
 - Run 038's GDS antenna check fails at 26 gate shapes inside the
   corner-turn SRAMs of columns 0 and 3 (worst 239.23); the fix (commit
-  ab49a97) is untried in a build. Its port skew passes with 1 ps to
-  spare (0.499 ns against 0.5 ns), which was not traced.
+  ab49a97) is untried in a build.
 - `own-top-model` failed inside release 1.2's command on a race between
   two view sessions, fixed since in commit a789b1a. Release 1.2's
   hierarchy skew has 10 ps to spare (0.790 ns against 0.8 ns); the final
