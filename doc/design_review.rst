@@ -598,10 +598,42 @@ lists the findings (EC).
        early sinks again before its sizing. Run 036: 4.171 to 4.909 ns,
        skew 0.738 ns, on run 034's ECO database.
      - ``make own-clock-fdmt_top``.
+   * - EC16
+     - The scan stitcher kept a synchronizer's first stage off the end of
+       a chain only. In run 038 it was the last ``cfg_clk`` flop of chain
+       6, so the lockup latch where the chain changes clock became a
+       second load of ``u_reg_port.u_acknowledge_sync.stage1``.
+     - high
+     - A first stage is also kept off the end of each clock's run in a
+       chain (commit 70013ac). On run 038's placement the latch follows
+       ``u_reg_port.acknowledge_seen``.
+     - Sign-off's crossings check.
+   * - EC17
+     - The final stage's antenna repair adds diodes after the ECO's clock
+       leaf step. In run 038 two diodes on a buf_16 leaf 560 um from a
+       corner-turn flop of column 3 brought its clock pin to 156.91 ps at
+       typical, against 150 ps.
+     - high
+     - Each sizing pass of the final stage gives clock sinks over 0.15 ns
+       at slow a buf_8 leaf of their own (commit 70013ac). Run as a third
+       pass on run 038's final database it gave 5 pins a leaf; that
+       database was not judged.
+     - Sign-off's clock check.
+   * - EC18
+     - The partition pin diodes went only beside standard cells that a
+       tile drives. With the corner turns centred (run 038), the tiles
+       drove two address pins of two corner turns over 183 um with no cell
+       between, and the GDS antenna check read their gates at 239.23.
+     - high
+     - A diode also goes beside each macro input that a tile drives
+       directly (commit ab49a97): 40 more diodes on run 038's clock tree
+       database, not yet routed.
+     - ``make own-antenna-gds-fdmt_top``.
 
-EC12 to EC15 were not found by that review: EC12 and EC13 come from the
+EC12 to EC18 were not found by that review: EC12 and EC13 come from the
 failures of run 033, EC14 from a reading of the final databases of runs
-033 and 034 after those runs, and EC15 from run 034's hierarchy check.
+033 and 034 after those runs, EC15 from run 034's hierarchy check, and
+EC16 to EC18 from the failures of run 038.
 
 Run 025 built the second ECO round. Setup (+0.054 ns) and hold
 (+0.049 ns) pass in both modes (EC3), the window reads 4.168 to 4.905 ns

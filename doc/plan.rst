@@ -768,9 +768,10 @@ Margin                         3.78 um    one row
 =============================  =========  ===================================
 
 The stack is rounded up to whole rows, which gives a die of 5060.16 x
-2899.26 um (14.67 mm2). Smaller stacks left over 20,000 global routing
-overflows (run 037, Table 4.1), and the die area goal of 14.0 mm2 is
-therefore not met by this floorplan.
+2899.26 um (14.67 mm2). Stacks under 14.0 mm2 left over 20,000 global
+routing overflows, and two stacks of 14.25 and 14.42 mm2 left 1,536 and
+365 (run 037, Table 4.1), so the die area goal of 14.0 mm2 is not met
+by this floorplan.
 
 Each east pin of a tile touches the west pin of the same bit on its
 neighbour (interface specification, Table 5.3), so the 360 nets between

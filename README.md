@@ -46,8 +46,9 @@ on neither level.
 
 ## Since release 1.2
 
-Main differs from release 1.2 in the top's floorplan, its final stage and
-the views script, and no release has been built on these changes yet.
+Main differs from release 1.2 in the top's floorplan, in its final stage,
+scan stitching and partition pin diodes, and in the views script, and no
+release has been built on these changes yet.
 
 - The top is 5060.16 x 2899.26 um (14.67 mm2, against 16.05 mm2), with
   its SRAMs centred in their columns between two vertical channels and
