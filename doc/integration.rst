@@ -309,8 +309,8 @@ cfg_clk    cfg_clk      20 ns (50 MHz)              40 ns        Asynchronous to
 
 Setup uncertainty is 255 ps and hold uncertainty 50 ps on both clocks, with
 5% on-chip variation. At the slow corner the core clock reaches the
-registers and SRAMs of the top and the tiles from 4.168 to 4.905 ns after
-the clk pin (skew 0.738 ns), driven by an sg13g2_buf_4, and the chip's
+registers and SRAMs of the top and the tiles from 4.119 to 4.909 ns after
+the clk pin (skew 0.790 ns, run 035), driven by an sg13g2_buf_4, and the chip's
 clock tree must balance against that insertion.
 
 Table 3.2 gives the modes.

@@ -72,8 +72,8 @@ Chain  Flops  Path
 ``in_valid``/``in_ready`` and ``out_valid``/``out_ready`` are valid/ready
 handshakes: a word moves in every cycle in which both are high. A source
 must hold its word and valid until it moves. ``in_ready`` and ``out_valid``
-are low during a core reset, and ``in_ready`` is also low during a history
-clear.
+are low during a core reset, and ``in_ready`` is also low while a history
+clear runs or is scheduled.
 
 The output order is fixed by the schedule and does not depend on
 backpressure or on the cycle in which the input arrives. Holding
@@ -94,7 +94,7 @@ The register port is a four-phase handshake on ``cfg_clk``:
    the next cycle.
 
 From ``reg_req`` to ``reg_ack`` an access takes 6 ``cfg_clk`` cycles to a
-top register and 10 to a ratio entry, set by the two synchronizers and the
+top register or to an address that is not listed, and 10 to a ratio entry, set by the two synchronizers and the
 configuration bus through the four tiles. A request raised while the core is in reset waits until
 the core leaves reset and its history clear does not delay it. The
 behaviour of a transfer met by a reset is given in the FDMT specification,
@@ -193,7 +193,8 @@ collector.
 ===========
 
 Registers are 32 bits wide and addressed by word. An address that is not
-listed reads 0 and ignores writes.
+listed reads 0 and ignores writes. Bits that tables 4.1 and 4.2 do not
+define read 0 and ignore writes.
 
 Table 4.1 gives the register map.
 
@@ -202,7 +203,7 @@ Address              Name         Access  Reset        Content
 ===================  ===========  ======  ===========  =====================================================
 0x0000               ID           RO      0x46444D54   Identification
 0x0001               CTRL         RW      0x00000000   Bit 0 RUN: blocks may start
-0x0002               STATUS       mixed   0x00000000   Bits in table 4.2
+0x0002               STATUS       mixed   0x00000009   Bits in table 4.2
 0x0003               BLOCKS       RO      0x00000000   Blocks started since the core reset, wraps
 0x1000 + 64t + e     RATIO[t][e]  RW      0x00008000   Ratio entry e (0 to 62) of tile t (0 to 3)
 0x1100 + e           RATIO_ALL    RW      0x00008000   Entry e of every tile; reads return tile 0's
@@ -216,13 +217,17 @@ Bit   Name        Access  Meaning
 0     IDLE        RO      RUN is clear, no pass is running or requested, no level 6 merge pending
 1     RATIO_ERR   W1C     A ratio write arrived while IDLE was clear and was not performed
 2     OVERFLOW    W1C     A chain word found the skid buffer full
-3     CLEARING    RO      A history clear is running
-4     BUSY        RO      A block or drain pass is running or requested
+3     CLEARING    RO      A history clear is running. It reads 0 for one cycle between two chained
+                          clears.
+4     BUSY        RO      A block or drain pass is running or requested. A block that waits for a
+                          history clear is not yet requested.
 ====  ==========  ======  ========================================================================
 
 A ratio entry holds 16 bits and reads back zero-extended. A written value
-below 0x8000 is stored as 0x8000 and one above 0xC000 as 0xC000. Entry 63
-of each tile (0x103F, 0x107F, 0x10BF, 0x10FF and 0x113F) is not mapped.
+below 0x8000 is stored as 0x8000 and one above 0xC000 as 0xC000. The
+written value is the whole 32-bit word (0x00018000 is stored as 0xC000).
+Entry 63 of each tile (0x103F, 0x107F, 0x10BF, 0x10FF and 0x113F) is not
+mapped.
 
 Where requests meet on one resource the outcome is as follows.
 
@@ -231,8 +236,9 @@ Where requests meet on one resource the outcome is as follows.
 * A ratio write is judged against IDLE in the cycle in which the core
   performs it. RUN cannot change in that cycle, because the port performs
   one access at a time.
-* A performed ratio write schedules a history clear before the next block
-  start. Writes during a clear are allowed and schedule one more clear.
+* A performed ratio write starts a history clear at once, or when the
+  running clear ends. Writes during a clear are allowed and schedule one
+  more clear.
 * Clearing RUN during a block lets that block finish. No further block
   starts, and the pending level 6 merges finish in a drain pass.
 * Writes to the same entry through RATIO and RATIO_ALL take effect in the

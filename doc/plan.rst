@@ -403,7 +403,7 @@ Each column writer buffers two words and writes one byte per cycle. A half
 is full when all 1,024 words of its block are written, and it is free again
 when the block pass that reads it ends. ``in_ready`` is low while the half
 being filled is not free, while a column buffer is full, during a core
-reset and during a history clear.
+reset and while a history clear runs or is scheduled.
 
 5.3 Bank feeder and history clear
 ---------------------------------
