@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 28000
+cells = 14000
 
 [limits]
 ir_drop_pct = 1.0

@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 26000
+cells = 13000
 
 [limits]
 ir_drop_pct = 2.0
