@@ -119,15 +119,20 @@ Table 1.1 lists the findings.
      - ``test=restart`` (case ``restart``).
    * - S3
      - A configuration reset just before the core captured a request's
-       address and data could clear some bits before the capture, so a
-       different legal write was performed.
+       address and data could change some bits before the capture, by
+       clearing them or by reloading them from the port during the reset,
+       so a write that no master issued was performed.
      - medium
      - Address, data and write flag are held in registers without reset,
-       loaded only when a transfer begins; the minimum ``cfg_rst_n`` length
-       lets the core finish the old request first (sections 5.6 and 6.2).
-     - ``test=reset_cfg`` (a zero-delay simulation cannot show the mixed
-       capture itself; the structure is held by the sign-off crossings
-       check as qualified data).
+       loaded only when a transfer begins outside the configuration reset,
+       so they keep the request through the reset; the minimum
+       ``cfg_rst_n`` length lets the core finish the old request first
+       (sections 5.6 and 6.2).
+     - ``test=reset_cfg``: 48 requests met by a configuration reset, with
+       the master's lines switched to a write of another entry in the
+       first cycle of the reset; only the first request may be performed.
+       A zero-delay simulation cannot show a mixed capture itself, and the
+       sign-off crossings check holds the structure as qualified data.
    * - T1
      - The SRAM data-in and address hold times (about 1.05 and 0.85 ns at
        slow) need about 600 nets of hold padding at the top, near

@@ -448,7 +448,8 @@ which no legal traffic sets.
 The register port is a four-phase request/acknowledge port on
 ``cfg_clk``. It crosses into the core domain with a request level and an
 acknowledge level, both reset to 0. The configuration side begins a
-transfer only when its synchronized acknowledge is low, loads the address,
+transfer only outside its reset and when its synchronized acknowledge is
+low, loads the address,
 write data and write flag into holding registers without reset, and then
 raises the request. The core side performs the access once it sees the
 synchronized request with its acknowledge low, holds the response in a
@@ -561,11 +562,16 @@ register write is idempotent, so this is harmless.
 
 A configuration reset alone returns the configuration side to idle with
 ``reg_ack`` low. A request in flight is performed in full by the core or
-not at all, because the core reads holding registers that no reset
-changes, and its response is discarded. The minimum length lets the core
-finish that request and drop its acknowledge before the configuration side
-leaves reset, so no stale acknowledge is seen and no holding register is
-reloaded while the core still reads it. The core domain is not disturbed.
+not at all, and its response is discarded. The holding registers have no
+reset, and their clock gate opens only for a transfer that begins outside
+the reset, so they keep the request from the fall of ``cfg_rst_n`` until
+the configuration side leaves reset. The synchronized reset reaches the
+gate's enable directly, ahead of the cleared request, so the gate also
+stays closed on the edge on which the reset falls. The minimum length lets
+the core finish that request and drop its acknowledge before the
+configuration side leaves reset, so no stale acknowledge is seen and no
+holding register is reloaded while the core still reads it. The core
+domain is not disturbed.
 
 Both resets together reset the whole subsystem.
 

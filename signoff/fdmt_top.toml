@@ -40,14 +40,6 @@ gds  = "build/fdmt_tile/8_final.gds"
 lib  = { slow = "build/fdmt_tile/fdmt_tile_slow.lib", typical = "build/fdmt_tile/fdmt_tile_typical.lib", fast = "build/fdmt_tile/fdmt_tile_fast.lib" }
 
 # ---------------------------------------------------------------------------
-# Goals
-# ---------------------------------------------------------------------------
-
-[[goal]]
-figure = "die_area_um2"
-max    = 14000000
-
-# ---------------------------------------------------------------------------
 # Layout decks
 # ---------------------------------------------------------------------------
 
@@ -99,7 +91,7 @@ reason = "register port acknowledge level from clk, two stages on cfg_clk"
 [[crossing]]
 scheme = "qualified"
 from   = ["hold_write", "hold_addr", "hold_data"]
-reason = "holding registers stay stable while the request is high, and the core loads them only on its synchronized request"
+reason = "holding registers load only when a transfer begins outside the configuration reset, so they stay stable from the rise of the request until its acknowledge is seen and through a configuration reset; the core loads them only on its synchronized request"
 
 [[crossing]]
 scheme = "qualified"

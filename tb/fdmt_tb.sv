@@ -160,6 +160,9 @@ module fdmt_tb;
   bit          master_check         = 1'b0;
   logic [31:0] master_expected      = '0;
   string       master_what          = "";
+  bit          master_switch        = 1'b0;
+  logic [15:0] switch_address       = '0;
+  logic [31:0] switch_data          = '0;
   int          core_reset_cfg_edges = 0;
   bit          core_released        = 1'b0;
 
@@ -707,6 +710,15 @@ module fdmt_tb;
         master_done  = 1'b1;
       end else if (cfg_rst_n) begin
         fail($sformatf("no acknowledge for the %s of 0x%04x", master_write ? "write" : "read", master_address));
+      end
+
+      // A master that is reset along with the port may put its next write
+      // on the lines one cycle before it drops the request.
+      if (!cfg_rst_n && master_switch) begin
+        reg_write = 1'b1;
+        reg_addr  = switch_address;
+        reg_wdata = switch_data;
+        @(negedge cfg_clk);
       end
       reg_req = 1'b0;
 
@@ -1281,7 +1293,87 @@ module fdmt_tb;
       reg_expect(ADDR_ID, ID_VALUE, "ID after a configuration reset");
       reg_expect(address, follow_value, "entry read twice after a configuration reset");
     end
+    cfg_reset_switched_request();
     load_case("basic");
+  endtask
+
+  // A request met by a configuration reset, with its lines switched to a
+  // write of another entry in the first cycle of the reset. The trials step
+  // the first clk edge after the request's cfg_clk edge through the clk
+  // period and let the reset fall at three points of the first half cycle,
+  // so that the core takes the holding registers before and after the next
+  // cfg_clk edge.
+  task automatic cfg_reset_switched_request();
+    localparam int          PHASES      = 16;
+    localparam int          FALLS       = 3;
+    localparam logic [31:0] OTHER_VALUE = 32'hA000;
+    logic [15:0] address       = ratio_address(0, 33);
+    logic [15:0] other_address = ratio_address(3, 12);
+    logic [31:0] value         = 32'h9000;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    logic [31:0] other;
+    realtime     clock_edge;
+    real         delay;
+    real         fall_ns;
+    bit          write;
+    bit          done;
+    string       access;
+    string       timing;
+    string       expected;
+    int          writes    = 0;
+    int          performed = 0;
+
+    reg_write_word(address, value);
+    reg_write_word(other_address, OTHER_VALUE);
+    @(posedge clk);
+    clock_edge = $realtime;
+    for (int trial = 0; trial < PHASES * FALLS; trial++) begin
+      write     = (trial + trial / PHASES) % 2 == 0;
+      access    = write ? "write" : "read";
+      new_value = 32'h9100 + 32'(trial);
+      fall_ns   = CFG_PERIOD_NS / 2.0 * (trial / PHASES + 1) / FALLS - SETTLE_NS;
+
+      // request at the falling edge that gives the trial's clk phase
+      do begin
+        @(negedge cfg_clk);
+        delay = $realtime + CFG_PERIOD_NS / 2.0 - clock_edge;
+        delay = clk_period_ns * $ceil(delay / clk_period_ns) - delay;
+      end while (int'($floor(delay / clk_period_ns * PHASES)) % PHASES != trial % PHASES);
+
+      master_switch  = 1'b1;
+      switch_address = other_address;
+      switch_data    = 32'hB100 + 32'(trial);
+      fork
+        reg_transfer(write, address, write ? new_value : 32'h0, 1'b1, rdata, done);
+        begin
+          #(CFG_PERIOD_NS / 2.0 + fall_ns);
+          cfg_rst_n = 1'b0;
+          repeat (CFG_RESET_MIN + 1) @(negedge cfg_clk);
+          cfg_rst_n = 1'b1;
+        end
+      join
+      master_switch = 1'b0;
+
+      // first access in full or not at all, the switched write never
+      timing   = $sformatf("reset %0.2f ns and clk %0.2f ns after its cfg_clk edge", fall_ns, delay);
+      expected = write ? $sformatf("0x%08x or 0x%08x", value, new_value) : $sformatf("0x%08x", value);
+      reg_read(address, rdata);
+      if (rdata !== value && !(write && rdata === new_value))
+        fail($sformatf("%s of RATIO[0][33] switched in a configuration reset, %s: reads 0x%08x, expected %s",
+                       access, timing, rdata, expected));
+      reg_read(other_address, other);
+      if (other !== OTHER_VALUE) begin
+        fail($sformatf("%s of RATIO[0][33] switched in a configuration reset, %s: RATIO[3][12] reads 0x%08x, expected 0x%08x",
+                       access, timing, other, OTHER_VALUE));
+        reg_write_word(other_address, OTHER_VALUE);
+      end
+      writes    += int'(write);
+      performed += int'(write && rdata === new_value);
+      value      = rdata;
+    end
+    $display("reset_cfg: %0d requests switched in a configuration reset, %0d of %0d writes performed",
+             PHASES * FALLS, performed, writes);
   endtask
 
   task automatic cfg_reset_after_request(int cycles);

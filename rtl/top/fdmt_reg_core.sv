@@ -72,8 +72,10 @@ module fdmt_reg_core (
     .q     (request_seen)
   );
 
-  // The holding registers are stable while the request is high, and they are
-  // read once here, so the configuration side may reload them afterwards.
+  // The holding registers are stable from the rise of the request until the
+  // configuration side sees the acknowledge, and through a configuration
+  // reset. They are read once here, so the configuration side may reload
+  // them afterwards.
   assign capture = (state == S_IDLE) & request_seen & ~acknowledge;
 
   fdmt_clock_gate u_command_gate (

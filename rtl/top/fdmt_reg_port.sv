@@ -42,7 +42,13 @@ module fdmt_reg_port (
   // Handshake
   // ---------------------------------------------------------------------------
 
-  assign begin_transfer = reg_req & ~request & ~reg_ack & ~acknowledge_seen;
+  // A transfer begins only outside reset. The holding registers then keep a
+  // request's address, data and write flag from the fall of cfg_rst_n until
+  // the configuration side leaves reset, which the minimum reset length puts
+  // after the core has captured them. The reset reaches the holding gate's
+  // enable directly, ahead of the cleared request, so the gate stays closed
+  // on the edge on which the reset falls as well.
+  assign begin_transfer = cfg_rst_n & reg_req & ~request & ~reg_ack & ~acknowledge_seen;
   assign end_transfer   = request & acknowledge_seen;
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
