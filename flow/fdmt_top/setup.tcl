@@ -46,28 +46,26 @@ set synth_partitions {fdmt_tile}
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Margins and channels of the stack under the tiles, in um. Every bus of a
-# column turns into a pin channel or the logic channel and runs to a
-# vertical channel beside the SRAMs, so each channel is sized from the
-# wires it carried in release 1.2 (run 037). Slot 0, under the corner
-# turn, holds the column's bank read mux and is the tallest. The SRAMs
-# are centred in their column with a vertical channel on either side,
-# which halves the run of each bus bit to its channel: at these heights
-# global routing left 152 overflows with the SRAMs centred, and was still
-# in its rounds after 11 minutes with them at the west side. The back
-# gaps hold only the two SRAMs' halos, and the north and south margins
-# one row, since no pin or cell lies there.
+# Margins and channels of the stack under the tiles, in um. The logic
+# channel is sized from its cells at logic_channel_density, with a floor.
+# The bank buses turn west in the logic channel to reach the tiles' pins,
+# and each column's first pin channel and the channel's west end need the
+# height. In the 14.67 mm2 stack of run 037 (a 180 um channel, pin
+# channels of 130 to 90 um), the routed top missed setup by 1.43 ns on the
+# out_ready paths, whose enable logic and 64 output registers spread over
+# 1.3 mm of the channel and whose nets detoured in it (run 039).
 set die_margin_x_um        20.0
-set die_margin_y_um        3.78
-set logic_channel_um       180.0
-set pin_channel_um         {130.0 110.0 100.0 90.0}
-set back_gap_um            10.0
-set macro_columns          centre
+set die_margin_y_um        20.0
+set logic_channel_min_um   120.0
+set logic_channel_density  0.30
+set pin_channel_um         {140.0 140.0 140.0 140.0}
+set back_gap_um            20.0
+set macro_columns          west
 
 # Cells and macros over the core at placement, and the outline that the
 # floorplan check allows
-set core_utilization       0.58
-set die_area_max_um2       14700000
+set core_utilization       0.56
+set die_area_max_um2       16100000
 
 # The tiles abut, so the halo is kept between every other pair of macros.
 set macro_halo_um      10.0
