@@ -500,3 +500,18 @@ for {set stage 0} {$stage < $cfg_delay_stages_max} {incr stage} {
     insert_buffer -buffer_cell $cell -net [get_nets [[$cfg_port getNet] getName]] \
         -location [list $cfg_x $cfg_y] -buffer_name cfg_clock_delay$stage
 }
+
+# ---------------------------------------------------------------------------
+# Matched taps and gates
+# ---------------------------------------------------------------------------
+
+# The taps and the clock gates behind them are matched above, so timing
+# repair must not clone them. In run 040 the stage's setup repair cloned
+# four corner-turn entry gates of columns 2 and 3 and one tap buffer, and
+# the copies clocked nine entry flops at 2.1 ns, outside the window that
+# the ECO's pads can close.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" || [string match clktap_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
