@@ -414,6 +414,21 @@ dict for {group cell} $taps {
     }
 }
 
+# The builder can copy a tap and the clock gates behind it to split their
+# load, and the copy of the tap then hangs on the trunk ahead of every
+# stage that the taps share (run 040: a channel tap and four corner-turn
+# entry gates, whose flops were clocked at 0.9 ns against 4.7 ns). Each
+# copied gate is matched as a tap of its own.
+foreach inst [$block getInsts] {
+    if {![string match clone* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set gate  [get_cells [$inst getName]]
+    set group [list gate [get_full_name $gate]]
+    if {[dict exists $tap_sink_list $group]} continue
+    dict set tap_sink_list $group [tap_sinks [output_net $gate]]
+    dict set tap_pins      $group [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+    utl::info FLW 124 "[get_full_name $gate]: a copy made by the tree builder, matched as a tap of its own"
+}
+
 set padded 0
 # Each round is legalized before it is measured. Matched on unlegalized
 # cells, the late end of run 021's window moved 0.23 to 0.50 ns once the
@@ -501,17 +516,3 @@ for {set stage 0} {$stage < $cfg_delay_stages_max} {incr stage} {
         -location [list $cfg_x $cfg_y] -buffer_name cfg_clock_delay$stage
 }
 
-# ---------------------------------------------------------------------------
-# Matched taps and gates
-# ---------------------------------------------------------------------------
-
-# The taps and the clock gates behind them are matched above, so timing
-# repair must not clone them. In run 040 the stage's setup repair cloned
-# four corner-turn entry gates of columns 2 and 3 and one tap buffer, and
-# the copies clocked nine entry flops at 2.1 ns, outside the window that
-# the ECO's pads can close.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" || [string match clktap_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
