@@ -66,6 +66,57 @@ if {$early_clock} {
     set drivers [electrical_drivers $build/reports/8_final_electrical_${pass}_pads.rpt]
 }
 
+# Registers that capture an input and miss setup, padded at their clock
+# pin on the final wires without the margin. Input budgets count from the
+# clock's mean arrival at its registers, and in run 041 nine output
+# registers that out_ready loads through the collector's output muxes
+# were clocked about 0.4 ns ahead of that reference and missed setup by
+# up to 0.218 ns in sign-off, where sizing had nothing left. Each round
+# pads such a register once, while its clock stays a pad's delay inside
+# the window's end.
+proc input_capture_pads {rounds prefix} {
+    global build clock_pad_cell clock_late_derate
+    set pads 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        lassign [clock_window] low high
+        set report $build/reports/8_final_inputs_${prefix}_$round.rpt
+        report_checks -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max 0.05 -format end > $report
+        set targets {}
+        set handle [open $report]
+        foreach line [split [read $handle] \n] {
+            set words [regexp -all -inline {\S+} $line]
+            if {[string match (*) [lindex $words end]]} {
+                set words [lrange $words 0 end-1]
+            }
+            if {[llength $words] < 2 || ![string is double -strict [lindex $words end]]} continue
+            set endpoint [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $words 0]]]
+            if {[llength $endpoint] != 1} continue
+            set pin [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "direction == input && is_clock"]
+            if {[llength $pin] != 1} continue
+            set arrival [expr {[get_property $pin arrival_max_rise] / $clock_late_derate}]
+            if {$arrival > $high - 0.25} continue
+            lappend targets [get_full_name $pin]
+        }
+        close $handle
+        set targets [lsort -unique $targets]
+        utl::info FLW 125 "input capture round $round: [llength $targets] registers padded at their clock pin"
+        if {![llength $targets]} break
+        foreach name $targets {
+            set pin [get_pins $name]
+            eco_clock_buffer $clock_pad_cell [list $pin] ${prefix}_$pads [eco_centroid [list $pin]]
+            incr pads
+        }
+    }
+    return $pads
+}
+read_corner_spefs $build/objects/8_final {slow}
+set input_pads [input_capture_pads 3 final_input_pad_$pass]
+read_corner_spefs $build/objects/8_final_margin {slow}
+if {$input_pads} {
+    set drivers [electrical_drivers $build/reports/8_final_electrical_${pass}_inputs.rpt]
+}
+
 # A buf_8 of their own beside clock sinks over their slew, grouped by
 # place, as in the ECO
 set clock_leaves 0
