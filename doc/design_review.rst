@@ -634,11 +634,24 @@ lists the findings (EC).
        directly (commit ab49a97): 40 more diodes on run 038's clock tree
        database, not yet routed.
      - ``make own-antenna-gds-fdmt_top``.
+   * - EC19
+     - The tree builder can copy a tap and the clock gates behind it to
+       split their load, and the copy of the tap hangs on the trunk. In
+       run 040 it copied a channel tap and four corner-turn entry gates,
+       whose flops were clocked at 0.9 ns against 4.7 ns, and the copies
+       stayed out of the tap matching, so the ECO's pads could not close
+       the window (2.09 to 4.98 ns after four rounds).
+     - high
+     - Each gate that the builder copies is matched as a tap of its own
+       (commit 1047367, FLW-0124).
+     - ``make own-clock-fdmt_top``; the clock stage's log (FLW-0066,
+       FLW-0124).
 
-EC12 to EC18 were not found by that review: EC12 and EC13 come from the
+EC12 to EC19 were not found by that review: EC12 and EC13 come from the
 failures of run 033, EC14 from a reading of the final databases of runs
-033 and 034 after those runs, EC15 from run 034's hierarchy check, and
-EC16 to EC18 from the failures of run 038.
+033 and 034 after those runs, EC15 from run 034's hierarchy check,
+EC16 to EC18 from the failures of run 038, and EC19 from the ECO log of
+run 040.
 
 Run 025 built the second ECO round. Setup (+0.054 ns) and hold
 (+0.049 ns) pass in both modes (EC3), the window reads 4.168 to 4.905 ns

@@ -17,14 +17,15 @@ ports, protocols and registers are given in the FDMT interface
 specification, and its function, clocks and resets in the FDMT
 specification.
 
-The figures come from run 035, release 1.2 at commit 256f6ac, a ``make
--j2 signoff`` on a clean clone of that one commit from an empty build
-folder, in which both levels' sign-off ended in SIGNOFF PASS, where a
-section names that run. Elsewhere they come from the earlier runs that
-they name: run 031 (release 1.1, commit 430e4dc) and run 028 (commit
-4b32436). Release 1.2's tile has an antenna diode beside each signal
-pin, and its top was rebuilt on it, so figures of runs 028 and 031 are
-of the layouts before those diodes. Section 11 lists what was run.
+The figures come from run 042, release 1.3 at commit dd290b3, a ``make
+-j2 signoff`` on a clean clone of that commit in which both levels'
+sign-off ended in SIGNOFF PASS, where a section names that run.
+Elsewhere they come from the earlier runs that they name: run 035
+(release 1.2, commit 256f6ac), run 031 (release 1.1, commit 430e4dc) and
+run 028 (commit 4b32436). The tile of release 1.3 is the tile of release
+1.2, whose sign-off figures it repeats, and it has an antenna diode
+beside each signal pin, so figures of runs 028 and 031 are of the
+layouts before those diodes. Section 11 lists what was run.
 
 2 Views
 =======
@@ -127,9 +128,9 @@ model keeps the fast clock-to-output times. The model is written from the
 functional constraints without the port environment (driving cell and
 load), because the top drives and loads the tile's ports itself. Shift
 mode is not modelled. The models are written derated and with tables over
-the input slew. In run 035 they agreed with flat extracted timing of the
-whole top within 0.060 ns at every tile pin (``u_tile1/bank_addr_o[6]``
-the worst), against 0.255 ns; in run 028 within 0.057 ns. Before the abutted nets had their straps
+the input slew. In run 042 they agreed with flat extracted timing of the
+whole top within 0.056 ns at every tile pin (``u_tile2/bank_addr_o[6]``
+the worst), against 0.255 ns; in run 035 within 0.060 ns. Before the abutted nets had their straps
 (run 025), the flat session could not annotate those nets, and the worst
 disagreement was 0.237 ns at ``u_tile2/cfg_valid_o``.
 
@@ -234,8 +235,9 @@ scan_en, test_mode                          none
 ==========================================  =============================================
 
 Each model holds 86 setup checks, 92 hold checks and 107 clock-to-output
-arcs. At the slow corner the insertion is 4.101 to 4.840 ns on ``clk`` and
-4.393 to 4.622 ns on ``cfg_clk``, counted from an ideal edge at the pin.
+arcs. At the slow corner the insertion of release 1.2's models (run 035)
+is 4.101 to 4.840 ns on ``clk`` and 4.393 to 4.622 ns on ``cfg_clk``,
+counted from an ideal edge at the pin.
 
 The models leave out the following:
 
@@ -267,18 +269,18 @@ and hold slack of every port must agree within 3% of the core period
 fails the check. ``clk``, ``cfg_clk``, ``scan_en`` and ``test_mode`` are
 untimed on both sides.
 
-Table 2.6 gives the agreement on run 035's databases, with the models
-and the check of commit 256f6ac, run again alone after the release
-command (run 035, section 4). The session time is that of the views
-session that ``make own-top-model`` ran with 3 threads. On run 031's
-databases the figures were 0.039, 0.022 and 0.012 ns.
+Table 2.6 gives the agreement on run 042's databases, with the models
+and the check of commit dd290b3, run beside the release's sign-off (run
+042, section 5). The session time is that of the check's own timing
+session, run with one thread. On run 035's databases the figures were
+0.040, 0.022 and 0.012 ns.
 
 =======  ============  ======  ================  ======================
 Corner   Session time  Slacks  Worst difference  At
 =======  ============  ======  ================  ======================
-slow     118 s         392     0.040 ns          setup of out_data[42]
-typical  119 s         392     0.022 ns          setup of out_data[42]
-fast     121 s         392     0.012 ns          setup of out_data[36]
+slow     42 s          392     0.041 ns          hold of scan_in[4]
+typical  38 s          392     0.023 ns          setup of out_data[29]
+fast     42 s          392     0.012 ns          setup of out_data[29]
 =======  ============  ======  ================  ======================
 
 At every port the model's clock is early, by about 0.035 ns at the ports
@@ -309,8 +311,8 @@ cfg_clk    cfg_clk      20 ns (50 MHz)              40 ns        Asynchronous to
 
 Setup uncertainty is 255 ps and hold uncertainty 50 ps on both clocks, with
 5% on-chip variation. At the slow corner the core clock reaches the
-registers and SRAMs of the top and the tiles from 4.119 to 4.909 ns after
-the clk pin (skew 0.790 ns, run 035), driven by an sg13g2_buf_4, and the chip's
+registers and SRAMs of the top and the tiles from 4.302 to 5.040 ns after
+the clk pin (skew 0.738 ns, run 042), driven by an sg13g2_buf_4, and the chip's
 clock tree must balance against that insertion.
 
 Table 3.2 gives the modes.
@@ -387,7 +389,11 @@ func setup path (+0.061 ns at slow) runs from
 a read gate enable register of column 2; its output ports were not read
 one by one, and ``make own-top-model`` found each output still launched
 by its own register through one sg13g2_buf_1 (scan outputs through two
-buffers).
+buffers). In run 042 the worst func setup path (+0.0002 ns at slow) runs
+from ``out_ready``, at its 4.25 ns budget, to the output register of
+``out_data[26]``; the final stage pads such registers toward the clock
+reference of the input budgets, and the chip must not take more than
+that budget from ``out_ready``.
 
 Table 5.2 gives the driver of each output group and its worst func slack
 at slow and fast. The slacks come from run 028's sign-off timing of the
@@ -428,7 +434,7 @@ top's own flops, stitched by placement in bands from the south. Chains 6
 and 7 hold the ``cfg_clk`` flops as one group, with a lockup latch at each
 change of clock. No chain ends on a synchronizer's first stage.
 
-Table 6.1 gives the chains of run 022. The pin heights are measured from
+Table 6.1 gives the chains of run 042. The pin heights are measured from
 the die's south edge.
 
 =====  =======  ============  ========  ==========  ===========
@@ -448,7 +454,7 @@ Chain  Flops    Path          Pin y     Pin y       Last flop
 Each tile contributes 826 flops to each of chains 0 to 3, and the top
 one. Chains 0 to 3 pass 4 lockup latches, chains 6 and 7 two each.
 ``make own-scan-fdmt_top`` shifted a pattern through every chain of the
-final netlists in run 022.
+final netlists in run 042.
 
 7 Pins and layers
 =================
@@ -509,22 +515,22 @@ measured figures.
 Table 8.2 gives the shares and the measured drops.
 
 =======  =====  =====================================
-Level    Share  Measured, worst rail (runs 022, 025)
+Level    Share  Measured, worst rail (run 042)
 =======  =====  =====================================
-tile     1.0%   0.067% (0.803 mV)
-top      2.0%   0.082% (0.983 mV)
+tile     1.0%   0.065% (0.782 mV)
+top      2.0%   0.091% (1.093 mV)
 chip     0%     not part of the hand-off
 =======  =====  =====================================
 
 The drops are static, at the workload's power at the typical corner, with
 ideal supplies at each level's own pins. Tile and top together take
-0.149%.
+0.156%.
 
 8.3 Workload power
 ------------------
 
 On the sustained workload at 8.51 ns and the typical corner the top draws
-228.8 mW (run 035). Of that, 191.9 mW is in its macros, the four tiles at
+227.9 mW (run 042). Of that, 191.9 mW is in its macros, the four tiles at
 14.94 mW each (59.7 mW) and about 132.1 mW in the 36 SRAMs. The SRAM share
 rests on the kit's typical SRAM library and is an estimate.
 
@@ -543,16 +549,16 @@ straps and to the Metal3 signal pins at the west and east edges.
 10 Outline
 ==========
 
-Table 10.1 gives the top's outline, read from run 035's final database.
+Table 10.1 gives the top's outline, read from run 042's final database.
 
 ==========================  =======================
 Figure                      Value
 ==========================  =======================
-Die                         5060.16 x 3171.42 um
-Die area                    16.05 mm2
-Core                        5019.84 x 3126.06 um
+Die                         5060.16 x 3167.64 um
+Die area                    16.03 mm2
+Core                        5019.84 x 3122.28 um
 Macros                      4 tiles, 36 SRAMs
-Standard cells              38,505 (748,369 um2)
+Standard cells              38,109 (735,012 um2)
 Utilization                 54.1%
 ==========================  =======================
 
@@ -561,22 +567,23 @@ Utilization counts standard cells and macros over the core area.
 11 Verification status
 ======================
 
-Sign-off ran every check of both levels in run 035 (release 1.2), the
-lock check included, and both ended in SIGNOFF PASS with nothing pending,
-and ``signoff run --release`` then passed on both levels on the same
-databases. The tile's DRC in its
-sign-off run ran 862 rules, the kit's main rules and its extra decks, with
-no marker; its release run ran the 590 main rules only, which is
-sign-off's release setting for a layout of over 10,000 cells. The top's
-DRC ran the 590 main rules in both runs, since its sign-off configuration
-leaves the extra rules out. The top's DRC and LVS treat the tiles and
-SRAMs as black boxes, and the tile's DRC and LVS pass in its own run.
-Density is not part of either level's sign-off. ``make density`` runs
-the kit's density deck (its DRC runner with ``--density_only``) on each
-level's GDS and ``scripts/density_report.py`` reads the result. It was
+Sign-off ran every check of both levels at release 1.3 in run 042, the
+lock check included, and both ended in SIGNOFF PASS with nothing pending.
+The tile's DRC in its sign-off run ran 862 rules, the
+kit's main rules and its extra decks, with no marker; a release run of
+either level runs the 590 main rules only, which is sign-off's release
+setting for a layout of over 10,000 cells. The top's DRC ran the 590 main
+rules, since its sign-off configuration leaves the extra rules out. The
+top's DRC and LVS treat the tiles and SRAMs as black boxes, and the
+tile's DRC and LVS pass in its own run. Density is not part of either
+level's sign-off. ``make density`` runs the kit's density deck (its DRC
+runner with ``--density_only``) on each level's GDS and
+``scripts/density_report.py`` reads the result. It was
 run on the GDS of release 1.2 (run 035) after that run, as a reading, in
-89 s for the tile and 6,719 s for the top at 3 threads. Table 11.1 gives
-the global densities, which lie within 0.2 points of release 1.1's
+89 s for the tile and 6,719 s for the top at 3 threads, and on the tile's
+GDS of release 1.3 (run 042), which read the same densities as release
+1.2's tile. Release 1.3's top was not read. Table 11.1 gives the global
+densities of release 1.2, which lie within 0.2 points of release 1.1's
 reading. Neither level holds fill. No maximum rule fires, and no wide
 metal misses its slot density. The global minimum of each metal is
 missed on both levels, and of Activ on the top. On the top, 43 windows of
@@ -638,13 +645,13 @@ extraction gives it parasitics, and the project's abutment check finds
 every one of them strapped between two touching tile pins.
 
 The top's timing models agree with the top's own extracted timing within
-0.040 ns at every port and corner (``make own-top-model``, section 2.6),
+0.041 ns at every port and corner (``make own-top-model``, section 2.6),
 and they do not model shift mode.
 
 Figures that rest on the kit's typical SRAM library are estimates: the
 SRAMs' share of the power and the IR drop at that power. The top's slack
 is timed with the tile models, which agree with flat timing within
-0.060 ns at every tile pin (run 035).
+0.056 ns at every tile pin (run 042).
 
 The project's GDS antenna check failed on the top of run 031 (release
 1.1): 10 gate shapes over 220 against the limit of 200 across the tiles'

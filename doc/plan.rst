@@ -610,8 +610,11 @@ the target for the midpoint of every region's arrivals. A tile's flops lie
 1.955 to 2.279 ns after its clock pin, so a tile tap is aimed at the
 target less 2.117 ns. Delay cells in front of each tap and each clock gate
 bring its midpoint to between 0.07 ns before and 0.11 ns after the target,
-since the finest step is one sg13g2_buf_4 (about 0.18 ns). Every round of
-matching is legalized before it is measured. The window is then the
+since the finest step is one sg13g2_buf_4 (about 0.18 ns). The tree
+builder can copy a tap and the clock gates behind it to split their
+load, and the copy of the tap hangs on the trunk, so each copied gate is
+matched as a tap of its own. Every round of matching is legalized before
+it is measured. The window is then the
 target widened by half the widest region's own spread and by that error.
 
 Table 6.3 gives the window at the slow corner on one placed top (run 021),
@@ -694,8 +697,15 @@ through the hierarchy on the final wires and pads sinks ahead of it as
 the ECO does, and a pass also runs for such a sink alone: the second
 round's own leaves and the sizing can move sinks ahead of the window
 again (run 034: three read word flops of column 2 at 4.119 ns, behind
-their own buf_8, against the ECO's floor of 4.165 ns). The stage then straps the abutted
-nets (section 7) and reports what is still over a limit.
+their own buf_8, against the ECO's floor of 4.165 ns). Each pass then
+pads, at its clock pin, every register whose path from an input misses
+setup or leaves it less than 0.05 ns, for up to three rounds and while the
+register stays 0.25 ns inside the window's end: sizing cannot mend the
+output registers that out_ready loads, whose paths end in an
+sg13g2_nand3_1, and the input budget counts from the register nearest the
+mean arrival (run 041's sign-off: -0.218 ns; run 042's, after 18 pads: +0.0002 ns). The
+stage then straps the abutted nets (section 7) and reports what is still
+over a limit.
 
 The port budgets count from the register nearest the mean clock arrival,
 which the constraints choose as they are read. The ECO's second round,
@@ -741,43 +751,39 @@ The four tiles and the two side strips, each one TopMetal1 strap pitch
 wide, fix the die's width at 4 x 1215.84 + 2 x 78.24 um inside margins
 of 20.16 um. The height is the stack under a tile. Its macros take
 2,230.55 um: the tile (480.06 um), the corner turn (219.77 um) and eight
-bank SRAMs (8 x 191.34 um). Every bus bit of a column runs
-horizontally in a pin channel or in the logic channel to a vertical
-channel beside the SRAMs, so the channels are sized from the wires they
-carried in release 1.2 rather than from their cells. In that layout the
-logic channel (242 um) peaked at 56% of Metal3's tracks and slot 0's pin
-channel (140 um) at 44%, falling to 34% in slot 3 (run 037, Table 2.1).
-Slot 0 holds each column's bank read mux, which collects the read data
-of all four pairs. The SRAMs are centred in their column, with a
-vertical channel of 215.52 um on either side, which halves the run of a
-bit to its channel.
+bank SRAMs (8 x 191.34 um). The logic channel is sized from its cells at
+30% density, with a floor of 120 um, since the bank buses turn west in it
+to reach the tiles' pins. Each pin channel is 140 um, since slot 0's
+channel holds the column's bank read mux, which collects the read data
+of all four pairs. The SRAMs sit at the west of their column, with the
+vertical channel to their east.
 
 Table 7.1 gives the stack under each tile, north to south.
 
 =============================  =========  ===================================
 Item                           Height     Reason
 =============================  =========  ===================================
-Margin                         3.78 um    one row, no pin or cell
+Margin                         22.68 um   margin, rounded to whole rows
 Tile                           480.06 um  abutted at the core's north edge
-Logic channel                  180.00 um  bus turns from the tile's pins
+Logic channel                  241.69 um  its cells at 30% density
 Corner turn                    219.77 um  pins facing north
-Back gap                       10.00 um   the two halos
-Slot 0 pair and pin channel    512.68 um  channel of 130 um, bank read mux
-Back gap                       10.00 um   the two halos
-Slot 1 pair and pin channel    492.68 um  channel of 110 um
-Back gap                       10.00 um   the two halos
-Slot 2 pair and pin channel    482.68 um  channel of 100 um
-Back gap                       10.00 um   the two halos
-Slot 3 pair and pin channel    472.68 um  channel of 90 um
-Halo                           10.00 um   the bottom SRAM's keep-out
-Margin                         3.78 um    one row
+Back gap                       20.00 um   the two halos
+Slot 0 pair and pin channel    522.68 um  channel of 140 um, bank read mux
+Back gap                       20.00 um   the two halos
+Slot 1 pair and pin channel    522.68 um  channel of 140 um
+Back gap                       20.00 um   the two halos
+Slot 2 pair and pin channel    522.68 um  channel of 140 um
+Back gap                       20.00 um   the two halos
+Slot 3 pair and pin channel    522.68 um  channel of 140 um
+Halo and margin                32.72 um   the bottom SRAM's keep-out
 =============================  =========  ===================================
 
-The stack is rounded up to whole rows, which gives a die of 5060.16 x
-2899.26 um (14.67 mm2). Stacks under 14.0 mm2 left over 20,000 global
-routing overflows, and two stacks of 14.25 and 14.42 mm2 left 1,536 and
-365 (run 037, Table 4.1), so the die area goal of 14.0 mm2 is not met
-by this floorplan.
+The stack gives a die of 5060.16 x 3167.64 um (16.03 mm2). A stack with
+the SRAMs centred between two vertical channels and the channels sized
+from the wires that they carried reached 14.67 mm2 and routed clean, but
+its out_ready paths ended the ECO 1.43 ns short in its 180 um logic
+channel (run 039), and stacks under 14.0 mm2 left over 20,000 global
+routing overflows (run 037, Table 4.1).
 
 Each east pin of a tile touches the west pin of the same bit on its
 neighbour (interface specification, Table 5.3), so the 360 nets between

@@ -31,6 +31,12 @@ Release  Commit   Run  Verdicts
                        the release command, ``own-top-model`` passing
                        when run again alone (a race in writing views);
                        the GDS antenna check passes on both levels
+1.3      dd290b3  042  ``fdmt_tile`` SIGNOFF PASS (29 passed);
+                       ``fdmt_top`` SIGNOFF PASS (30 passed); own
+                       checks 14 of 15 passed beside the sign-off, the
+                       top's GDS antenna check not finished; the register
+                       port's holding registers mended; stages built at
+                       the commits of run 042's Table 1.1
 =======  =======  ===  =====================================================
 
 2 Release 1.0
@@ -155,4 +161,27 @@ top's ECO gives far clock sinks leaves of their own and pads early tiles.
 - The tile model's larger hold times at some inputs against release 1.1
   were not traced. The top's 54 more excepted endpoints are antenna
   diodes on one reset net (run 033, section 7).
+
+5 Release 1.3
+=============
+
+Release 1.3 is commit dd290b3, recorded in run 042. The register port's
+holding registers load only for a transfer that begins outside the
+configuration reset, and the bench's configuration reset run checks it.
+The tile is unchanged. The top keeps release 1.2's stack, matches the
+clock gates that the tree builder copies, and pads the clock of the
+output registers that out_ready loads. Its stages were built once each,
+at the commits of run 042's Table 1.1, in one clean clone, and the
+top's sign-off and the own checks ran as separate steps at dd290b3.
+
+5.1 Open items at release 1.3
+-----------------------------
+
+- The top's func setup slack is +0.0002 ns, on out_ready to an output
+  register.
+- ``make views`` did not run on this release.
+- Density was read on the tile of this release and on the top of
+  release 1.2, and the kit's extra DRC rules did not run on the top.
+- The order in which a falling ``cfg_rst_n`` reaches the holding gate's
+  enable was not timed.
 

@@ -70,4 +70,11 @@ Run  Level      Commit      Stage reached  WNS (ns)   TNS (ns)  Hold (ns)  Overf
 036  fdmt_top   fac11ed     8_final, GDS   +0.067     0.000     +0.050     0         -     748,950         final window pass on run 034's ECO; skew 0.738
 037  fdmt_top   78fbd4a     6_global_rt    -0.011     -0.012    +0.040     152       -     715,848         floorplan study; i, 14.67 mm2, chosen of eleven
 038  fdmt_top   78fbd4a     8_final, GDS   +0.065     0.000     +0.050     0         0     735,578         trial of i to GDS; FAIL (crossings, clocks), goal open
+039  fdmt_tile  801bb44     8_final, GDS   +0.164     0.000     +0.034     0         0     383,219         mended port's release attempt; PASS; --release PASS
+039  fdmt_top   801bb44     7_eco          -1.426     -53.733   -0.009     0         0     735,991         i with the mended port; out_ready paths; stopped
+040  fdmt_top   e3585b4     7_eco          -0.333     -1.488    +0.044     0         0     733,910         release 1.2's stack; copied gates off the window; stopped
+041  fdmt_tile  1047367     8_final, GDS   +0.164     0.000     +0.034     0         0     383,219         release command; PASS, 28 checks; --release PASS
+041  fdmt_top   1047367     8_final, GDS   -0.218     -0.832    -          0         -     -               sign-off slack fails on 9 out_ready paths; stopped
+042  fdmt_tile  dd290b3     8_final, GDS   +0.164     0.000     +0.034     0         0     383,219         release 1.3; PASS, 29 checks
+042  fdmt_top   dd290b3     8_final, GDS   +0.000     0.000     +0.050     0         0     735,012         release 1.3; PASS, 30 checks
 ===  =========  ==========  =============  =========  ========  =========  ========  ====  ==============  ===============================================

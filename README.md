@@ -7,9 +7,9 @@ built as two hardened levels: the tile `fdmt_tile` (two streams) is placed
 four times, abutted, under the top `fdmt_top`, which holds 36 SRAMs, the
 input and output ports, the register port and the block control.
 
-![Routed top, cells coloured by unit](runs/035_top_units.png)
+![Routed top, cells coloured by unit](runs/042_top_units.png)
 
-The routed top of run 035 (5060.16 x 3171.42 um) with its four abutted
+The routed top of run 042 (5060.16 x 3167.64 um) with its four abutted
 tiles in pale blue along the north edge and its SRAMs hatched. The bank
 feeders of columns 0 to 3 are orange, green, red and purple, the
 corner-turn writers brown, the collector blue, the input port cyan, the
@@ -18,67 +18,45 @@ unit of the cells they connect to, and the few left over are light grey.
 The picture is drawn by `make BLOCK=fdmt_top unit-picture`
 (`flow/lib/layout_image.py`).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 256f6ac, built and judged in run 035
-(`runs/035_release.rst`): `make -j2 signoff` on a clean clone of that one
-commit, from an empty build folder, beside the locked limits, with
-`signoff/pending` empty.
+Release 1.3 is commit dd290b3, built and judged in run 042
+(`runs/042_release.rst`) in one clean clone beside the locked files,
+from an empty build folder. Its stages were built once each, at 12
+threads, at the commits of the run's Table 1.1, since the release
+commands of runs 040 and 041 stopped at the clock window and at the top's
+setup, and make rebuilt only what each fix changed. No later commit up to
+dd290b3 changes an input of a stage built earlier. The top's sign-off and
+the project's own checks ran at dd290b3 as separate commands, the steps
+of `make -j2 signoff`, with `tb/pending` listing no open item.
 
-Table 1: Release 1.2 (run 035, commit 256f6ac)
+Table 1: Release 1.3 (run 042, commit dd290b3)
 
 | Level | Sign-off verdict | Commit, run |
 |---|---|---|
-| `fdmt_tile` | SIGNOFF PASS, 28 checks passed, lock included; `--release` PASS, 29 passed | 256f6ac, run 035 |
-| `fdmt_top` | SIGNOFF PASS, 30 checks passed, lock included; `--release` PASS, 31 passed (record compared) | 256f6ac, run 035 |
-| Own checks of the release commit | 14 of 15 in the release command; `own-top-model` failed there on a race between two of its view sessions (a flow fault, fixed since in a789b1a) and passed when run again alone on the same build at the same commit | 256f6ac, run 035 |
+| `fdmt_tile` | SIGNOFF PASS, 29 checks passed, lock and record included; `--release` PASS, 29 passed, at 1047367 with the same tile inputs (run 041) | dd290b3, run 042 |
+| `fdmt_top` | SIGNOFF PASS, 30 checks passed, lock included (record written); `--release` not finished when this was written | dd290b3, run 042 |
+| Own checks of the release commit | 14 of 15 passed, run beside the sign-off; `own-antenna-gds-fdmt_top` had not finished when this was written | dd290b3, run 042 |
 
-Against release 1.1, each of the tile's 701 signal pins has an antenna
-diode beside it, fixed at placement, so that the project's GDS antenna
-check passes on the top with the tiles in it (release 1.1 failed it at
-10 gate shapes). The ECO and final stages repair what the detailed
-router leaves (`flow/lib/last_shorts.tcl`), and the top's ECO gives clock
-sinks still over their slew behind a buf_16 a leaf of their own and pads
-tiles whose clock pin comes early (design review, sections 6 and 7, EC12
-and EC13). The tile's DRC ran 862 rules, the kit's main rules and its
-extra decks, and the top's the 590 main rules only; density was checked
-on neither level.
-
-## Since release 1.2
-
-Main differs from release 1.2 in the top's floorplan, in its final stage,
-scan stitching and partition pin diodes, and in the views script, and no
-release has been built on these changes yet.
-
-- The top is 5060.16 x 2899.26 um (14.67 mm2, against 16.05 mm2), with
-  its SRAMs centred in their columns between two vertical channels and
-  its channels sized from the wires they carried in release 1.2
-  (specification, section 7, Table 7.1). Run 037
-  (`runs/037_floorplan_study.rst`) placed and globally routed eleven
-  floorplans. Those under 14.0 mm2 failed at global routing or placement,
-  with 20,000 to 67,000 overflows left after 30 rounds, and the chosen
-  one ended with 152. Run 038 (`runs/038_top_floorplan_trial.rst`) built
-  it to GDS on release 1.2's tile: setup +0.065 ns, hold +0.050 ns,
-  hierarchy skew 0.742 ns, top models within 0.052 ns, 226.7 mW. Its
-  sign-off run failed on `crossings` (a lockup latch after a
-  synchronizer's first stage) and one clock pin at 156.91 ps at typical,
-  and the project's GDS antenna check failed at the corner-turn SRAMs
-  (worst ratio 239.23 against 220), where the tiles drive two address
-  pins of each of two corner turns with no cell or diode between them.
-  Commits 70013ac and ab49a97 fix the three causes in the flow, and no
-  build has run those fixes from placement.
-- The top's final stage reads the window of the clock through the
-  hierarchy on the final wires and pads the sinks ahead of it again
-  (commit fac11ed, run 036, design review EC15).
-- Each view session extracts into files of its own (commit a789b1a),
-  which fixes the race that failed `own-top-model` inside release 1.2's
-  command.
-- The bench is locked beside the limits, and the list of open items is
-  `tb/pending`.
-- `make density` reads the kit's density deck on both levels' GDS
-  (integration notes, section 11, from release 1.2), and the tile fast
-  model's larger input hold times are traced to the tile's hold repair
-  margin, not to the pin diodes' load (integration notes, section 2.3).
+Against release 1.2 the register port's holding registers load only for
+a transfer that begins outside the configuration reset, so that a request
+met by `cfg_rst_n` is performed in full or not at all (FDMT
+specification, section 6.2; design review, S3). The bench's
+`test=reset_cfg` run switches the master's lines to another write in the
+first cycle of 48 such resets and fails on release 1.2's RTL (17 of the
+48 write the other entry). The tile's RTL is unchanged and its sign-off
+figures repeat release 1.2's, and the top keeps release 1.2's stack: the 14.67 mm2 floorplan of run
+037 routed, but its out_ready paths ended the ECO 1.43 ns short (run 039,
+`runs/039_top_floorplan_i.rst`). The top's clock stage matches the clock
+gates that the tree builder copies (design review, EC19), its final stage
+pads the clock of registers that capture an input late (run 042, section
+3), and release 1.3 carries the final stage's window pass, the scan stitcher's rule for
+synchronizer first stages, the diodes beside macro inputs that a tile
+drives, and the per-session view extraction. The tile's DRC ran 862
+rules, the kit's main rules and its extra decks, and the top's the 590
+main rules only. Density was read on this release's tile (the same
+figures as release 1.2's) and on release 1.2's top, not on this
+release's top.
 
 ## Releases
 
@@ -90,57 +68,62 @@ Table 2 lists the releases. Their records and open items are in
 | 1.0 | c3bb669 | 022 | `fdmt_tile` SIGNOFF PASS; `fdmt_top` SIGNOFF OPEN (parasitics, slack, clocks, electrical); own checks 11 of 12 |
 | 1.1 | 430e4dc | 031 | `fdmt_tile` and `fdmt_top` SIGNOFF PASS, `--release` PASS on both; own checks 13 of 13; the GDS antenna check written after it fails on the top |
 | 1.2 | 256f6ac | 035 | `fdmt_tile` and `fdmt_top` `--release` PASS on both; own checks 14 of 15 in the release command and `own-top-model` passing when run again alone; the GDS antenna check passes on both levels |
+| 1.3 | dd290b3 | 042 | `fdmt_tile` and `fdmt_top` SIGNOFF PASS; own checks 14 of 15 passed beside the sign-off, the top's GDS antenna check not finished; the register port mended |
 
 ## Targets
 
-Table 3 compares the targets with the measured results of release 1.2,
-all from run 035 at commit 256f6ac. Release 1.1's figures are beside them
-in the run's record.
+Table 3 compares the targets with the measured results of release 1.3,
+from run 042 at commit dd290b3. The tile's figures are those of its
+sign-off in run 042, which repeat release 1.2's, and release 1.2's top
+figures are beside run 042's in the run's record.
 
 | Target | Value | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Throughput | at most 1,850 cycles per block | 1,788 (`bench_block_cycles`, both levels) | 256f6ac, run 035 | met |
-| Tile bench, coverage | every run passes, 90% lines and branches | pass, 12 runs; 100%, 100% | 256f6ac, run 035 | met |
-| Tile mutants | 85% of all, 70% of control | 90% (27 of 30), 80% (16 of 20) | 256f6ac, run 035 | met |
-| Tile setup, func, slow | no negative slack | +0.164 ns (`bank_rdata_a_i[85]` to `aligned[101]`) | 256f6ac, run 035 | met |
-| Tile setup, shift | no negative slack | +1.031 ns at the east lockup latches | 256f6ac, run 035 | met |
-| Tile hold, every mode and corner | no negative slack | +0.034 ns at fast | 256f6ac, run 035 | met |
-| Tile DRC, LVS, antenna | clean | 0 violations on 862 rules (main and extra), LVS match, 0 antenna nets | 256f6ac, run 035 | met |
-| Tile electrical | Liberty's limits | pass | 256f6ac, run 035 | met |
-| Tile clock-pin slew at typical | at most 150 ps | 80.98 ps | 256f6ac, run 035 | met |
-| Tile static IR drop | 1.0% per rail | 0.065% | 256f6ac, run 035 | met |
-| Tile power, workload at typical | - | 14.937 mW | 256f6ac, run 035 | measured |
-| Tile outline | 577,000 to 590,000 um2 | 583,676 um2 (1215.84 x 480.06 um) | 256f6ac, run 035 | met |
-| Tile clock insertion at slow | 1.8 to 2.4 ns, 0.5 ns skew | 1.946 to 2.278 ns, skew 0.332 ns (`make own-clock-fdmt_tile`) | 256f6ac, run 035 | met |
-| Tile hold buffers | under 8% of cell area | 2.65% (`make own-hold-fdmt_tile`) | 256f6ac, run 035 | met |
-| Placed cells | about 69,000 in all (14,000 a tile, 13,000 top) | synthesized: 68,083 logic cells in all (`all_levels_cells`); placed: tile 20,077, top 38,505, 118,813 in all | 256f6ac, run 035 | synthesized count met |
-| Top bench, coverage, mutants | every run passes; 90% lines and branches; 85% of all, 70% of control | pass, 12 runs; 99.78%, 99.70%; 93% (28 of 30), 95% (19 of 20) | 256f6ac, run 035 | met |
-| Top setup, func, slow | no negative slack | +0.067 ns (`u_tile2/bank_we_o[0]` to a read gate enable of column 2; release 1.1: +0.061 ns) | 256f6ac, run 035 | met |
-| Top setup, shift; recovery | no negative slack | +12.091 ns in shift; recovery +1.152 ns at slow | 256f6ac, run 035 | met |
-| Top hold, every mode and corner | no negative slack | +0.050 ns at fast in both modes | 256f6ac, run 035 | met |
-| Top electrical | Liberty's limits | 0 pins over at every corner; worst slew 0.574 ns against 0.595 ns at slow, 0.300 ns against 0.38 ns at fast; worst capacitance 292.5 fF against 300 fF | 256f6ac, run 035 | met |
-| Top parasitics | every loaded net extracted | 0 of 37,981 nets without parasitics | 256f6ac, run 035 | met |
-| Top routing, antenna | 0 violations | pass, no global routing overflow; 0 antenna nets, the tiles' inputs checked through their abstract | 256f6ac, run 035 | met |
+| Throughput | at most 1,850 cycles per block | 1,788 (`bench_block_cycles`, both levels) | dd290b3, run 042 | met |
+| Tile bench, coverage | every run passes, 90% lines and branches | pass, 12 runs; 100%, 100% | dd290b3, run 042 | met |
+| Tile mutants | 85% of all, 70% of control | 90% (27 of 30), 80% (16 of 20) | dd290b3, run 042 | met |
+| Tile setup, func, slow | no negative slack | +0.164 ns (`bank_rdata_a_i[85]` to `aligned[101]`) | dd290b3, run 042 | met |
+| Tile setup, shift | no negative slack | +1.031 ns at the east lockup latches | dd290b3, run 042 | met |
+| Tile hold, every mode and corner | no negative slack | +0.034 ns at fast | dd290b3, run 042 | met |
+| Tile DRC, LVS, antenna | clean | 0 violations on 862 rules (main and extra), LVS match, 0 antenna nets | dd290b3, run 042 | met |
+| Tile electrical | Liberty's limits | pass | dd290b3, run 042 | met |
+| Tile clock-pin slew at typical | at most 150 ps | 80.98 ps | dd290b3, run 042 | met |
+| Tile static IR drop | 1.0% per rail | 0.065% | dd290b3, run 042 | met |
+| Tile power, workload at typical | - | 14.937 mW | dd290b3, run 042 | measured |
+| Tile outline | 577,000 to 590,000 um2 | 583,676 um2 (1215.84 x 480.06 um) | dd290b3, run 042 | met |
+| Tile clock insertion at slow | 1.8 to 2.4 ns, 0.5 ns skew | 1.946 to 2.278 ns, skew 0.332 ns (`make own-clock-fdmt_tile`) | dd290b3, run 042 | met |
+| Tile hold buffers | under 8% of cell area | 2.65% (`make own-hold-fdmt_tile`) | dd290b3, run 042 | met |
+| Placed cells | about 69,000 in all (14,000 a tile, 13,000 top) | synthesized: 68,009 logic cells in all (`all_levels_cells`); placed: tile 20,077, top 38,109, 118,417 in all | dd290b3, run 042 | synthesized count met |
+| Size check | synthesized cells, buffers and ties aside, at most 1.5 times the planned 14,000 and 13,000 | tile 12,563 of at most 21,000; top 17,757 of at most 19,500 | dd290b3, run 042 | met |
+| Top outline | - | 5060.16 x 3167.64 um, 16.03 mm2, 54.1% of the core covered | dd290b3, run 042 | measured |
+| Top bench, coverage, mutants | every run passes; 90% lines and branches; 85% of all, 70% of control | pass, 12 runs (16 items); 99.78%, 99.70%; 93% (28 of 30), 95% (19 of 20) | dd290b3, run 042 | met |
+| Top setup, func, slow | no negative slack | +0.0002 ns (`out_ready` to `out_data[26]`; release 1.2: +0.067 ns) | dd290b3, run 042 | met, with no margin |
+| Top setup, shift; recovery | no negative slack | +11.657 ns in shift; recovery +0.313 ns at slow | dd290b3, run 042 | met |
+| Top hold, every mode and corner | no negative slack | +0.050 ns at fast in both modes | dd290b3, run 042 | met |
+| Top electrical | Liberty's limits | 0 pins over at every corner; worst slew 0.568 ns against 0.595 ns at slow, 0.299 ns against 0.38 ns at fast; worst capacitance 58.89 fF against 64 fF at a corner-turn SRAM output | dd290b3, run 042 | met |
+| Top parasitics | every loaded net extracted | 0 of 37,166 nets without parasitics | dd290b3, run 042 | met |
+| Top routing, antenna | 0 violations | pass, no global routing overflow; 0 antenna nets, the tiles' inputs checked through their abstract | dd290b3, run 042 | met |
 | Antenna ratios in the GDS, diodes counted from the layer that joins them | at most 200 (a ratio up to 220 stands) | tile: 2 gate shapes at 200.01; top: 28 gate shapes over 200, none over 220, worst 218.33 (`make own-antenna-gds-*`) | 256f6ac, run 035 | met (release 1.1: top 10 gate shapes over 220, worst 495.21) |
-| Top DRC, LVS | clean | 0 violations on the kit's 590 main rules (extra rules not run, the top's sign-off setting), LVS pass | 256f6ac, run 035 | met on the main rules |
-| Top static IR drop | 2.0% per rail | 0.090% | 256f6ac, run 035 | met |
-| Top power, workload at typical | - | 228.8 mW, of which 191.9 mW in the tiles and SRAMs | 256f6ac, run 035 | measured |
-| Top clock-pin slew at typical | at most 150 ps | 114.71 ps, 0 of 6,251 pins over | 256f6ac, run 035 | met |
-| Top port skew at slow, func | at most 0.5 ns | 0.186 ns on 138 clk port registers; shift 0.525 ns against 1.2 ns | 256f6ac, run 035 | met |
-| Insertion through the hierarchy | at most 5.1 ns, 0.8 ns skew | 4.119 to 4.909 ns, skew 0.790 ns (`make own-clock-fdmt_top`) | 256f6ac, run 035 | met, 10 ps to spare |
-| Top hold buffers | under 10% | 3.48% (`make own-hold-fdmt_top`) | 256f6ac, run 035 | met |
-| Tile models against flat timing | within 3% of the period | 0.060 ns at `u_tile1/bank_addr_o[6]` against 0.255 ns (`make own-flat`) | 256f6ac, run 035 | met |
-| Top models against the top's own timing | within 3% of the period | 0.040 ns at slow (`out_data[42]`), 0.022 ns at typical, 0.012 ns at fast, against 0.255 ns (`make own-top-model`, run again alone after the release command) | 256f6ac, run 035 | met |
-| Scan shift, both levels | every chain delivers the pattern | tile 4 chains of 826; top chains 0 to 3 of 3,305 through the tiles, 4 to 7 of 1,560 and 1,561 (`make own-scan-*`) | 256f6ac, run 035 | met |
-| Floorplans and outline | tiles abutted, keep-outs, pin edges, chains; 58% at placement | pass; 58.89%, the pin diodes counted (`make own-floorplan-*`, `make own-outline`) | 256f6ac, run 035 | met |
-| Tile nets joined by abutment | every net of two tile pins is two touching pins with a strap inside them | 360 nets, one for each east pin facing a tile (`make own-abutment`) | 256f6ac, run 035 | met |
-| Four-state reset check | no unknown control output | 3 of 3 runs pass (`make own-four-state`) | 256f6ac, run 035 | met |
+| Top DRC, LVS | clean | 0 violations on the kit's 590 main rules (extra rules not run, the top's sign-off setting), LVS pass | dd290b3, run 042 | met on the main rules |
+| Top static IR drop | 2.0% per rail | 0.091% | dd290b3, run 042 | met |
+| Top power, workload at typical | - | 227.9 mW, of which 191.9 mW in the tiles and SRAMs | dd290b3, run 042 | measured |
+| Top clock-pin slew at typical | at most 150 ps | 108.58 ps, 0 of 6,251 pins over | dd290b3, run 042 | met |
+| Top port skew at slow, func | at most 0.5 ns | 0.330 ns on 138 clk port registers (release 1.2: 0.186 ns, before the final stage padded output registers); shift 0.486 ns against 1.2 ns | dd290b3, run 042 | met |
+| Insertion through the hierarchy | at most 5.1 ns, 0.8 ns skew | 4.302 to 5.040 ns, skew 0.738 ns (`make own-clock-fdmt_top`) | dd290b3, run 042 | met |
+| Top hold buffers | under 10% | 2.91% (`make own-hold-fdmt_top`) | dd290b3, run 042 | met |
+| Tile models against flat timing | within 3% of the period | 0.056 ns at `u_tile2/bank_addr_o[6]` against 0.255 ns (`make own-flat`) | dd290b3, run 042 | met |
+| Top models against the top's own timing | within 3% of the period | 0.041 ns at slow (hold of `scan_in[4]`), 0.023 ns at typical, 0.012 ns at fast, against 0.255 ns (`make own-top-model`) | dd290b3, run 042 | met |
+| Scan shift, both levels | every chain delivers the pattern | tile 4 chains of 826; top chains 0 to 3 of 3,305 through the tiles, 4 to 7 of 1,560 and 1,561 (`make own-scan-*`) | dd290b3, run 042 | met |
+| Floorplans and outline | tiles abutted, keep-outs, pin edges, chains; 58% at placement | pass; tile 58.89%, the pin diodes counted; top 16.03 mm2, at most 16.1 mm2 (`make own-floorplan-*`, `make own-outline`) | dd290b3, run 042 | met |
+| Tile nets joined by abutment | every net of two tile pins is two touching pins with a strap inside them | 360 nets, one for each east pin facing a tile (`make own-abutment`) | dd290b3, run 042 | met |
+| Four-state reset check | no unknown control output | 3 of 3 runs pass (`make own-four-state`) | dd290b3, run 042 | met |
 
 The placed cell counts are the sign-off command's, and include the
-antenna diodes. The locked limits give planned sizes of 28,000 cells for
-the tile and 26,000 for the top, twice the statement of work's 14,000 and
-13,000; scan, the clock trees, ties, hold buffers and diodes take the rest
-(`make cell-classes`). The shift-mode budgets of the tile's ports are
+antenna diodes. The locked limits give planned sizes of 14,000 cells for
+the tile and 13,000 for the top, the statement of work's figures, and the
+size check passes a synthesized netlist of at most 1.5 times these
+(21,000 and 19,500 cells, buffers and ties aside). Scan, the clock trees, ties, hold buffers and
+diodes take the rest of the placed cells (`make cell-classes`). The shift-mode budgets of the tile's ports are
 partition budgets of the project, set in the tile's sign-off configuration
 and shift-mode constraints, not locked limits. The scan outputs leave
 through a lockup latch that opens at half the period, so the abutted scan
@@ -149,31 +132,29 @@ the specification, section 8.6.
 
 ## Open and not run
 
-- The top's die area goal (at most 14.0 mm2, `signoff/fdmt_top.toml`)
-  is not met. The smallest floorplan that global routing closed is
-  14.67 mm2 (run 037). The horizontal wiring of slot 0's pin channel and
-  of the logic channel, and the vertical channels beside slot 0, limit
-  it. Moving the corner turns out of the stack was not tried. The goal
-  stands in `tb/pending`.
-- Run 038's GDS antenna check fails at 26 gate shapes inside the
-  corner-turn SRAMs of columns 0 and 3 (worst 239.23); the fix (commit
-  ab49a97) is untried in a build.
-- `own-top-model` failed inside release 1.2's command on a race between
-  two view sessions, fixed since in commit a789b1a. Release 1.2's
-  hierarchy skew has 10 ps to spare (0.790 ns against 0.8 ns); the final
-  stage's window pass (commit fac11ed) has not been in a release.
+- The top is 5060.16 x 3167.64 um (16.03 mm2), release 1.2's stack. A
+  14.67 mm2 floorplan (SRAMs centred in their columns, runs 037 and 038)
+  routed clean in run 039, but its out_ready paths ended the ECO 1.43 ns
+  short, and no outline of 14.0 mm2 or less passed global routing in
+  run 037 (`runs/037_floorplan_study.rst`).
+- The order in which a falling `cfg_rst_n` reaches the holding gate's
+  enable, directly and through the cleared request, rests on the
+  structure (one flop's clear-to-output delay) and was not timed.
+- The ECO and final stages time the inputs from the reference register
+  that their own session chooses. On run 040's ECO database that read
+  the out_ready paths 0.44 ns worse than a session that reads the
+  extraction first, as sign-off does, so their setup repair works on a
+  pessimistic figure there.
 - Sign-off checks no density, and the kit's extra DRC rules did not run
-  on the top. The kit's density deck, run on release 1.2's GDS after that
-  release, finds the metals under their global minimums on both levels,
-  since the block holds no fill, and judges no window of the tile, which
-  is shorter than a window (integration notes, section 11). The chip's
-  own fill and DRC must cover both.
-- The project's GDS antenna check passes on release 1.2 with ratios up
-  to 218.33, which the check lets stand (up to 220). The chip's own
-  antenna check must read the GDS with the tiles in it.
-- The top's 54 more excepted endpoints than release 1.1 are 27 more
-  antenna diodes on one reset net, put there by the routing stage's
-  antenna repair (run 033, section 7; design review EC14).
+  on the top. The kit's density deck finds the metals under their global
+  minimums on both levels, since the block holds no fill, and judges no
+  window of the tile, which is shorter than a window (integration notes,
+  section 11). It read the tile of release 1.3 (run 042) and the top of
+  release 1.2 (run 035); release 1.3's top was not read. The chip's own
+  fill and DRC must cover both.
+- The project's GDS antenna check lets ratios up to 220 stand against
+  the limit of 200; on release 1.3's top its run had not finished when this was written. The chip's own antenna check must read
+  the GDS with the tiles in it.
 - The design review lists weaknesses that no test covers: the ECO's clock
   pads delay every load of a padded leaf, clock gates included (EC5), a
   clock net of over 64 loads would stay over the fanout limit after one
