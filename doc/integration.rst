@@ -40,10 +40,10 @@ the final databases in place it reruns no stage. After a change to the
 design the flow must therefore be run first (``make -j2 signoff-build``).
 The top's abstract, timing models and pin order are then written from its
 final database by the views script that writes the tile's, one corner in
-each session. In run 035, after the top's models had been written by
-``make own-top-model``, ``make views NUM_THREADS=3`` at commit 256f6ac
-wrote every file of Tables 2.1 and 2.2 into an empty ``build/views`` in
-101 seconds and rebuilt no stage.
+each session. In run 042, after the top's models had been written by
+``make own-top-model``, ``make views NUM_THREADS=3`` at commit dd290b3
+wrote every file of Tables 2.1 and 2.2 into ``build/views`` in 88
+seconds and rebuilt no stage.
 
 Table 2.1 lists the views of the top, in ``build/views/fdmt_top``.
 
@@ -94,8 +94,9 @@ abut, the metal of the net inside both adds up before its driver joins.
 it and finds both (design review, section 6): on run 030's layout, 10
 gate shapes over 220 against the limit of 200, the worst at 495. The
 diode beside each tile pin, which joins the pin on its own layer, covers
-both cases: on run 035's GDS the check passes, with 28 gate shapes over 200 and none over 220, worst 218.33, which the
-check lets stand (a ratio up to 220). The chip's own
+both cases: on run 042's GDS the check passes, with 14 gate shapes over
+200 and none over 220, worst 204.66, which the check lets stand (a ratio
+up to 220). The chip's own
 antenna check must read the GDS with the tiles in it.
 
 2.2 Corners
@@ -657,5 +658,6 @@ The project's GDS antenna check failed on the top of run 031 (release
 1.1): 10 gate shapes over 220 against the limit of 200 across the tiles'
 edges, which the sign-off command's database check passed (section 2.1
 and the design review, section 6). With the diodes at the tile's pins it
-passes on both levels of run 035, the tile at 2 gate shapes of 200.01 and the top at 28 gate shapes over
-200, none over 220, worst 218.33.
+passes on both levels of run 042, the tile at 2 gate shapes of 200.01
+and the top at 14 gate shapes over 200, none over 220, worst 204.66
+(run 035: 28 over 200, worst 218.33).

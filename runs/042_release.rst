@@ -229,21 +229,28 @@ own-scan, tile; top                             4 chains of 826; 8 chains   4 ch
                                                 (3,305, 1,560, 1,561)       (3,305, 1,560, 1,561)
 own-four-state                                  3 of 3 runs                 3 of 3 runs
 own-antenna-gds, tile                           2 gate shapes at 200.01     2 gate shapes at 200.01
-own-antenna-gds, top                            28 gate shapes over 200,    not finished
-                                                none over 220, worst
-                                                218.33
+own-antenna-gds, top                            28 gate shapes over 200,    14 gate shapes over 200,
+                                                none over 220, worst        none over 220, worst
+                                                218.33                      204.66
 ==============================================  ==========================  ==========================
 
-Of the 15 own checks, 14 passed; the top's GDS antenna check had not
-ended when this record was written.
+All 15 own checks passed (``own checks passed``, exit 0), from 20:03 to
+20:47 UTC. The top's GDS antenna check reads 66 markers on 14 gate shapes,
+all within 1.1 times the limit, which the check lets stand.
 
-7 Not run or still open
+7 Views
+=======
+
+``make views NUM_THREADS=3`` in the clone at dd290b3 then wrote both
+levels' hand-off views into ``build/views`` in 88 s and ran no stage of
+either flow, only the hand-off sessions.
+
+8 Not run or still open
 =======================
 
 - The release run is not one ``make -j2 signoff`` of one commit from
   start to end: its stages were built at the commits of Table 1.1 and
   judged by the command's steps run one by one (section 1).
-- ``make views`` was not run on this release.
 - The top's func setup slack is +0.0002 ns: the output registers that
   out_ready loads meet their budget with no margin.
 - The kit's extra DRC rules did not run on the top, and density was read

@@ -33,8 +33,7 @@ Release  Commit   Run  Verdicts
                        the GDS antenna check passes on both levels
 1.3      dd290b3  042  ``fdmt_tile`` SIGNOFF PASS (29 passed);
                        ``fdmt_top`` SIGNOFF PASS (30 passed); own
-                       checks 14 of 15 passed beside the sign-off, the
-                       top's GDS antenna check not finished; the register
+                       checks 15 of 15 beside the sign-off; the register
                        port's holding registers mended; stages built at
                        the commits of run 042's Table 1.1
 =======  =======  ===  =====================================================
@@ -179,7 +178,6 @@ top's sign-off and the own checks ran as separate steps at dd290b3.
 
 - The top's func setup slack is +0.0002 ns, on out_ready to an output
   register.
-- ``make views`` did not run on this release.
 - Density was read on the tile of this release and on the top of
   release 1.2, and the kit's extra DRC rules did not run on the top.
 - The order in which a falling ``cfg_rst_n`` reaches the holding gate's

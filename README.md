@@ -36,7 +36,7 @@ Table 1: Release 1.3 (run 042, commit dd290b3)
 |---|---|---|
 | `fdmt_tile` | SIGNOFF PASS, 29 checks passed, lock and record included; `--release` PASS, 29 passed, at 1047367 with the same tile inputs (run 041) | dd290b3, run 042 |
 | `fdmt_top` | SIGNOFF PASS, 30 checks passed, lock included (record written); `--release` not finished when this was written | dd290b3, run 042 |
-| Own checks of the release commit | 14 of 15 passed, run beside the sign-off; `own-antenna-gds-fdmt_top` had not finished when this was written | dd290b3, run 042 |
+| Own checks of the release commit | 15 of 15 pass (`make own-checks`, run beside the sign-off on the same build) | dd290b3, run 042 |
 
 Against release 1.2 the register port's holding registers load only for
 a transfer that begins outside the configuration reset, so that a request
@@ -68,7 +68,7 @@ Table 2 lists the releases. Their records and open items are in
 | 1.0 | c3bb669 | 022 | `fdmt_tile` SIGNOFF PASS; `fdmt_top` SIGNOFF OPEN (parasitics, slack, clocks, electrical); own checks 11 of 12 |
 | 1.1 | 430e4dc | 031 | `fdmt_tile` and `fdmt_top` SIGNOFF PASS, `--release` PASS on both; own checks 13 of 13; the GDS antenna check written after it fails on the top |
 | 1.2 | 256f6ac | 035 | `fdmt_tile` and `fdmt_top` `--release` PASS on both; own checks 14 of 15 in the release command and `own-top-model` passing when run again alone; the GDS antenna check passes on both levels |
-| 1.3 | dd290b3 | 042 | `fdmt_tile` and `fdmt_top` SIGNOFF PASS; own checks 14 of 15 passed beside the sign-off, the top's GDS antenna check not finished; the register port mended |
+| 1.3 | dd290b3 | 042 | `fdmt_tile` and `fdmt_top` SIGNOFF PASS; own checks 15 of 15 beside the sign-off; the register port mended |
 
 ## Targets
 
@@ -103,7 +103,7 @@ figures are beside run 042's in the run's record.
 | Top electrical | Liberty's limits | 0 pins over at every corner; worst slew 0.568 ns against 0.595 ns at slow, 0.299 ns against 0.38 ns at fast; worst capacitance 58.89 fF against 64 fF at a corner-turn SRAM output | dd290b3, run 042 | met |
 | Top parasitics | every loaded net extracted | 0 of 37,166 nets without parasitics | dd290b3, run 042 | met |
 | Top routing, antenna | 0 violations | pass, no global routing overflow; 0 antenna nets, the tiles' inputs checked through their abstract | dd290b3, run 042 | met |
-| Antenna ratios in the GDS, diodes counted from the layer that joins them | at most 200 (a ratio up to 220 stands) | tile: 2 gate shapes at 200.01; top: 28 gate shapes over 200, none over 220, worst 218.33 (`make own-antenna-gds-*`) | 256f6ac, run 035 | met (release 1.1: top 10 gate shapes over 220, worst 495.21) |
+| Antenna ratios in the GDS, diodes counted from the layer that joins them | at most 200 (a ratio up to 220 stands) | tile: 2 gate shapes at 200.01; top: 14 gate shapes over 200, none over 220, worst 204.66 (`make own-antenna-gds-*`) | dd290b3, run 042 | met (release 1.2: top 28 gate shapes over 200, worst 218.33) |
 | Top DRC, LVS | clean | 0 violations on the kit's 590 main rules (extra rules not run, the top's sign-off setting), LVS pass | dd290b3, run 042 | met on the main rules |
 | Top static IR drop | 2.0% per rail | 0.091% | dd290b3, run 042 | met |
 | Top power, workload at typical | - | 227.9 mW, of which 191.9 mW in the tiles and SRAMs | dd290b3, run 042 | measured |
@@ -153,7 +153,7 @@ the specification, section 8.6.
   release 1.2 (run 035); release 1.3's top was not read. The chip's own
   fill and DRC must cover both.
 - The project's GDS antenna check lets ratios up to 220 stand against
-  the limit of 200; on release 1.3's top its run had not finished when this was written. The chip's own antenna check must read
+  the limit of 200 (release 1.3's top: 14 gate shapes over 200, worst 204.66). The chip's own antenna check must read
   the GDS with the tiles in it.
 - The design review lists weaknesses that no test covers: the ECO's clock
   pads delay every load of a padded leaf, clock gates included (EC5), a
