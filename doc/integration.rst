@@ -569,8 +569,9 @@ Utilization counts standard cells and macros over the core area.
 ======================
 
 Sign-off ran every check of both levels at release 1.3 in run 042, the
-lock check included, and both ended in SIGNOFF PASS with nothing pending.
-The tile's DRC in its sign-off run ran 862 rules, the
+lock check included, and both ended in SIGNOFF PASS with nothing pending,
+and ``signoff run --release`` then passed on both levels on the same
+databases. The tile's DRC in its sign-off run ran 862 rules, the
 kit's main rules and its extra decks, with no marker; a release run of
 either level runs the 590 main rules only, which is sign-off's release
 setting for a layout of over 10,000 cells. The top's DRC ran the 590 main

@@ -161,9 +161,16 @@ inputs and configuration are the files of dd290b3. The top's DRC ran the
 kit's 590 main rules with the tiles and SRAMs as black boxes, and the
 tile's ran 862 rules; density was not checked.
 
-The ``--release`` runs of both levels at dd290b3 had not ended when
-this record was written. The tile's ``--release`` run at 1047367, on the
-same tile inputs and configuration, passed (29 checks, run 041).
+``signoff run --release`` at dd290b3, each level into a folder of its
+own, side by side from 20:38 UTC::
+
+    SIGNOFF PASS fdmt_tile: 29 passed; not applicable: frozen, macros,
+    rebuilt, levels, faults
+    SIGNOFF PASS fdmt_top: 31 passed; not applicable: frozen, rebuilt,
+    faults
+
+The top's release run compared the record with the figures that its
+first run had written, and passed it.
 
 The top's setup slack is +0.000249 ns, on ``out_ready`` to
 ``out_data[26]``, so the padded output registers meet their input budget

@@ -31,8 +31,9 @@ Release  Commit   Run  Verdicts
                        the release command, ``own-top-model`` passing
                        when run again alone (a race in writing views);
                        the GDS antenna check passes on both levels
-1.3      dd290b3  042  ``fdmt_tile`` SIGNOFF PASS (29 passed);
-                       ``fdmt_top`` SIGNOFF PASS (30 passed); own
+1.3      dd290b3  042  ``fdmt_tile`` SIGNOFF PASS (29 passed), ``--release``
+                       PASS (29); ``fdmt_top`` SIGNOFF PASS (30 passed),
+                       ``--release`` PASS (31); own
                        checks 15 of 15 beside the sign-off; the register
                        port's holding registers mended; stages built at
                        the commits of run 042's Table 1.1

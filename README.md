@@ -34,8 +34,8 @@ Table 1: Release 1.3 (run 042, commit dd290b3)
 
 | Level | Sign-off verdict | Commit, run |
 |---|---|---|
-| `fdmt_tile` | SIGNOFF PASS, 29 checks passed, lock and record included; `--release` PASS, 29 passed, at 1047367 with the same tile inputs (run 041) | dd290b3, run 042 |
-| `fdmt_top` | SIGNOFF PASS, 30 checks passed, lock included (record written); `--release` not finished when this was written | dd290b3, run 042 |
+| `fdmt_tile` | SIGNOFF PASS, 29 checks passed, lock and record included; `--release` PASS, 29 passed | dd290b3, run 042 |
+| `fdmt_top` | SIGNOFF PASS, 30 checks passed, lock included (record written); `--release` PASS, 31 passed (record compared) | dd290b3, run 042 |
 | Own checks of the release commit | 15 of 15 pass (`make own-checks`, run beside the sign-off on the same build) | dd290b3, run 042 |
 
 Against release 1.2 the register port's holding registers load only for
@@ -68,7 +68,7 @@ Table 2 lists the releases. Their records and open items are in
 | 1.0 | c3bb669 | 022 | `fdmt_tile` SIGNOFF PASS; `fdmt_top` SIGNOFF OPEN (parasitics, slack, clocks, electrical); own checks 11 of 12 |
 | 1.1 | 430e4dc | 031 | `fdmt_tile` and `fdmt_top` SIGNOFF PASS, `--release` PASS on both; own checks 13 of 13; the GDS antenna check written after it fails on the top |
 | 1.2 | 256f6ac | 035 | `fdmt_tile` and `fdmt_top` `--release` PASS on both; own checks 14 of 15 in the release command and `own-top-model` passing when run again alone; the GDS antenna check passes on both levels |
-| 1.3 | dd290b3 | 042 | `fdmt_tile` and `fdmt_top` SIGNOFF PASS; own checks 15 of 15 beside the sign-off; the register port mended |
+| 1.3 | dd290b3 | 042 | `fdmt_tile` and `fdmt_top` SIGNOFF PASS, `--release` PASS on both; own checks 15 of 15 beside the sign-off; the register port mended |
 
 ## Targets
 
