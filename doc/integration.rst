@@ -17,9 +17,10 @@ ports, protocols and registers are given in the FDMT interface
 specification, and its function, clocks and resets in the FDMT
 specification.
 
-The figures come from run 042, release 1.3 at commit dd290b3, a ``make
--j2 signoff`` on a clean clone of that commit in which both levels'
-sign-off ended in SIGNOFF PASS, where a section names that run.
+The figures come from run 042, release 1.3 at commit dd290b3, whose
+stages were built at the commits that its record lists and in which both
+levels' sign-off ended in SIGNOFF PASS at dd290b3, where a section names
+that run.
 Elsewhere they come from the earlier runs that they name: run 035
 (release 1.2, commit 256f6ac), run 031 (release 1.1, commit 430e4dc) and
 run 028 (commit 4b32436). The tile of release 1.3 is the tile of release
@@ -236,9 +237,15 @@ scan_en, test_mode                          none
 ==========================================  =============================================
 
 Each model holds 86 setup checks, 92 hold checks and 107 clock-to-output
-arcs. At the slow corner the insertion of release 1.2's models (run 035)
-is 4.101 to 4.840 ns on ``clk`` and 4.393 to 4.622 ns on ``cfg_clk``,
-counted from an ideal edge at the pin.
+arcs. At the slow corner the insertion that release 1.3's models state
+(run 042) is 2.341 to 4.968 ns on the rising edge of ``clk`` and 4.329
+to 4.404 ns on that of ``cfg_clk``, counted from an ideal edge at the
+pin. The earliest figure on ``clk`` is the arrival at the tiles' clock
+pins: the model counts each tile's clock pin as a sink and leaves out the
+tile's own insertion (1.888 to 2.220 ns in the tile's slow model), so the
+core clock reaches the registers and SRAMs of the top and the tiles from
+4.302 to 5.040 ns (section 3), the insertion that the chip's clock tree
+must balance against.
 
 The models leave out the following:
 

@@ -56,11 +56,11 @@ tester drives in phase, and its lockup latches add no cycle.
 =====  =====  ============================================================================
 Chain  Flops  Path
 =====  =====  ============================================================================
-0-3    3,312  Tiles 0 to 3 (826 each, through each tile's lockup latch), then 8 top flops
-4      1,552  Top flops
-5      1,553  Top flops
-6      1,552  Top flops, entering and leaving ``cfg_clk`` through a lockup latch
-7      1,553  Top flops, entering and leaving ``cfg_clk`` through a lockup latch
+0-3    3,305  Tiles 0 to 3 (826 each, through each tile's lockup latch), then one top flop
+4      1,560  Top flops
+5      1,561  Top flops
+6      1,561  Top flops, entering and leaving ``cfg_clk`` through a lockup latch
+7      1,561  Top flops, entering and leaving ``cfg_clk`` through a lockup latch
 =====  =====  ============================================================================
 
 2 Protocols

@@ -501,11 +501,11 @@ Table 6.1 gives the chains of the top.
 =====  ==================================  =====  =======================
 Chain  Flops in order                      Flops  Lockup latches
 =====  ==================================  =====  =======================
-0-3    4 x 826 tile flops, 8 top flops     3,312  4 (one in each tile)
-4      top flops                           1,552  none
-5      top flops                           1,553  none
-6      top flops, one cfg_clk group        1,552  2 (clock changes)
-7      top flops, one cfg_clk group        1,553  2 (clock changes)
+0-3    4 x 826 tile flops, 1 top flop      3,305  4 (one in each tile)
+4      top flops                           1,560  none
+5      top flops                           1,561  none
+6      top flops, one cfg_clk group        1,561  2 (clock changes)
+7      top flops, one cfg_clk group        1,561  2 (clock changes)
 =====  ==================================  =====  =======================
 
 Clock gates are kit cells (sg13g2_slgcp_1) behind a wrapper, with the test
