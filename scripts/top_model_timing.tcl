@@ -58,6 +58,35 @@ proc path_cells {path_end} {
     return $cells
 }
 
+# Insertion of a clock from its port, with the internal latency that the
+# tiles' and the top's models state as clock tree paths, as
+# {rise_min rise_max fall_min fall_max} in ns from report_clock_latency.
+proc clock_insertion {clock_name} {
+    sta::redirect_string_begin
+    report_clock_latency -clock [get_clocks $clock_name] -include_internal_latency -digits 5
+    set text [sta::redirect_string_end]
+    set figures [dict create]
+    set edge ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(rise|fall) -> (rise|fall)\s*$} $line -> from to]} {
+            if {$from ne $to || [dict exists $figures $from]} {
+                check::fail "clock $clock_name: unexpected latency group '$line' in:\n$text"
+            }
+            set edge $from
+        } elseif {[regexp {^\s*(\S+)\s+(\S+)\s+latency\s*$} $line -> early late]} {
+            if {$edge eq "" || ![string is double -strict $early] || ![string is double -strict $late]} {
+                check::fail "clock $clock_name: unparsed latency line '$line' in:\n$text"
+            }
+            dict set figures $edge [list $early $late]
+            set edge ""
+        }
+    }
+    if {![dict exists $figures rise] || ![dict exists $figures fall]} {
+        check::fail "clock $clock_name: no rise and fall latency in:\n$text"
+    }
+    return [concat [dict get $figures rise] [dict get $figures fall]]
+}
+
 # The driver starts this script again with TOP_MODEL_PART set, once for
 # each side and corner, and each session writes a table of the top ports.
 proc run_session {part corner out} {
@@ -147,6 +176,13 @@ proc run_session {part corner out} {
         }
         incr count
     }
+
+    # Clock insertion, without derates on either side, since the model's
+    # clock tree paths are written without them
+    unset_timing_derate
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+        puts $handle [list insertion $clock {*}[clock_insertion $clock]]
+    }
     close $handle
     file rename -force $out.tmp $out
     check::say "$part $corner: $count ports written to $out ($annotation)"
@@ -230,7 +266,7 @@ proc session_sdc {source out part} {
 
 # Table of one session
 proc read_table {file} {
-    set table [dict create ports {} paths {} annotation ""]
+    set table [dict create ports {} paths {} insertion {} annotation ""]
     set handle [open $file]
     while {[gets $handle line] >= 0} {
         switch [lindex $line 0] {
@@ -244,6 +280,10 @@ proc read_table {file} {
             }
             annotation {
                 dict set table annotation [lindex $line 1]
+            }
+            insertion {
+                lassign $line - name rise_min rise_max fall_min fall_max
+                dict set table insertion $name [list $rise_min $rise_max $fall_min $fall_max]
             }
             default {
                 close $handle
@@ -454,6 +494,40 @@ set failed [catch {
         }
     }
 
+    # Clock insertion of every clock at every corner, the figures that a
+    # parent's clock tree balances against
+    set insertion_rows    {}
+    set insertion_over    {}
+    set insertion_missing {}
+    set insertion_worst   {0.0 "" ""}
+    foreach corner $corners {
+        set own_clocks   [dict get $tables own,$corner insertion]
+        set model_clocks [dict get $tables model,$corner insertion]
+        set clocks [lsort -unique [concat [dict keys $own_clocks] [dict keys $model_clocks]]]
+        if {![llength $clocks]} {
+            lappend insertion_missing "no clock insertion at $corner"
+        }
+        foreach clock $clocks {
+            if {![dict exists $own_clocks $clock] || ![dict exists $model_clocks $clock]} {
+                lappend insertion_missing "$clock at $corner on one side only"
+                continue
+            }
+            set own   [dict get $own_clocks $clock]
+            set model [dict get $model_clocks $clock]
+            foreach label {"rise min" "rise max" "fall min" "fall max"} own_value $own model_value $model {
+                set diff [expr {abs($model_value - $own_value)}]
+                if {$diff > [lindex $insertion_worst 0]} {
+                    set insertion_worst [list $diff $clock "$label at $corner"]
+                }
+                if {$diff > $limit + 1e-9} {
+                    lappend insertion_over [format "%s %s at %s (model %.3f, own %.3f ns)" \
+                        $clock $label $corner $model_value $own_value]
+                }
+            }
+            lappend insertion_rows [list $clock $corner $own $model]
+        }
+    }
+
     # -----------------------------------------------------------------------
     # Report
     # -----------------------------------------------------------------------
@@ -471,6 +545,14 @@ set failed [catch {
         lassign [dict get $worst $corner] value name side
         check::say [format "  %-7s worst disagreement %.3f ns, %s of %s" $corner $value $side $name]
     }
+    check::say "clock insertion from the port in ns, internal latency of the models included, no derates (own / model):"
+    foreach row $insertion_rows {
+        lassign $row clock corner own model
+        check::say [format "  %-8s %-7s rise %.3f to %.3f / %.3f to %.3f   fall %.3f to %.3f / %.3f to %.3f" \
+            $clock $corner {*}[lrange $own 0 1] {*}[lrange $model 0 1] {*}[lrange $own 2 3] {*}[lrange $model 2 3]]
+    }
+    check::say [format "  worst insertion disagreement %.3f ns, %s of %s" \
+        [lindex $insertion_worst 0] [lindex $insertion_worst 2] [lindex $insertion_worst 1]]
     check::say "worst ports (slack in ns against the clock at its port; diff = model - own):"
     check::say [format "  %-16s %-7s %-6s %26s   %26s" "" "" "" "setup" "hold"]
     check::say [format "  %-16s %-7s %-6s %8s %8s %8s   %8s %8s %8s" port corner dir own model diff own model diff]
@@ -507,16 +589,24 @@ set failed [catch {
     if {[llength $one_sided]} {
         lappend faults "[llength $one_sided] slacks are constrained on one side only, e.g. [join [lrange $one_sided 0 4] {; }]"
     }
+    if {[llength $insertion_over]} {
+        lappend faults "[llength $insertion_over] clock insertion figures disagree by more than [format %.3f $limit] ns: [join [lrange $insertion_over 0 5] {; }]"
+    }
+    if {[llength $insertion_missing]} {
+        lappend faults "clock insertion missing: [join $insertion_missing {; }]"
+    }
     set largest [lindex $ranked 0]
     if {[llength $faults]} {
         foreach fault $faults {
             check::say "fault: $fault"
         }
-        check::fail [format "%d fault(s); worst disagreement %.3f ns at %s (%s) against %.3f ns" \
-            [llength $faults] [lindex $largest 0] [lindex $largest 1] [lindex $largest 2] $limit]
+        check::fail [format "%d fault(s); worst disagreement %.3f ns at %s (%s), clock insertion %.3f ns at %s %s, against %.3f ns" \
+            [llength $faults] [lindex $largest 0] [lindex $largest 1] [lindex $largest 2] \
+            [lindex $insertion_worst 0] [lindex $insertion_worst 1] [lindex $insertion_worst 2] $limit]
     }
-    check::pass [format "worst disagreement %.3f ns at %s (%s), within %.3f ns" \
-        [lindex $largest 0] [lindex $largest 1] [lindex $largest 2] $limit]
+    check::pass [format "worst disagreement %.3f ns at %s (%s), clock insertion %.3f ns at %s %s, within %.3f ns" \
+        [lindex $largest 0] [lindex $largest 1] [lindex $largest 2] \
+        [lindex $insertion_worst 0] [lindex $insertion_worst 1] [lindex $insertion_worst 2] $limit]
 } message]
 
 if {$failed} {

@@ -64,6 +64,120 @@ read_corner_spefs $build/${design_name} [list $corner]
 write_timing_model -library_name ${design_name}_$corner $build/${design_name}_$corner.lib.tmp
 
 # ---------------------------------------------------------------------------
+# Clock insertion
+# ---------------------------------------------------------------------------
+
+# write_timing_model gives each clock pin the insertion to the block's
+# sinks, but it counts a partition's clock pin as a sink and leaves out the
+# partition's own insertion, which the partition's model states as its
+# clock tree paths. The top's earliest clk sink was then a tile's clock
+# pin, about 1.9 ns ahead of the tile's flops at slow. The insertion is
+# taken again with the partitions' internal latency included, and replaces
+# the model's after the model's own figures are found again without it.
+proc clock_latency_figures {clock_name internal} {
+    set options [list -clock [get_clocks $clock_name] -digits 5]
+    if {$internal} {
+        lappend options -include_internal_latency
+    }
+    sta::redirect_string_begin
+    report_clock_latency {*}$options
+    set text [sta::redirect_string_end]
+    set figures [dict create]
+    set edge ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(rise|fall) -> (rise|fall)\s*$} $line -> from to]} {
+            if {$from ne $to || [dict exists $figures $from]} {
+                utl::error FLW 131 "clock $clock_name: unexpected latency group '$line' in:\n$text"
+            }
+            set edge $from
+        } elseif {[regexp {^\s*(\S+)\s+(\S+)\s+latency\s*$} $line -> early late]} {
+            if {$edge eq "" || ![string is double -strict $early] || ![string is double -strict $late]} {
+                utl::error FLW 131 "clock $clock_name: unparsed latency line '$line' in:\n$text"
+            }
+            dict set figures $edge [list $early $late]
+            set edge ""
+        }
+    }
+    if {![dict exists $figures rise] || ![dict exists $figures fall]} {
+        utl::error FLW 131 "clock $clock_name: no rise and fall latency in:\n$text"
+    }
+    return $figures
+}
+
+# End of the block that opens at index start of text, by its braces
+proc block_end {text start} {
+    set depth 0
+    set length [string length $text]
+    for {set index [string first "\{" $text $start]} {$index < $length} {incr index} {
+        switch -- [string index $text $index] {
+            "\{" { incr depth }
+            "\}" {
+                if {[incr depth -1] == 0} {
+                    return $index
+                }
+            }
+        }
+    }
+    return -1
+}
+
+proc replace_clock_insertion {file clock_port plain full} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set start [string first "pin(\"$clock_port\")" $text]
+    set end [expr {$start < 0 ? -1 : [block_end $text $start]}]
+    if {$end < 0} {
+        utl::error FLW 132 "no pin group of $clock_port found in $file"
+    }
+    set block [string range $text $start $end]
+    set written {}
+    foreach side {min max} index {0 1} {
+        # The group's braces are written as \x7b and \x7d, which keep the
+        # procedure's own braces balanced.
+        set pattern "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[^\"\]+)\"\\);\\s*\\x7d\\s*cell_fall\\(scalar\\) \\x7b\\s*values\\(\"(\[^\"\]+)\"\\);"
+        if {[regexp -all -- $pattern $block] != 1 ||
+            ![regexp -indices -- $pattern $block -> rise_at fall_at]} {
+            utl::error FLW 132 "$clock_port: no single ${side}_clock_tree_path group with a rise and a fall value in $file"
+        }
+        # Fall first, so that the rise value's indices stay valid
+        set pair {}
+        foreach edge {fall rise} at [list $fall_at $rise_at] {
+            set model [string range $block {*}$at]
+            set own   [lindex [dict get $plain $edge] $index]
+            if {![string is double -strict $model] || abs($model - $own) > 0.001} {
+                utl::error FLW 132 "$clock_port: the model's $side $edge insertion is $model ns, the session's $own ns"
+            }
+            set value [format %.5f [lindex [dict get $full $edge] $index]]
+            set block [string replace $block {*}$at $value]
+            set pair [linsert $pair 0 "$side $edge $model -> $value"]
+        }
+        lappend written {*}$pair
+    }
+    set text [string replace $text $start $end $block]
+    set handle [open $file w]
+    puts -nonewline $handle $text
+    close $handle
+    utl::info FLW 133 "$clock_port insertion with partitions' internal latency (ns): [join $written {, }]"
+}
+
+# write_timing_model sets the derates aside, so the figures are taken
+# without them, and the constraints' derates are set again afterwards.
+set derates [regexp -all -inline -line {^\s*set_timing_derate\M.*$} $text]
+unset_timing_derate
+foreach clock [all_clocks] {
+    set sources [get_property $clock sources]
+    if {![llength $sources]} continue
+    set clock_name [get_name $clock]
+    replace_clock_insertion $build/${design_name}_$corner.lib.tmp \
+        [get_full_name [lindex $sources 0]] \
+        [clock_latency_figures $clock_name 0] [clock_latency_figures $clock_name 1]
+}
+foreach command $derates {
+    eval $command
+}
+
+# ---------------------------------------------------------------------------
 # Abstract, constraints without the port environment, pin order
 # ---------------------------------------------------------------------------
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
 # bad_lib.py
-# Timing model with one slower output arc for the model checks
+# Timing model with the delay tables of one pin moved, for the model checks
 # ---------------------------------------------------------------------------
 
 import re

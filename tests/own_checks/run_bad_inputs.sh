@@ -18,7 +18,7 @@ THREADS=${THREADS:-3}
 
 # clock_tile is left out, because the pin it moves on a routed database
 # has no wire and the check fails on the parasitics instead.
-CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib top_model_lib abutment abutment_nostrap abutment_buffer floorplan_gap floorplan_keepout floorplan_area scan_lockup bench_release_bypass bench_ready_early bench_ready_halves bench_cfg_release bench_cfg_request bench_test_mode antenna_gds}
+CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib top_model_lib top_model_insertion abutment abutment_nostrap abutment_buffer floorplan_gap floorplan_keepout floorplan_area scan_lockup bench_release_bypass bench_ready_early bench_ready_halves bench_cfg_release bench_cfg_request bench_test_mode antenna_gds}
 
 OPENROAD="openroad -no_init -no_splash -exit -threads $THREADS"
 STA="sta -no_init -no_splash -exit -threads $THREADS"
@@ -123,6 +123,15 @@ for check in $CHECKS; do
             $BAD/top_arc_slow.lib 'out_data[0]' 0.3
         made $? $check &&
         expect_fail top_model_lib env TOP_MODEL_LIB_SLOW=$BAD/top_arc_slow.lib TOP_MODEL_WORK=$BAD/top_model \
+            $STA scripts/top_model_timing.tcl
+        ;;
+    top_model_insertion)
+        # The clock tree paths of clk in the top's slow model are 0.3 ns
+        # earlier, a little over the limit of 0.255 ns; no arc moves.
+        python3 tests/own_checks/bad_lib.py "${TOP_MODEL_LIB_SLOW:-build/fdmt_top/fdmt_top_slow.lib}" \
+            $BAD/top_insertion_slow.lib clk -0.3
+        made $? $check &&
+        expect_fail top_model_insertion env TOP_MODEL_LIB_SLOW=$BAD/top_insertion_slow.lib TOP_MODEL_WORK=$BAD/top_model_insertion \
             $STA scripts/top_model_timing.tcl
         ;;
     scan_lockup)
