@@ -646,12 +646,28 @@ lists the findings (EC).
        (commit 1047367, FLW-0124).
      - ``make own-clock-fdmt_top``; the clock stage's log (FLW-0066,
        FLW-0124).
+   * - EC20
+     - ``write_timing_model`` counts a tile's clock pin as a sink of the
+       top's clock and leaves out the tile's own insertion, which the
+       tile's model states as its clock tree paths. Release 1.3's slow
+       top model gave ``clk`` an earliest insertion of 2.341 ns, the
+       arrival at the tiles' clock pins, while the earliest flop is
+       clocked at 4.302 ns, so a chip tree balanced against the model's
+       range would clock the top about 1.9 ns early.
+     - high
+     - The views step takes each clock's insertion again with the
+       internal latency of the tiles' models and writes it into the
+       model (commit ff1312f, FLW-0133): 4.229 ns at slow.
+     - ``make own-top-model`` compares each clock's insertion between the
+       model and the top's own session; bad input
+       ``top_model_insertion``.
 
-EC12 to EC19 were not found by that review: EC12 and EC13 come from the
+EC12 to EC20 were not found by that review: EC12 and EC13 come from the
 failures of run 033, EC14 from a reading of the final databases of runs
 033 and 034 after those runs, EC15 from run 034's hierarchy check,
-EC16 to EC18 from the failures of run 038, and EC19 from the ECO log of
-run 040.
+EC16 to EC18 from the failures of run 038, EC19 from the ECO log of run
+040, and EC20 from a reading of release 1.3's top models against the
+hierarchy check.
 
 Run 025 built the second ECO round. Setup (+0.054 ns) and hold
 (+0.049 ns) pass in both modes (EC3), the window reads 4.168 to 4.905 ns

@@ -20,7 +20,9 @@ specification.
 The figures come from run 042, release 1.3 at commit dd290b3, whose
 stages were built at the commits that its record lists and in which both
 levels' sign-off ended in SIGNOFF PASS at dd290b3, where a section names
-that run.
+that run. Release 1.4 (commit ff1312f, run 043) is the same layout with
+the top's models written again (section 2.6); its sign-off and own
+checks repeated run 042's figures on the same databases.
 Elsewhere they come from the earlier runs that they name: run 035
 (release 1.2, commit 256f6ac), run 031 (release 1.1, commit 430e4dc) and
 run 028 (commit 4b32436). The tile of release 1.3 is the tile of release
@@ -41,10 +43,10 @@ the final databases in place it reruns no stage. After a change to the
 design the flow must therefore be run first (``make -j2 signoff-build``).
 The top's abstract, timing models and pin order are then written from its
 final database by the views script that writes the tile's, one corner in
-each session. In run 042, after the top's models had been written by
-``make own-top-model``, ``make views NUM_THREADS=3`` at commit dd290b3
-wrote every file of Tables 2.1 and 2.2 into ``build/views`` in 88
-seconds and rebuilt no stage.
+each session. In run 043 ``make views`` at commit ff1312f, on run 042's
+databases, wrote every file of Tables 2.1 and 2.2 into ``build/views``
+and rebuilt no stage; the top's three views sessions, run again since
+their script had changed, took 115, 91 and 96 seconds one after another.
 
 Table 2.1 lists the views of the top, in ``build/views/fdmt_top``.
 
@@ -237,15 +239,34 @@ scan_en, test_mode                          none
 ==========================================  =============================================
 
 Each model holds 86 setup checks, 92 hold checks and 107 clock-to-output
-arcs. At the slow corner the insertion that release 1.3's models state
-(run 042) is 2.341 to 4.968 ns on the rising edge of ``clk`` and 4.329
-to 4.404 ns on that of ``cfg_clk``, counted from an ideal edge at the
-pin. The earliest figure on ``clk`` is the arrival at the tiles' clock
-pins: the model counts each tile's clock pin as a sink and leaves out the
-tile's own insertion (1.888 to 2.220 ns in the tile's slow model), so the
-core clock reaches the registers and SRAMs of the top and the tiles from
-4.302 to 5.040 ns (section 3), the insertion that the chip's clock tree
-must balance against.
+arcs. ``write_timing_model`` counts each tile's clock pin as a sink of the
+top's clock and leaves out the tile's own insertion, which the tile's
+model states as its clock tree paths. The views step therefore takes each
+clock's insertion again with the tiles' internal latency included
+(``report_clock_latency -include_internal_latency``), once it has found
+the model's own figures again without it, and writes it into the model's
+clock tree paths (FLW-0133). Table 2.6 gives the insertion that release
+1.4's models state (run 043), counted from an ideal edge at the pin.
+
+=======  =====================  =====================
+Corner   clk, rising edge       cfg_clk, rising edge
+=======  =====================  =====================
+slow     4.229 to 4.968 ns      4.329 to 4.404 ns
+typical  2.674 to 3.170 ns      2.724 to 2.769 ns
+fast     1.834 to 2.182 ns      1.852 to 1.878 ns
+=======  =====================  =====================
+
+The latency report does not count every tile clock pin as a sink: read
+on run 042's database without derates, it takes ``u_tile3``'s pin
+(2.341 ns) at slow while ``u_tile0``'s is reached at 2.313 ns, and at
+fast it takes none, so the earliest ``clk`` figure there is a top
+register's. Composed from the tiles' clock pins and the tiles' models,
+the earliest tile flop lies 0.028 ns ahead of the stated minimum at slow
+(4.201 ns) and 0.023 ns at fast (1.811 ns). Release 1.3's models
+were written without the step and give ``clk`` an earliest insertion of
+2.341 ns at slow and 1.481 ns at typical, the arrival at the tiles' clock
+pins (design review, EC20); a clock tree must not be balanced against
+them.
 
 The models leave out the following:
 
@@ -275,21 +296,23 @@ sides, so that each reset is timed against its recovery check. The setup
 and hold slack of every port must agree within 3% of the core period
 (0.255 ns) at every corner, and a slack that only one side constrains
 fails the check. ``clk``, ``cfg_clk``, ``scan_en`` and ``test_mode`` are
-untimed on both sides.
+untimed on both sides. Each clock's insertion, earliest and latest on
+both edges, must agree within the same limit, taken on both sides by
+``report_clock_latency -include_internal_latency`` without derates, so
+the tiles' insertion counts on the top's side as their models state it.
 
-Table 2.6 gives the agreement on run 042's databases, with the models
-and the check of commit dd290b3, run beside the release's sign-off (run
-042, section 5). The session time is that of the check's own timing
-session, run with one thread. On run 035's databases the figures were
-0.040, 0.022 and 0.012 ns.
+Table 2.7 gives the agreement on run 042's databases, with release 1.4's
+models and the check of commit ff1312f (run 043). The session time is
+that of the check's own timing session, run with one thread. With the
+models and check of release 1.3 the port figures were the same (run 042).
 
-=======  ============  ======  ================  ======================
-Corner   Session time  Slacks  Worst difference  At
-=======  ============  ======  ================  ======================
-slow     42 s          392     0.041 ns          hold of scan_in[4]
-typical  38 s          392     0.023 ns          setup of out_data[29]
-fast     42 s          392     0.012 ns          setup of out_data[29]
-=======  ============  ======  ================  ======================
+=======  ============  ======  ================  ======================  ================================
+Corner   Session time  Slacks  Worst difference  At                      Insertion, worst difference
+=======  ============  ======  ================  ======================  ================================
+slow     42 s          392     0.041 ns          hold of scan_in[4]      0.036 ns, clk rising edge
+typical  42 s          392     0.023 ns          setup of out_data[29]   0.019 ns, clk rising edge
+fast     42 s          392     0.012 ns          setup of out_data[29]   0.009 ns, clk rising edge
+=======  ============  ======  ================  ======================  ================================
 
 At every port the model's clock is early, by about 0.035 ns at the ports
 of ``clk`` and 0.022 ns at those of ``cfg_clk`` at slow. The difference
@@ -297,8 +320,13 @@ comes from the sg13g2_buf_4 that the constraints put on the clock ports,
 whose slew the model does not see. With the clock ports left undriven
 (``TOP_MODEL_SDC`` set to a copy of the functional constraints that drives
 only the other inputs), the worst difference was 0.003 ns at every corner.
-A wrapper whose model has one output arc 0.3 ns slower fails the check at
-0.277 ns (``tests/own_checks/run_bad_inputs.sh``, case ``top_model_lib``).
+In run 043 a wrapper whose model has one output arc 0.3 ns slower failed
+the check at 0.276 ns (``tests/own_checks/run_bad_inputs.sh``, case
+``top_model_lib``), and one whose ``clk`` clock tree paths are 0.3 ns
+earlier failed it on insertion at 0.336 ns (case
+``top_model_insertion``). Release 1.3's models fail it too, on the
+earliest ``clk`` insertion at slow (2.376 against 4.300 ns) and at
+typical (1.503 against 2.715 ns).
 
 3 Clocks and modes
 ==================
@@ -578,7 +606,8 @@ Utilization counts standard cells and macros over the core area.
 Sign-off ran every check of both levels at release 1.3 in run 042, the
 lock check included, and both ended in SIGNOFF PASS with nothing pending,
 and ``signoff run --release`` then passed on both levels on the same
-databases. The tile's DRC in its sign-off run ran 862 rules, the
+databases. In run 043 ``signoff run --release`` passed on both levels at
+release 1.4 on those databases, and the 15 own checks passed. The tile's DRC in its sign-off run ran 862 rules, the
 kit's main rules and its extra decks, with no marker; a release run of
 either level runs the 590 main rules only, which is sign-off's release
 setting for a layout of over 10,000 cells. The top's DRC ran the 590 main

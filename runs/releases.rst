@@ -10,9 +10,11 @@ FDMT Releases
 1 Releases
 ==========
 
-A release is one commit, built by ``make -j2 signoff`` from an empty build
-folder and judged by the sign-off command, with its run record in this
-folder. Table 1 lists the releases.
+A release is one commit whose databases ``signoff run --release`` judges
+on both levels, with its run record in this folder, which says how the
+databases were built: releases 1.0 to 1.2 by ``make -j2 signoff`` from an
+empty build folder, release 1.3 stage by stage in one clean clone, and
+release 1.4 on release 1.3's databases. Table 1 lists the releases.
 
 =======  =======  ===  =====================================================
 Release  Commit   Run  Verdicts
@@ -37,6 +39,10 @@ Release  Commit   Run  Verdicts
                        checks 15 of 15 beside the sign-off; the register
                        port's holding registers mended; stages built at
                        the commits of run 042's Table 1.1
+1.4      ff1312f  043  ``fdmt_tile`` ``--release`` PASS (29); ``fdmt_top``
+                       ``--release`` PASS (31); own checks 15 of 15;
+                       release 1.3's databases, with the top models'
+                       clock insertion written with the tiles' own
 =======  =======  ===  =====================================================
 
 2 Release 1.0
@@ -184,3 +190,26 @@ top's sign-off and the own checks ran as separate steps at dd290b3.
 - The order in which a falling ``cfg_rst_n`` reaches the holding gate's
   enable was not timed.
 
+6 Release 1.4
+=============
+
+Release 1.4 is commit ff1312f, recorded in run 043. It is release 1.3's
+design and layout. The top's timing models state each clock's insertion
+with the tiles' own insertion included, where release 1.3's slow model
+gave ``clk`` an earliest insertion of 2.341 ns, the tiles' clock pins
+(design review, EC20), and the own top model check compares the
+insertion. The clone at ff1312f used run 042's build folder, rebuilt no
+stage, and ran both levels' ``signoff run --release`` and the own checks.
+
+6.1 Open items at release 1.4
+-----------------------------
+
+- The top's func setup slack is +0.0002 ns, on out_ready to an output
+  register.
+- The kit's extra DRC rules did not run on the top.
+- The latency report that the views step uses does not count every tile
+  clock pin as a sink, so the earliest ``clk`` insertion that the models
+  state lies up to 0.03 ns after the tiles' earliest flop, composed from
+  the tiles' models (integration notes, section 2.6).
+- The order in which a falling ``cfg_rst_n`` reaches the holding gate's
+  enable was not timed.

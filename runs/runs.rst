@@ -77,4 +77,6 @@ Run  Level      Commit      Stage reached  WNS (ns)   TNS (ns)  Hold (ns)  Overf
 041  fdmt_top   1047367     8_final, GDS   -0.218     -0.832    -          0         -     -               sign-off slack fails on 9 out_ready paths; stopped
 042  fdmt_tile  dd290b3     8_final, GDS   +0.164     0.000     +0.034     0         0     383,219         release 1.3; PASS, 29 checks
 042  fdmt_top   dd290b3     8_final, GDS   +0.000     0.000     +0.050     0         0     735,012         release 1.3; PASS, 30 checks
+043  fdmt_tile  ff1312f     8_final, GDS   +0.164     0.000     +0.034     0         0     383,219         release 1.4 on run 042's databases; --release PASS
+043  fdmt_top   ff1312f     8_final, GDS   +0.000     0.000     +0.050     0         0     735,012         release 1.4, models' insertion; --release PASS, 31
 ===  =========  ==========  =============  =========  ========  =========  ========  ====  ==============  ===============================================

@@ -1,0 +1,140 @@
+.. ---------------------------------------------------------------------------
+.. 043_release.rst
+.. Release 1.4: release 1.3's layout with the top models' clock insertion
+.. ---------------------------------------------------------------------------
+
+==================================================================
+Run 043: Release 1.4, the Top Models' Clock Insertion
+==================================================================
+
+1 Run
+=====
+
+Release 1.4 is commit ff1312f. Against release 1.3 (commit dd290b3, run
+042) it changes the views step (``flow/lib/views.tcl``), the top model
+check (``scripts/top_model_timing.tcl``) and its bad inputs. No input of
+a flow stage changes, so the design, the databases and the GDS of both
+levels are release 1.3's.
+
+``write_timing_model`` counts each tile's clock pin as a sink of the
+top's clock and leaves out the tile's own insertion, which the tile's
+model states as its clock tree paths. Release 1.3's slow top model
+therefore gave ``clk`` an earliest insertion of 2.341 ns, the arrival at
+the tiles' clock pins, while the hierarchy check reads the earliest flop
+at 4.302 ns (design review, EC20). The views step now takes each clock's
+insertion again with ``report_clock_latency -include_internal_latency``,
+after it has found the model's own figures again without the internal
+latency, and writes it into the model's clock tree paths (FLW-0133).
+
+A clean clone of ff1312f beside the locked files had its build folder
+linked to run 042's, and ran, at 22:10 UTC on 27 December::
+
+    make views
+    signoff run signoff/fdmt_tile.toml --release -j 2 --out build/signoff/fdmt_tile.release14
+    signoff run signoff/fdmt_top.toml --release -j 8 --out build/signoff/fdmt_top.release14
+    make own-checks
+
+make rebuilt no stage. ``make views`` ran the views sessions of the top
+again, since their script had changed, and the tile's views sessions,
+which wrote files equal, byte for byte, to run 042's. A first top
+release run at ``-j 6``, beside a reading of the top's GDS by the kit's
+full DRC deck (section 6), was ended by the kernel's out-of-memory
+killer at 773 s, after 26 checks had passed. The reading was stopped, and
+the top's release run was started again at 22:32.
+
+2 Views
+=======
+
+Table 2.1 gives the insertion of each clock's rising edge in the top's
+models, counted from an ideal edge at the pin, as FLW-0133 logged it.
+
+=======  =========  ==============================  ==============================
+Corner   Clock      Release 1.3 (run 042)           Release 1.4 (run 043)
+=======  =========  ==============================  ==============================
+slow     clk        2.341 to 4.968 ns               4.229 to 4.968 ns
+slow     cfg_clk    4.329 to 4.404 ns               4.329 to 4.404 ns
+typical  clk        1.481 to 3.170 ns               2.674 to 3.170 ns
+typical  cfg_clk    2.724 to 2.769 ns               2.724 to 2.769 ns
+fast     clk        1.834 to 2.182 ns               1.834 to 2.182 ns
+fast     cfg_clk    1.852 to 1.878 ns               1.852 to 1.878 ns
+=======  =========  ==============================  ==============================
+
+Only the earliest ``clk`` figure at slow and typical changes; the
+falling edge's figures and the rest of each model are unchanged. The
+latency report does not count every tile clock pin as a sink. Read on
+run 042's database without derates, it takes ``u_tile3``'s pin (2.341 ns)
+at slow while ``u_tile0``'s is reached at 2.313 ns, and at fast it takes
+none, so that the earliest figure at fast is a top register's. Composed
+from the tiles' pins and models, the earliest tile flop lies 0.028 ns
+ahead of the stated minimum at slow and 0.023 ns at fast.
+
+3 Sign-off
+==========
+
+At ff1312f, each level into a folder of its own::
+
+    SIGNOFF PASS fdmt_tile: 29 passed; not applicable: frozen, macros,
+    rebuilt, levels, faults
+    SIGNOFF PASS fdmt_top: 31 passed; not applicable: frozen, rebuilt,
+    faults
+
+The tile's run took from 22:12 to 22:29 UTC and the top's from 22:32 to
+23:05. The lock check passed on both levels, with no row in
+``tb/pending``, and each record check compared the figures with
+``runs/signoff.csv`` of run 042 and passed. The top's levels check read
+the tile's sign-off report of run 042, whose tile inputs are those of
+ff1312f. The top's DRC ran the kit's 590 main rules, the release setting
+for a layout of over 10,000 cells. Each level's figures line equals
+that of its release run in run 042, item by item: the top's setup slack
++0.000249 ns, hold +0.050103 ns, 227.94 mW and 1,072 excepted endpoints,
+and the tile's +0.1636 ns, +0.034223 ns and 14.937 mW.
+
+4 Own checks
+============
+
+``make own-checks`` ran at ff1312f on the same build from 22:20 to
+23:01 UTC, and all 15 checks passed with run 042's figures, except that
+the top model check now also compares each clock's insertion. Table 4.1
+gives its figures.
+
+=======  ================  ======================  =================================
+Corner   Port slacks,      At                      Insertion, worst difference
+         worst difference
+=======  ================  ======================  =================================
+slow     0.041 ns          hold of scan_in[4]      0.036 ns, clk rising edge
+typical  0.023 ns          setup of out_data[29]   0.019 ns, clk rising edge
+fast     0.012 ns          setup of out_data[29]   0.009 ns, clk rising edge
+=======  ================  ======================  =================================
+
+At slow the top's own session reads ``clk`` from 4.300 to 5.040 ns with
+the driven clock port, and the model 4.264 to 5.004 ns.
+
+5 Bad inputs
+============
+
+``CHECKS="top_model_insertion top_model_lib" tests/own_checks/run_bad_inputs.sh``
+ran at ff1312f on the same build, and both cases failed as they must:
+
+- ``top_model_insertion``, the slow model with the clock tree paths of
+  ``clk`` 0.3 ns earlier: four insertion figures over the limit, the
+  worst 0.336 ns.
+- ``top_model_lib``, one output arc 0.3 ns slower: 0.276 ns at
+  ``out_data[0]``.
+
+The check with release 1.3's three models in place of the new ones
+fails on the earliest ``clk`` insertion at slow (model 2.376 ns, own
+4.300 ns) and at typical (1.503 against 2.715 ns).
+
+6 Not run or still open
+=======================
+
+- The kit's extra DRC rules did not run on the top. A reading of the
+  top's GDS by the kit's full deck (main and extra rules, in six parts)
+  ran from 21:43 to 22:31 UTC and was stopped unfinished, when two of its
+  parts held 23 GB and the first top release run was killed beside it.
+- The top's func setup slack is +0.0002 ns, on ``out_ready`` to an
+  output register.
+- The order in which a falling ``cfg_rst_n`` reaches the holding gate's
+  enable was not timed.
+- The design review's weaknesses EC5, EC9 and EC14 and tile mutants 90
+  and 105 remain listed.

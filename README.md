@@ -18,27 +18,34 @@ unit of the cells they connect to, and the few left over are light grey.
 The picture is drawn by `make BLOCK=fdmt_top unit-picture`
 (`flow/lib/layout_image.py`).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit dd290b3, built and judged in run 042
-(`runs/042_release.rst`) in one clean clone beside the locked files,
-from an empty build folder. Its stages were built once each, at 12
-threads, at the commits of the run's Table 1.1, since the release
-commands of runs 040 and 041 stopped at the clock window and at the top's
-setup, and make rebuilt only what each fix changed. No later commit up to
-dd290b3 changes an input of a stage built earlier. The top's sign-off and
-the project's own checks ran at dd290b3 as separate commands, the steps
-of `make -j2 signoff`, with `tb/pending` listing no open item.
+Release 1.4 is commit ff1312f, judged in run 043
+(`runs/043_release.rst`). It is release 1.3's design and layout (run
+042, commit dd290b3) with the top's timing models written again: the
+views step now states each clock's insertion with the tiles' own
+insertion included, where `write_timing_model` had counted the tiles'
+clock pins as sinks, so release 1.3's slow model gave `clk` an earliest
+insertion of 2.341 ns against 4.302 ns at the earliest flop (design
+review, EC20). Release 1.4's slow model gives 4.229 to 4.968 ns, and
+`make own-top-model` now compares the insertion too. The clone at ff1312f
+used run 042's build folder: make rebuilt no stage, `make views` wrote
+the views again (the tile's are the same, byte for byte), and both
+levels' `signoff run --release` and the own checks ran on those
+databases.
 
-Table 1: Release 1.3 (run 042, commit dd290b3)
+Table 1: Release 1.4 (run 043, commit ff1312f)
 
 | Level | Sign-off verdict | Commit, run |
 |---|---|---|
-| `fdmt_tile` | SIGNOFF PASS, 29 checks passed, lock and record included; `--release` PASS, 29 passed | dd290b3, run 042 |
-| `fdmt_top` | SIGNOFF PASS, 30 checks passed, lock included (record written); `--release` PASS, 31 passed (record compared) | dd290b3, run 042 |
-| Own checks of the release commit | 15 of 15 pass (`make own-checks`, run beside the sign-off on the same build) | dd290b3, run 042 |
+| `fdmt_tile` | `--release` PASS, 29 checks passed, lock and record included | ff1312f, run 043 |
+| `fdmt_top` | `--release` PASS, 31 checks passed, lock and record included | ff1312f, run 043 |
+| Own checks of the release commit | 15 of 15 pass (`make own-checks` on the same build) | ff1312f, run 043 |
 
-Against release 1.2 the register port's holding registers load only for
+Release 1.3 (commit dd290b3, run 042, `runs/042_release.rst`) was built
+in one clean clone, its stages at the commits of the run's Table 1.1, and
+the top's sign-off and the own checks ran as separate commands. Against
+release 1.2 the register port's holding registers load only for
 a transfer that begins outside the configuration reset, so that a request
 met by `cfg_rst_n` is performed in full or not at all (FDMT
 specification, section 6.2; design review, S3). The bench's
@@ -69,13 +76,16 @@ Table 2 lists the releases. Their records and open items are in
 | 1.1 | 430e4dc | 031 | `fdmt_tile` and `fdmt_top` SIGNOFF PASS, `--release` PASS on both; own checks 13 of 13; the GDS antenna check written after it fails on the top |
 | 1.2 | 256f6ac | 035 | `fdmt_tile` and `fdmt_top` `--release` PASS on both; own checks 14 of 15 in the release command and `own-top-model` passing when run again alone; the GDS antenna check passes on both levels |
 | 1.3 | dd290b3 | 042 | `fdmt_tile` and `fdmt_top` SIGNOFF PASS, `--release` PASS on both; own checks 15 of 15 beside the sign-off; the register port mended |
+| 1.4 | ff1312f | 043 | `fdmt_tile` and `fdmt_top` `--release` PASS on both; own checks 15 of 15; release 1.3's layout with the top models' clock insertion mended |
 
 ## Targets
 
-Table 3 compares the targets with the measured results of release 1.3,
-from run 042 at commit dd290b3. The tile's figures are those of its
-sign-off in run 042, which repeat release 1.2's, and release 1.2's top
-figures are beside run 042's in the run's record.
+Table 3 compares the targets with the measured results of release 1.4,
+whose databases are release 1.3's. The figures come from run 042 at
+commit dd290b3, which run 043 at ff1312f repeated on the same databases,
+and the top models' row from run 043. The tile's figures repeat release
+1.2's, and release 1.2's top figures are beside run 042's in that run's
+record.
 
 | Target | Value | Measured | Commit, run | Status |
 |---|---|---|---|---|
@@ -112,7 +122,7 @@ figures are beside run 042's in the run's record.
 | Insertion through the hierarchy | at most 5.1 ns, 0.8 ns skew | 4.302 to 5.040 ns, skew 0.738 ns (`make own-clock-fdmt_top`) | dd290b3, run 042 | met |
 | Top hold buffers | under 10% | 2.91% (`make own-hold-fdmt_top`) | dd290b3, run 042 | met |
 | Tile models against flat timing | within 3% of the period | 0.056 ns at `u_tile2/bank_addr_o[6]` against 0.255 ns (`make own-flat`) | dd290b3, run 042 | met |
-| Top models against the top's own timing | within 3% of the period | 0.041 ns at slow (hold of `scan_in[4]`), 0.023 ns at typical, 0.012 ns at fast, against 0.255 ns (`make own-top-model`) | dd290b3, run 042 | met |
+| Top models against the top's own timing | within 3% of the period | 0.041 ns at slow (hold of `scan_in[4]`), 0.023 ns at typical, 0.012 ns at fast, against 0.255 ns; clock insertion within 0.036 ns (`make own-top-model`) | ff1312f, run 043 | met |
 | Scan shift, both levels | every chain delivers the pattern | tile 4 chains of 826; top chains 0 to 3 of 3,305 through the tiles, 4 to 7 of 1,560 and 1,561 (`make own-scan-*`) | dd290b3, run 042 | met |
 | Floorplans and outline | tiles abutted, keep-outs, pin edges, chains; 58% at placement | pass; tile 58.89%, the pin diodes counted; top 16.03 mm2, at most 16.1 mm2 (`make own-floorplan-*`, `make own-outline`) | dd290b3, run 042 | met |
 | Tile nets joined by abutment | every net of two tile pins is two touching pins with a strap inside them | 360 nets, one for each east pin facing a tile (`make own-abutment`) | dd290b3, run 042 | met |
@@ -164,6 +174,13 @@ the specification, section 8.6.
   (`runs/029_reset_bench.rst`).
 - The insertion figures count from the `clk` port driven by an
   sg13g2_buf_4, so the chip must time the top with its own clock source.
+- The top models' clock insertion comes from OpenSTA's latency report,
+  which does not count every tile clock pin as a sink, so the earliest
+  `clk` figure that the models state lies 0.028 ns (slow) and 0.023 ns
+  (fast) after the tiles' earliest flop as composed from the tiles'
+  models (integration notes, section 2.6). Release 1.3's models state
+  2.341 ns at slow, the tiles' clock pins, and must not be used to
+  balance a clock tree.
 
 ## Documents
 
