@@ -617,23 +617,23 @@ tile's DRC and LVS pass in its own run. Density is not part of either
 level's sign-off. ``make density`` runs the kit's density deck (its DRC
 runner with ``--density_only``) on each level's GDS and
 ``scripts/density_report.py`` reads the result. It was
-run on the GDS of release 1.2 (run 035) after that run, as a reading, in
-89 s for the tile and 6,719 s for the top at 3 threads, and on the tile's
-GDS of release 1.3 (run 042), which read the same densities as release
-1.2's tile. Release 1.3's top was not read. Table 11.1 gives the global
-densities of release 1.2, which lie within 0.2 points of release 1.1's
-reading. Neither level holds fill. No maximum rule fires, and no wide
-metal misses its slot density. The global minimum of each metal is
-missed on both levels, and of Activ on the top. On the top, 43 windows of
-Activ and 50 to 84 windows of each of Metal1 to Metal5 (361 in all) are
-under the 25% that an 800 x 800 um window needs, and none is over its
-maximum. The deck keeps only windows that lie inside the block, and the
+run as a reading on the GDS of release 1.2 (run 035) after that run, and
+on both levels' GDS of release 1.3 (run 042, the GDS of release 1.4 as
+well): the tile's in 68 s and the top's in 5,184 s at 3 threads, in
+readings outside the release runs. Table 11.1 gives the global densities of
+release 1.3. The tile's equal release 1.2's, and the top's lie within
+0.13 points of release 1.2's. Neither level holds fill. No maximum rule
+fires, and no wide metal misses its slot density. The global minimum of
+each metal is missed on both levels, and of Activ on the top. On the top,
+42 windows of Activ and 50 to 84 windows of each of Metal1 to Metal5 (358
+in all; release 1.2: 361) are under the 25% that an 800 x 800 um window
+needs, and none is over its maximum. The deck keeps only windows that lie inside the block, and the
 tile is 480.06 um tall, so no window of the tile is judged; with Metal4
 at 6.02% over the whole tile, its windows cannot all reach 25%. The
 chip's fill must bring each layer to its minimum over the block, and its
 density check must cover the block.
 
-.. list-table:: Table 11.1: Global densities of release 1.2's GDS (run 035)
+.. list-table:: Table 11.1: Global densities of release 1.3's GDS (run 042)
    :header-rows: 1
 
    * - Layer
@@ -643,27 +643,27 @@ density check must cover the block.
    * - Activ
      - 35% to 55%
      - 35.30%
-     - 24.01%
+     - 23.99%
    * - GatPoly
      - at least 15%
      - 17.95%
-     - 15.36%
+     - 15.35%
    * - Metal1
      - 35% to 60%
      - 30.89%
-     - 24.02%
+     - 24.01%
    * - Metal2
      - 35% to 60%
      - 10.90%
-     - 17.39%
+     - 17.45%
    * - Metal3
      - 35% to 60%
      - 26.75%
-     - 22.05%
+     - 22.10%
    * - Metal4
      - 35% to 60%
      - 6.02%
-     - 20.36%
+     - 20.49%
    * - Metal5
      - 35% to 60%
      - 5.55%
@@ -671,11 +671,11 @@ density check must cover the block.
    * - TopMetal1
      - 25% to 70%
      - 5.71%
-     - 5.63%
+     - 5.64%
    * - TopMetal2
      - 25% to 70%
      - 0.00%
-     - 10.39%
+     - 10.40%
 
 The 360 nets between abutted tiles have no routing of their own. Each
 carries a strap on Metal3 inside its two touching pins, so the top's

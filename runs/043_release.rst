@@ -38,7 +38,7 @@ make rebuilt no stage. ``make views`` ran the views sessions of the top
 again, since their script had changed, and the tile's views sessions,
 which wrote files equal, byte for byte, to run 042's. A first top
 release run at ``-j 6``, beside a reading of the top's GDS by the kit's
-full DRC deck (section 6), was ended by the kernel's out-of-memory
+full DRC deck (section 7), was ended by the kernel's out-of-memory
 killer at 773 s, after 26 checks had passed. The reading was stopped, and
 the top's release run was started again at 22:32.
 
@@ -125,8 +125,42 @@ The check with release 1.3's three models in place of the new ones
 fails on the earliest ``clk`` insertion at slow (model 2.376 ns, own
 4.300 ns) and at typical (1.503 against 2.715 ns).
 
-6 Not run or still open
-=======================
+6 Reset order at the holding gate
+=================================
+
+After the release runs, the order in which a falling ``cfg_rst_n``
+reaches the holding registers' clock gate was read on run 042's top
+database, with the own checks' extraction of each corner, in an OpenROAD
+session at slow and one at fast with the functional constraints,
+``test_mode`` held at 0 and ``sta_preset_clear_arcs_enabled`` set. The
+synthesized enable is an inverter after ``sg13g2_nand2_1 _23149_``,
+whose input B is the synchronized reset (``cfg_sync_rst_n``) and whose
+input A is a ``sg13g2_nor4_1`` of ``request``, ``reg_ack`` (through a
+buffer), ``acknowledge_seen`` and the inverted ``reg_req``. The three
+flops are cleared by the same reset net. The gate can open during the
+reset only if input A rises before input B falls.
+
+``report_checks`` through input B gives the net's delay from the reset's
+driver (``_23148_``) to input B as 0.002 ns at slow and at fast, late
+derate included. ``report_dcalc`` gives the shortest clear-to-output arc
+of the three flops (``acknowledge_seen``, 0.3088 ns at slow and 0.1212
+ns at fast) and the shortest arc of the NOR gate (0.1014 and 0.0370 ns).
+With the 5% early derate on these two cells and no wire delay counted on
+that side, input A cannot rise earlier than 0.390 ns (slow) or 0.150 ns
+(fast) after the reset net falls, so input B leads by at least 0.388 ns
+at slow and 0.148 ns at fast. This is a reading of this layout; no own
+check repeats it on a new layout.
+
+The kit's density deck read the top's GDS beside the run (``make
+density-fdmt_top`` with 3 threads, from 21:42 to 23:09 UTC, the runner in
+5,184 s). Its status file could not be written, because the clone's
+build link had been removed while it ran, so the runner's exit status
+(1, rules fired) was written by hand and ``scripts/density_report.py``
+read the result: 8 of 10 layers outside their global range, 358 windows
+under their minimum and none over (integration notes, section 11).
+
+7 Not run or still open
+========================
 
 - The kit's extra DRC rules did not run on the top. A reading of the
   top's GDS by the kit's full deck (main and extra rules, in six parts)
@@ -135,6 +169,6 @@ fails on the earliest ``clk`` insertion at slow (model 2.376 ns, own
 - The top's func setup slack is +0.0002 ns, on ``out_ready`` to an
   output register.
 - The order in which a falling ``cfg_rst_n`` reaches the holding gate's
-  enable was not timed.
+  enable was read once on this layout (section 6); no check repeats it.
 - The design review's weaknesses EC5, EC9 and EC14 and tile mutants 90
   and 105 remain listed.

@@ -212,4 +212,5 @@ stage, and ran both levels' ``signoff run --release`` and the own checks.
   state lies up to 0.03 ns after the tiles' earliest flop, composed from
   the tiles' models (integration notes, section 2.6).
 - The order in which a falling ``cfg_rst_n`` reaches the holding gate's
-  enable was not timed.
+  enable was read once on release 1.3's layout (run 043, section 6), at
+  least 0.148 ns ahead at fast; no check repeats it on a new layout.

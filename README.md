@@ -61,9 +61,7 @@ pads the clock of registers that capture an input late (run 042, section
 synchronizer first stages, the diodes beside macro inputs that a tile
 drives, and the per-session view extraction. The tile's DRC ran 862
 rules, the kit's main rules and its extra decks, and the top's the 590
-main rules only. Density was read on this release's tile (the same
-figures as release 1.2's) and on release 1.2's top, not on this
-release's top.
+main rules only. Density was read on both levels of release 1.3.
 
 ## Releases
 
@@ -148,8 +146,10 @@ the specification, section 8.6.
   short, and no outline of 14.0 mm2 or less passed global routing in
   run 037 (`runs/037_floorplan_study.rst`).
 - The order in which a falling `cfg_rst_n` reaches the holding gate's
-  enable, directly and through the cleared request, rests on the
-  structure (one flop's clear-to-output delay) and was not timed.
+  enable, directly and through the cleared flops, was read once on
+  release 1.3's layout: the reset leads by at least 0.148 ns at fast and
+  0.388 ns at slow (`runs/043_release.rst`, section 6). No check repeats
+  the reading on a new layout.
 - The ECO and final stages time the inputs from the reference register
   that their own session chooses. On run 040's ECO database that read
   the out_ready paths 0.44 ns worse than a session that reads the
@@ -159,9 +159,9 @@ the specification, section 8.6.
   on the top. The kit's density deck finds the metals under their global
   minimums on both levels, since the block holds no fill, and judges no
   window of the tile, which is shorter than a window (integration notes,
-  section 11). It read the tile of release 1.3 (run 042) and the top of
-  release 1.2 (run 035); release 1.3's top was not read. The chip's own
-  fill and DRC must cover both.
+  section 11). It read both levels of release 1.3, the layout of release
+  1.4: on the top 358 windows of Activ and Metal1 to Metal5 are under
+  25%. The chip's own fill and DRC must cover both.
 - The project's GDS antenna check lets ratios up to 220 stand against
   the limit of 200 (release 1.3's top: 14 gate shapes over 200, worst 204.66). The chip's own antenna check must read
   the GDS with the tiles in it.
