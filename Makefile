@@ -308,7 +308,7 @@ OWN_FLAT  := TOP_NETLIST=build/fdmt_top/8_final.v TILE_NETLIST=$(OWN_TILE)/8_fin
              TILE_SPEF_SLOW=$(OWN_TILE)/fdmt_tile_slow.spef TILE_SPEF_FAST=$(OWN_TILE)/fdmt_tile_fast.spef
 OWN_CHECKS := own-outline own-floorplan-fdmt_tile own-floorplan-fdmt_top own-hold-fdmt_tile own-hold-fdmt_top \
               own-clock-fdmt_tile own-abutment own-clock-fdmt_top own-flat own-top-model own-scan-fdmt_tile \
-              own-scan-fdmt_top own-four-state own-antenna-gds-fdmt_tile own-antenna-gds-fdmt_top
+              own-scan-fdmt_top own-four-state own-antenna-gds-fdmt_tile own-antenna-gds-fdmt_top own-reset-order
 
 .PHONY: own-checks own-top-spef $(OWN_CHECKS)
 
@@ -350,6 +350,12 @@ own-clock-fdmt_tile:
 own-clock-fdmt_top: own-top-spef own-abutment
 	CLOCK_MODE=hier $(OWN_FLAT) TOP_SPEF=$(OWN_TOP)_slow.spef TILE_SPEF=$(OWN_TILE)/fdmt_tile_slow.spef \
 	    $(OWN_STA) scripts/clock_insertion.tcl 2>&1 | tee $(OWN_DIR)/clock_fdmt_top.log
+
+# A falling configuration reset closes the holding gate's enable ahead of
+# every flop that it clears on the way to the gate, at slow and fast.
+own-reset-order: own-top-spef
+	TOP_SPEF_SLOW=$(OWN_TOP)_slow.spef TOP_SPEF_FAST=$(OWN_TOP)_fast.spef RESET_ORDER_WORK=$(OWN_DIR)/reset_order \
+	    $(OWN_OR) scripts/reset_order.tcl 2>&1 | tee $(OWN_DIR)/reset_order.log
 
 own-flat: own-top-spef own-abutment
 	$(OWN_FLAT) TILE_LIB_SLOW=$(OWN_TILE)/fdmt_tile_slow.lib TILE_LIB_FAST=$(OWN_TILE)/fdmt_tile_fast.lib \

@@ -18,7 +18,7 @@ THREADS=${THREADS:-3}
 
 # clock_tile is left out, because the pin it moves on a routed database
 # has no wire and the check fails on the parasitics instead.
-CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib top_model_lib top_model_insertion abutment abutment_nostrap abutment_buffer floorplan_gap floorplan_keepout floorplan_area scan_lockup bench_release_bypass bench_ready_early bench_ready_halves bench_cfg_release bench_cfg_request bench_test_mode antenna_gds}
+CHECKS=${CHECKS:-outline hold clock_tile_spef clock_hier flat_spef flat_lib top_model_lib top_model_insertion reset_order abutment abutment_nostrap abutment_buffer floorplan_gap floorplan_keepout floorplan_area scan_lockup bench_release_bypass bench_ready_early bench_ready_halves bench_cfg_release bench_cfg_request bench_test_mode antenna_gds}
 
 OPENROAD="openroad -no_init -no_splash -exit -threads $THREADS"
 STA="sta -no_init -no_splash -exit -threads $THREADS"
@@ -133,6 +133,18 @@ for check in $CHECKS; do
         made $? $check &&
         expect_fail top_model_insertion env TOP_MODEL_LIB_SLOW=$BAD/top_insertion_slow.lib TOP_MODEL_WORK=$BAD/top_model_insertion \
             $STA scripts/top_model_timing.tcl
+        ;;
+    reset_order)
+        # The check runs once on the real layout; an SDF then puts 1 ns on
+        # the net from the reset's driver to each cell where it meets a
+        # cleared flop's path, so the reset no longer leads there.
+        RESET_SPEFS="TOP_SPEF_SLOW=${TOP_SPEF_SLOW:-build/own_checks/fdmt_top_final_slow.spef} TOP_SPEF_FAST=${TOP_SPEF_FAST:-build/own_checks/fdmt_top_final_fast.spef}"
+        env $RESET_SPEFS RESET_ORDER_WORK=$BAD/reset_order_good $OPENROAD scripts/reset_order.tcl > $BAD/reset_order_good.log 2>&1
+        made $? $check &&
+        python3 tests/own_checks/bad_sdf.py $BAD/reset_order_good/fast.tbl $BAD/reset_order.sdf 1.0
+        made $? $check &&
+        expect_fail reset_order env $RESET_SPEFS RESET_ORDER_SDF=$BAD/reset_order.sdf RESET_ORDER_WORK=$BAD/reset_order \
+            $OPENROAD scripts/reset_order.tcl
         ;;
     scan_lockup)
         # The scan check makes its own copy, with one clock change of the
