@@ -132,9 +132,11 @@ Table 1.1 lists the findings.
        the master's lines switched to a write of another entry in the
        first cycle of the reset; only the first request may be performed.
        A zero-delay simulation cannot show a mixed capture itself, and the
-       sign-off crossings check holds the structure as qualified data. The
-       reset's lead at the gate's enable was read once on release 1.3's
-       layout, at least 0.148 ns at fast (run 043, section 6).
+       sign-off crossings check holds the structure as qualified data.
+       ``make own-reset-order`` checks on each layout that the reset
+       reaches the gate's enable ahead of every flop that it clears
+       (0.201 ns at fast on release 1.3's layout; bad input
+       ``reset_order``).
    * - T1
      - The SRAM data-in and address hold times (about 1.05 and 0.85 ns at
        slow) need about 600 nets of hold padding at the top, near

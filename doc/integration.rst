@@ -382,7 +382,11 @@ cfg_rst_n  cfg_clk     16 cfg_clk cycles       320 ns
 
 The effect of a reset of one domain alone on a register transfer in flight
 is given in the FDMT specification, section 6.2. The minimum lengths
-count cycles of running clocks.
+count cycles of running clocks. On its asynchronous fall the configuration
+reset closes the enable of the register port's holding gate before the
+flops that it clears can open it: ``make own-reset-order`` times both
+paths on the final layout at slow and fast, and on release 1.3's layout
+the reset leads by at least 0.201 ns at fast (run 043, section 6).
 
 5 Port timing budgets
 =====================

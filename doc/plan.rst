@@ -568,8 +568,8 @@ the reset, so they keep the request from the fall of ``cfg_rst_n`` until
 the configuration side leaves reset. The synchronized reset reaches the
 gate's enable directly, ahead of the cleared request, so the gate also
 stays closed on the edge on which the reset falls: on release 1.3's
-layout it leads the earliest cleared flop's effect by at least 0.148 ns
-at fast (run 043). The minimum length lets
+layout it leads the earliest cleared flop's change there by 0.201 ns at
+fast (``make own-reset-order``, run 043). The minimum length lets
 the core finish that request and drop its acknowledge before the
 configuration side leaves reset, so no stale acknowledge is seen and no
 holding register is reloaded while the core still reads it. The core

@@ -125,31 +125,41 @@ The check with release 1.3's three models in place of the new ones
 fails on the earliest ``clk`` insertion at slow (model 2.376 ns, own
 4.300 ns) and at typical (1.503 against 2.715 ns).
 
-6 Reset order at the holding gate
-=================================
+6 Readings beside the run
+=========================
 
 After the release runs, the order in which a falling ``cfg_rst_n``
-reaches the holding registers' clock gate was read on run 042's top
-database, with the own checks' extraction of each corner, in an OpenROAD
-session at slow and one at fast with the functional constraints,
-``test_mode`` held at 0 and ``sta_preset_clear_arcs_enabled`` set. The
-synthesized enable is an inverter after ``sg13g2_nand2_1 _23149_``,
-whose input B is the synchronized reset (``cfg_sync_rst_n``) and whose
-input A is a ``sg13g2_nor4_1`` of ``request``, ``reg_ack`` (through a
-buffer), ``acknowledge_seen`` and the inverted ``reg_req``. The three
-flops are cleared by the same reset net. The gate can open during the
-reset only if input A rises before input B falls.
+reaches the holding registers' clock gate was timed on run 042's top
+database. The synthesized enable is an inverter after ``sg13g2_nand2_1
+_23149_``, whose input B is the synchronized reset (``cfg_sync_rst_n``)
+and whose input A is a ``sg13g2_nor4_1`` of ``request``, ``reg_ack``
+(through a buffer), ``acknowledge_seen`` and the inverted ``reg_req``.
+The three flops are cleared by the same reset net, and the gate could
+open during the reset only if input A rose before input B fell. A first
+reading from ``report_checks`` and ``report_dcalc`` at slow and fast,
+counting the clear side's two cells only, found a lead of at least 0.148
+ns at fast. Commit 21e16d1 then added the own check ``make
+own-reset-order`` (``scripts/reset_order.tcl``), which follows every
+path from the falling reset port through a flop's clear arc to the gate,
+and times both sides from the reset net's driver with the derates and
+the own checks' extraction. On run 042's databases it passes, with these
+leads of the reset at the NAND:
 
-``report_checks`` through input B gives the net's delay from the reset's
-driver (``_23148_``) to input B as 0.002 ns at slow and at fast, late
-derate included. ``report_dcalc`` gives the shortest clear-to-output arc
-of the three flops (``acknowledge_seen``, 0.3088 ns at slow and 0.1212
-ns at fast) and the shortest arc of the NOR gate (0.1014 and 0.0370 ns).
-With the 5% early derate on these two cells and no wire delay counted on
-that side, input A cannot rise earlier than 0.390 ns (slow) or 0.150 ns
-(fast) after the reset net falls, so input B leads by at least 0.388 ns
-at slow and 0.148 ns at fast. This is a reading of this layout; no own
-check repeats it on a new layout.
+=======  ========================  =======================  ==============  ========
+Corner   Cleared flop              Cleared flop's change    Reset (latest)  Lead
+                                   (earliest)
+=======  ========================  =======================  ==============  ========
+slow     ``acknowledge_seen``      0.513 ns                 0.002 ns        0.511 ns
+slow     ``reg_ack``               0.559 ns                 0.002 ns        0.557 ns
+slow     ``request``               0.651 ns                 0.002 ns        0.649 ns
+fast     ``acknowledge_seen``      0.203 ns                 0.002 ns        0.201 ns
+fast     ``reg_ack``               0.222 ns                 0.002 ns        0.219 ns
+fast     ``request``               0.253 ns                 0.002 ns        0.250 ns
+=======  ========================  =======================  ==============  ========
+
+Its bad input (``tests/own_checks/run_bad_inputs.sh``, case
+``reset_order``) annotates 1 ns on the net from the reset's driver to
+input B by SDF, and the check then fails at -0.847 ns.
 
 The kit's density deck read the top's GDS beside the run (``make
 density-fdmt_top`` with 3 threads, from 21:42 to 23:09 UTC, the runner in
@@ -168,7 +178,5 @@ under their minimum and none over (integration notes, section 11).
   parts held 23 GB and the first top release run was killed beside it.
 - The top's func setup slack is +0.0002 ns, on ``out_ready`` to an
   output register.
-- The order in which a falling ``cfg_rst_n`` reaches the holding gate's
-  enable was read once on this layout (section 6); no check repeats it.
 - The design review's weaknesses EC5, EC9 and EC14 and tile mutants 90
   and 105 remain listed.

@@ -125,6 +125,7 @@ record.
 | Floorplans and outline | tiles abutted, keep-outs, pin edges, chains; 58% at placement | pass; tile 58.89%, the pin diodes counted; top 16.03 mm2, at most 16.1 mm2 (`make own-floorplan-*`, `make own-outline`) | dd290b3, run 042 | met |
 | Tile nets joined by abutment | every net of two tile pins is two touching pins with a strap inside them | 360 nets, one for each east pin facing a tile (`make own-abutment`) | dd290b3, run 042 | met |
 | Four-state reset check | no unknown control output | 3 of 3 runs pass (`make own-four-state`) | dd290b3, run 042 | met |
+| Reset order at the holding gate | a falling `cfg_rst_n` closes the gate's enable ahead of every flop that it clears | leads of 0.201 ns at fast and 0.511 ns at slow, the least of three flops (`make own-reset-order`) | 21e16d1, run 043's databases (record, section 6) | met |
 
 The placed cell counts are the sign-off command's, and include the
 antenna diodes. The locked limits give planned sizes of 14,000 cells for
@@ -145,11 +146,6 @@ the specification, section 8.6.
   routed clean in run 039, but its out_ready paths ended the ECO 1.43 ns
   short, and no outline of 14.0 mm2 or less passed global routing in
   run 037 (`runs/037_floorplan_study.rst`).
-- The order in which a falling `cfg_rst_n` reaches the holding gate's
-  enable, directly and through the cleared flops, was read once on
-  release 1.3's layout: the reset leads by at least 0.148 ns at fast and
-  0.388 ns at slow (`runs/043_release.rst`, section 6). No check repeats
-  the reading on a new layout.
 - The ECO and final stages time the inputs from the reference register
   that their own session chooses. On run 040's ECO database that read
   the out_ready paths 0.44 ns worse than a session that reads the
