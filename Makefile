@@ -204,7 +204,12 @@ ci-early-fdmt_top:
 	$(MAKE) BLOCK=fdmt_top BUILD_DIR=build/fdmt_top synth
 	signoff run signoff/fdmt_top.toml --early build/fdmt_top/1_synth.v -j $(NUM_THREADS) --out build/ci/fdmt_top.early
 
-ci: model ci-function-fdmt_tile ci-function-fdmt_top ci-early-fdmt_tile ci-early-fdmt_top
+ci: model ci-bad-rtl ci-function-fdmt_tile ci-function-fdmt_top ci-early-fdmt_tile ci-early-fdmt_top
+
+# The bad RTL copies of the bench's reset checks still apply to rtl/
+.PHONY: ci-bad-rtl
+ci-bad-rtl:
+	tests/own_checks/bad_rtl_apply.sh
 
 # ---------------------------------------------------------------------------
 # Top views and floorplan

@@ -200,7 +200,8 @@ Icarus Verilog, KLayout, Python 3, GNU make, the IHP SG13G2 kit in
 
     make -j 4 ci
 
-`.ci/run` checks the tools and runs it. It runs the models, the sign-off
+`.ci/run` checks the tools and runs it. It runs the models, tries each
+bad RTL copy of `tests/cases/bad_rtl` on `rtl/`, runs the sign-off
 groups lock, design, bench, mutants and coverage on both levels, the tile
 flow through global placement with the floorplan check, and
 `signoff run --early` on the placed tile and the top's netlist.
