@@ -125,6 +125,23 @@ The check with release 1.3's three models in place of the new ones
 fails on the earliest ``clk`` insertion at slow (model 2.376 ns, own
 4.300 ns) and at typical (1.503 against 2.715 ns).
 
+The whole of ``tests/own_checks/run_bad_inputs.sh`` then ran at commit
+56c6826 on the same build, with the tile's and top's netlists, the own
+checks' top SPEF and the tile's SPEF named in the environment, in 17
+minutes at 3 threads. Of its 23 cases, 21 failed as they must. Two were
+reported as not caught:
+
+- ``bench_cfg_request``: its bad RTL copy no longer applied, since the
+  register port's mend (78a90b0) changed the line that it patches.
+  Commit 7b700af rebases it with the same fault, and the bench then fails
+  again (a write in the first cycle after a configuration reset does not
+  complete). Commit dd8c194 adds ``make ci-bad-rtl`` to the test command,
+  which tries every bad RTL copy on ``rtl/`` and fails on the old patch.
+- ``flat_spef``: the run named the tile's SPEF of each corner
+  (``TILE_SPEF_SLOW``, ``TILE_SPEF_FAST``), which take precedence over
+  the case's bad ``TILE_SPEF``, so the check read the good files and
+  passed. Run again without them, the case failed at 2.406 ns.
+
 6 Readings beside the run
 =========================
 
