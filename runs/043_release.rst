@@ -189,10 +189,15 @@ under their minimum and none over (integration notes, section 11).
 7 Not run or still open
 ========================
 
-- The kit's extra DRC rules did not run on the top. A reading of the
-  top's GDS by the kit's full deck (main and extra rules, in six parts)
-  ran from 21:43 to 22:31 UTC and was stopped unfinished, when two of its
-  parts held 23 GB and the first top release run was killed beside it.
+- The kit's extra DRC rules did not run to the end on the top. A reading
+  of the top's GDS by the kit's full deck (main and extra rules, in six
+  parts) ran from 21:43 to 22:31 UTC and was stopped unfinished, when two
+  of its parts held 23 GB and the first top release run was killed beside
+  it. Its main-rule parts that had finished found no marker outside the
+  kit's SRAMs (32,768 Metal1 pin off-grid markers, all inside the SRAMs'
+  outlines). The extra deck (``sg13g2_maximal.drc``, 272 rules) then ran
+  alone in deep mode with 6 threads from 23:08 and had not finished when
+  its 3-hour limit stopped it (10,955 s, 10.4 GB, no rule reported).
 - The top's func setup slack is +0.0002 ns, on ``out_ready`` to an
   output register.
 - The design review's weaknesses EC5, EC9 and EC14 and tile mutants 90

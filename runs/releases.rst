@@ -206,7 +206,8 @@ stage, and ran both levels' ``signoff run --release`` and the own checks.
 
 - The top's func setup slack is +0.0002 ns, on out_ready to an output
   register.
-- The kit's extra DRC rules did not run on the top.
+- The kit's extra DRC rules did not run on the top; run alone on its
+  GDS they had not finished after 3 hours (run 043, section 7).
 - The latency report that the views step uses does not count every tile
   clock pin as a sink, so the earliest ``clk`` insertion that the models
   state lies up to 0.03 ns after the tiles' earliest flop, composed from

@@ -152,7 +152,8 @@ the specification, section 8.6.
   extraction first, as sign-off does, so their setup repair works on a
   pessimistic figure there.
 - Sign-off checks no density, and the kit's extra DRC rules did not run
-  on the top. The kit's density deck finds the metals under their global
+  on the top: run alone on release 1.3's top GDS they had not finished
+  after 3 hours (`runs/043_release.rst`, section 7). The kit's density deck finds the metals under their global
   minimums on both levels, since the block holds no fill, and judges no
   window of the tile, which is shorter than a window (integration notes,
   section 11). It read both levels of release 1.3, the layout of release
